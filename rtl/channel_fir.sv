@@ -1,0 +1,146 @@
+// Complex direct-form FIR with one tap per band and two tap banks.
+module channel_fir
+  import gesso_pkg::*;
+#(
+  parameter int IN_W = DIFF_W
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [IN_W-1:0] in_i,
+  input  logic [IN_W-1:0] in_q,
+  input  logic in_valid,
+  input  logic in_mark,
+  input  logic tap_we,
+  input  logic [1:0] tap_index,
+  input  logic [31:0] tap_data,
+  output logic [IN_W+TAP_W+1:0] out_i,
+  output logic [IN_W+TAP_W+1:0] out_q,
+  output logic out_valid,
+  output logic [BANDS-1:0][31:0] taps_active
+);
+
+  localparam int PROD_W = IN_W + TAP_W;
+  localparam int OUT_W = IN_W + TAP_W + 2;
+
+  // TAP BANKS
+  // Shadow writes go to the bank not in use. The sample with the mark is the
+  // first one multiplied by the other bank.
+  logic [BANDS-1:0][31:0] bank0;
+  logic [BANDS-1:0][31:0] bank1;
+  logic active;                    // 1 when bank1 is in use
+  logic use_bank1;
+  logic [BANDS-1:0][31:0] taps;
+
+  assign use_bank1 = active ^ in_mark;
+  assign taps = use_bank1 ? bank1 : bank0;
+  assign taps_active = active ? bank1 : bank0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank0 <= '0;
+      bank1 <= '0;
+      active <= 1'b0;
+    end else begin
+      for (int n = 0; n < BANDS; n++) begin
+        if (tap_we && tap_index == 2'(n) && !active) bank1[n] <= tap_data;
+        if (tap_we && tap_index == 2'(n) && active) bank0[n] <= tap_data;
+      end
+      active <= use_bank1;
+    end
+  end
+
+  // SAMPLE WINDOW
+  // Tap n multiplies the input of n cycles ago.
+  logic [BANDS-1:0][IN_W-1:0] window_i;
+  logic [BANDS-1:0][IN_W-1:0] window_q;
+  logic [BANDS-1:0] window_valid;
+  logic [BANDS-1:1][IN_W-1:0] past_i;
+  logic [BANDS-1:1][IN_W-1:0] past_q;
+  logic [BANDS-1:1] past_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_i <= '0;
+      past_q <= '0;
+      past_valid <= '0;
+    end else begin
+      past_i[1] <= in_i;
+      past_q[1] <= in_q;
+      past_valid[1] <= in_valid;
+      for (int n = 2; n < BANDS; n++) begin
+        past_i[n] <= past_i[n-1];
+        past_q[n] <= past_q[n-1];
+        past_valid[n] <= past_valid[n-1];
+      end
+    end
+  end
+
+  assign window_i = {past_i, in_i};
+  assign window_q = {past_q, in_q};
+  assign window_valid = {past_valid, in_valid};
+
+  // COMPLEX PRODUCTS
+  logic [BANDS-1:0][PROD_W-1:0] real_real;
+  logic [BANDS-1:0][PROD_W-1:0] imag_imag;
+  logic [BANDS-1:0][PROD_W-1:0] real_imag;
+  logic [BANDS-1:0][PROD_W-1:0] imag_real;
+
+  for (genvar n = 0; n < BANDS; n++) begin : g_tap
+    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_rr (
+      .clk (clk), .rst_n (rst_n),
+      .a (window_i[n]), .b (taps[n][15:0]), .product (real_real[n])
+    );
+
+    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ii (
+      .clk (clk), .rst_n (rst_n),
+      .a (window_q[n]), .b (taps[n][31:16]), .product (imag_imag[n])
+    );
+
+    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ri (
+      .clk (clk), .rst_n (rst_n),
+      .a (window_i[n]), .b (taps[n][31:16]), .product (real_imag[n])
+    );
+
+    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ir (
+      .clk (clk), .rst_n (rst_n),
+      .a (window_q[n]), .b (taps[n][15:0]), .product (imag_real[n])
+    );
+  end
+
+  // SUM OVER THE TAPS
+  logic signed [OUT_W-1:0] total_i;
+  logic signed [OUT_W-1:0] total_q;
+
+  always_comb begin
+    total_i = '0;
+    total_q = '0;
+    for (int n = 0; n < BANDS; n++) begin
+      total_i = total_i + OUT_W'($signed(real_real[n])) - OUT_W'($signed(imag_imag[n]));
+      total_q = total_q + OUT_W'($signed(real_imag[n])) + OUT_W'($signed(imag_real[n]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= total_i;
+      out_q <= total_q;
+    end
+  end
+
+  // VALID
+  logic [1:0] valid_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[0], &window_valid};
+      out_valid <= valid_pipe[1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+// Integer delay of 0 to 255 samples for one complex stream.
+module delay_line
+  import gesso_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [DIFF_W-1:0] in_i,
+  input  logic [DIFF_W-1:0] in_q,
+  input  logic in_valid,
+  input  logic [7:0] delay_next,
+  input  logic apply,
+  output logic [DIFF_W-1:0] out_i,
+  output logic [DIFF_W-1:0] out_q,
+  output logic out_valid,
+  output logic out_mark
+);
+
+  // POINTERS AND FILL
+  logic [7:0] write_pointer;
+  logic [7:0] filled;              // cycles since reset, saturating
+  logic [7:0] delay_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      filled <= '0;
+      delay_active <= '0;
+    end else begin
+      write_pointer <= write_pointer + 8'd1;
+      if (filled != 8'hFF) filled <= filled + 8'd1;
+      if (apply) delay_active <= delay_next;
+    end
+  end
+
+  // SRAM
+  // A read issued in cycle c returns in cycle c + 2, too late for apply in
+  // cycle t to change the output of cycle t + 1. Every line therefore switches
+  // and marks the output of cycle t + 2, and the read issued with apply already
+  // uses delay_next. The word written in cycle c + 1 - D is at
+  // write_pointer + 1 - D.
+  logic [7:0] read_delay;
+  logic [7:0] read_address;
+  logic [31:0] write_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] read_word;          // bits 31:23 carry nothing
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_delay = apply ? delay_next : delay_active;
+  assign read_address = write_pointer + 8'd1 - read_delay;
+  assign write_word = {9'd0, in_valid, in_q, in_i};
+
+  sram_256x32 u_sram (
+    .clk    (clk),
+    .w_en   (1'b1),
+    .w_addr (write_pointer),
+    .w_data (write_word),
+    .w_mask (4'b0111),
+    .r_en   (1'b1),
+    .r_addr (read_address),
+    .r_data (read_word)
+  );
+
+  // REGISTER BYPASS FOR D = 0 AND D = 1
+  logic [DIFF_W-1:0] hold_i;
+  logic [DIFF_W-1:0] hold_q;
+  logic hold_valid;
+  logic [DIFF_W-1:0] bypass_i;
+  logic [DIFF_W-1:0] bypass_q;
+  logic bypass_valid;
+  logic bypass_zero;
+
+  assign bypass_zero = delay_active == 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_i <= '0;
+      hold_q <= '0;
+      hold_valid <= 1'b0;
+      bypass_i <= '0;
+      bypass_q <= '0;
+      bypass_valid <= 1'b0;
+    end else begin
+      hold_i <= in_i;
+      hold_q <= in_q;
+      hold_valid <= in_valid;
+      bypass_i <= bypass_zero ? in_i : hold_i;
+      bypass_q <= bypass_zero ? in_q : hold_q;
+      bypass_valid <= bypass_zero ? in_valid : hold_valid;
+    end
+  end
+
+  // OUTPUT SELECT AND MARK
+  // Both selects are registered beside the read data, so only an AND-OR
+  // follows the SRAM's output register. sram_open stays low until the word
+  // read has been written since reset.
+  logic sram_open;
+  logic bypass_open;
+  logic apply_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_open <= 1'b0;
+      bypass_open <= 1'b0;
+      apply_seen <= 1'b0;
+      out_mark <= 1'b0;
+    end else begin
+      sram_open <= delay_active >= 8'd2 && filled >= delay_active;
+      bypass_open <= delay_active < 8'd2;
+      apply_seen <= apply;
+      out_mark <= apply_seen;
+    end
+  end
+
+  // OUTPUT
+  logic sram_take;
+
+  assign sram_take = sram_open & read_word[22];
+  assign out_valid = sram_take | (bypass_open & bypass_valid);
+  assign out_i = ({DIFF_W{sram_take}} & read_word[DIFF_W-1:0]) | ({DIFF_W{bypass_open}} & bypass_i);
+  assign out_q = ({DIFF_W{sram_take}} & read_word[2*DIFF_W-1:DIFF_W]) | ({DIFF_W{bypass_open}} & bypass_q);
+
+endmodule
