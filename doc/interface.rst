@@ -153,11 +153,11 @@ A frame is nine bytes on consecutive clk_ring cycles with ring_in_valid high, se
    * - 8
      - status: bit 0 executed, bit 1 access failed, bit 2 address unknown or not writable; bits 7 to 3 are passed on
 
-A node takes in the whole frame before it sends it on. A frame whose byte 0 arrives in clk_ring cycle c leaves on ring_out in cycles c + 10 to c + 18. Its hop count leaves decremented (0 becomes 255). A node executes a frame that arrives with hop count 0. It then ORs its own status bits into byte 8, and for a read it replaces bytes 4 to 7 with the register's value, or with zero when the read failed or the address is unknown. Frames with any other hop count pass unchanged but for byte 0.
+A node takes in the whole frame before it sends it on. Cycles are numbered by the clk_ring rising edge: c is the edge that samples byte 0, and byte j leaves on ring_out after edge c + 10 + j. Its hop count leaves decremented (0 becomes 255). A node executes a frame that arrives with hop count 0. It then ORs its own status bits into byte 8, and for a read it replaces bytes 4 to 7 with the register's value, or with zero when the read failed or the address is unknown. Frames with any other hop count pass unchanged but for byte 0.
 
 A frame must start at least 20 cycles after the previous one started. A frame that starts earlier, a run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped. Dropped frames are not forwarded and are counted in RING_STATUS. After rst_ring_n is released the node waits for ring_in_valid low, and it accepts a frame whose byte 0 arrives at the third clk_ring rising edge after the release or later.
 
-Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once and never fail. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request once byte 3 has arrived and must have its acknowledge by cycle c + 13. A write raises its request once byte 7 has arrived and must have its acknowledge by cycle c + 17. That allows 360 ns, against a round trip of about 150 ns (210 ns during a clock switch). When the acknowledge is late, or the data path is in reset, the node withdraws the request, sets status bit 1, and the access changes nothing. A request that is withdrawn within two clk_dsp cycles of the data path clock resuming can still take effect, and the host sees it on readback. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
+Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request once byte 3 has arrived and must have its acknowledge by cycle c + 13. A write raises its request once byte 7 has arrived and must have its acknowledge by cycle c + 17. That allows 360 ns, against a round trip of about 150 ns (210 ns during a clock switch). When the acknowledge is late, or the data path is in reset, the node withdraws the request, sets status bit 1, and the access changes nothing. A request that is withdrawn within two clk_dsp cycles of the data path clock resuming can still take effect, and the host sees it on readback. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
 
 Register map
 ------------

@@ -1,0 +1,393 @@
+// Data path settings with commit sequencing, the frame counter and the clk_dsp end of the ring crossing.
+module dsp_settings
+  import gesso_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // RING CROSSING
+  input  logic req,                  // clk_ring, synchronized here
+  input  logic req_write,            // stable while req is high
+  input  logic [15:0] req_addr,
+  input  logic [31:0] req_wdata,
+  output logic ack,
+  output logic [31:0] ack_rdata,
+  output logic ack_unknown,
+
+  // FRAMES AND SETS
+  input  logic dsp_select,
+  output logic frame_start,
+  output logic apply,
+  output logic abandon,
+  output logic swap_busy,
+
+  // SETTINGS
+  output logic est_enable,
+  output logic [7:0] est_frames,     // active
+  output logic [7:0] mon_offset,     // active
+  output logic [15:0] null_step,     // staged copies from here on
+  output logic [PICKUPS-1:0][7:0] delay_diff,
+  output logic [PICKUPS-1:0][7:0] delay_sum,
+  output logic [PICKUPS-1:0][WEIGHT_W-1:0] sum_weight,
+  output logic [PICKUPS-1:0][WEIGHT_W-1:0] pick_weight,
+  output logic [PICKUPS-1:0][7:0] frac_delay,
+  output logic [BANDS-1:0][GAIN_W-1:0] band_gain,
+  output logic [BANDS-1:0][PHASE_W-1:0] target_phase,
+  output logic [PICKUPS-1:0][BANDS-1:0][PHASE_W-1:0] band_phase,
+  output logic [BANDS-1:0][31:0] band_null,
+
+  // UPDATER
+  output logic recompute_req,
+  input  logic recompute_ack,
+  input  logic taps_ready,
+  input  logic upd_we,
+  input  logic [4:0] upd_sel,
+  input  logic [31:0] upd_data,
+  input  logic [FILTERS-1:0][BANDS-1:0][31:0] taps_active,
+
+  // STATUS
+  input  logic [2:0] est_kind,
+  input  logic [7:0] est_count,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic est_busy,             // wired for the clock gate only
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic upd_busy,
+  input  logic [15:0] update_count
+);
+
+  localparam logic [12:0] LAST_CYCLE = 13'(FRAME_CYCLES - 1);
+  localparam logic [4:0] SWAP_HOLD = 5'd16;
+
+  // SETTING COPIES
+  typedef struct packed {
+    logic [7:0] est_frames;
+    logic [7:0] mon_offset;
+    logic [15:0] null_step;
+    logic [PICKUPS-1:0][7:0] delay_diff;
+    logic [PICKUPS-1:0][7:0] delay_sum;
+    logic [PICKUPS-1:0][WEIGHT_W-1:0] sum_weight;
+    logic [PICKUPS-1:0][WEIGHT_W-1:0] pick_weight;
+    logic [PICKUPS-1:0][7:0] frac_delay;
+    logic [PICKUPS-1:0][BANDS-1:0][PHASE_W-1:0] band_phase;
+    logic [BANDS-1:0][GAIN_W-1:0] band_gain;
+    logic [BANDS-1:0][PHASE_W-1:0] target_phase;
+    logic [BANDS-1:0][31:0] band_null;
+  } settings_t;
+
+  // One bit per register address.
+  typedef struct packed {
+    logic est_frames;
+    logic mon_offset;
+    logic null_step;
+    logic [PICKUPS-1:0] delay_diff;
+    logic [PICKUPS-1:0] delay_sum;
+    logic [PICKUPS-1:0] sum_weight;
+    logic [PICKUPS-1:0] pick_weight;
+    logic [PICKUPS-1:0] frac_delay;
+    logic [PICKUPS-1:0][BANDS-1:0] band_phase;
+    logic [BANDS-1:0] band_gain;
+    logic [BANDS-1:0] target_phase;
+    logic [BANDS-1:0] band_null;
+  } marks_t;
+
+  // Widens each register's mark to a mask over its field.
+  function automatic settings_t field_mask(marks_t marks);
+    settings_t mask;
+    mask.est_frames = {8{marks.est_frames}};
+    mask.mon_offset = {8{marks.mon_offset}};
+    mask.null_step = {16{marks.null_step}};
+    for (int k = 0; k < PICKUPS; k++) begin
+      mask.delay_diff[k] = {8{marks.delay_diff[k]}};
+      mask.delay_sum[k] = {8{marks.delay_sum[k]}};
+      mask.sum_weight[k] = {WEIGHT_W{marks.sum_weight[k]}};
+      mask.pick_weight[k] = {WEIGHT_W{marks.pick_weight[k]}};
+      mask.frac_delay[k] = {8{marks.frac_delay[k]}};
+      for (int b = 0; b < BANDS; b++) mask.band_phase[k][b] = {PHASE_W{marks.band_phase[k][b]}};
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      mask.band_gain[b] = {GAIN_W{marks.band_gain[b]}};
+      mask.target_phase[b] = {PHASE_W{marks.target_phase[b]}};
+      mask.band_null[b] = {32{marks.band_null[b]}};
+    end
+    return mask;
+  endfunction
+
+  // Places a written word into every field, cut to the field's width.
+  function automatic settings_t spread(logic [31:0] word);
+    settings_t value;
+    value.est_frames = word[7:0];
+    value.mon_offset = word[7:0];
+    value.null_step = word[15:0];
+    for (int k = 0; k < PICKUPS; k++) begin
+      value.delay_diff[k] = word[7:0];
+      value.delay_sum[k] = word[7:0];
+      value.sum_weight[k] = word[WEIGHT_W-1:0];
+      value.pick_weight[k] = word[WEIGHT_W-1:0];
+      value.frac_delay[k] = word[7:0];
+      for (int b = 0; b < BANDS; b++) value.band_phase[k][b] = word[PHASE_W-1:0];
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      value.band_gain[b] = word[GAIN_W-1:0];
+      value.target_phase[b] = word[PHASE_W-1:0];
+      value.band_null[b] = word;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] pickup_address(int pickup, int offset);
+    return A_PICKUP_BASE + 16'(16 * pickup + offset);
+  endfunction
+
+  settings_t pending;
+  settings_t staged;
+  settings_t active;
+  marks_t marks;
+
+  // ADDRESS DECODE
+  marks_t select;
+  logic control_hit;
+  logic commit_hit;
+  logic frame_hit;
+  logic status_hit;
+  logic tap_hit;
+  logic readable;
+  logic writable;
+
+  always_comb begin
+    select = '0;
+    select.est_frames = req_addr == A_EST_FRAMES;
+    select.mon_offset = req_addr == A_MON_OFFSET;
+    select.null_step = req_addr == A_NULL_STEP;
+    for (int k = 0; k < PICKUPS; k++) begin
+      select.delay_diff[k] = req_addr == pickup_address(k, P_DELAY_DIFF);
+      select.delay_sum[k] = req_addr == pickup_address(k, P_DELAY_SUM);
+      select.sum_weight[k] = req_addr == pickup_address(k, P_SUM_WEIGHT);
+      select.pick_weight[k] = req_addr == pickup_address(k, P_PICK_WEIGHT);
+      select.frac_delay[k] = req_addr == pickup_address(k, P_FRAC_DELAY);
+      for (int b = 0; b < BANDS; b++) select.band_phase[k][b] = req_addr == pickup_address(k, P_BAND_PHASE + b);
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      select.band_gain[b] = req_addr == A_BAND_GAIN + 16'(b);
+      select.target_phase[b] = req_addr == A_TARGET_PHASE + 16'(b);
+      select.band_null[b] = req_addr == A_NULL + 16'(b);
+    end
+
+    tap_hit = 1'b0;
+    for (int f = 0; f < FILTERS; f++) begin
+      for (int n = 0; n < BANDS; n++) tap_hit |= req_addr == A_TAP_BASE + 16'(4 * f + n);
+    end
+
+    control_hit = req_addr == A_CONTROL;
+    commit_hit = req_addr == A_COMMIT;
+    frame_hit = req_addr == A_FRAME;
+    status_hit = req_addr == A_EST_STATUS;
+    writable = (|select) | control_hit | commit_hit;
+    readable = writable | frame_hit | status_hit | tap_hit;
+  end
+
+  // READ WORD
+  // Committed registers read their active copy. Every term is masked by its
+  // own decode, so the word is an AND-OR tree rather than a priority chain.
+  logic commit_open;
+  logic [12:0] cycle_count;
+  logic [15:0] frame_count;
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = 32'h0000_0000;
+    read_word |= control_hit ? {31'h0, est_enable} : 32'h0;
+    read_word |= commit_hit ? {30'h0, upd_busy, commit_open} : 32'h0;
+    read_word |= frame_hit ? {frame_count, 3'h0, cycle_count} : 32'h0;
+    read_word |= status_hit ? {update_count, est_count, 5'h00, est_kind} : 32'h0;
+    read_word |= select.est_frames ? 32'(active.est_frames) : 32'h0;
+    read_word |= select.mon_offset ? 32'(active.mon_offset) : 32'h0;
+    read_word |= select.null_step ? 32'(active.null_step) : 32'h0;
+    for (int k = 0; k < PICKUPS; k++) begin
+      read_word |= select.delay_diff[k] ? 32'(active.delay_diff[k]) : 32'h0;
+      read_word |= select.delay_sum[k] ? 32'(active.delay_sum[k]) : 32'h0;
+      read_word |= select.sum_weight[k] ? 32'(active.sum_weight[k]) : 32'h0;
+      read_word |= select.pick_weight[k] ? 32'(active.pick_weight[k]) : 32'h0;
+      read_word |= select.frac_delay[k] ? 32'(active.frac_delay[k]) : 32'h0;
+      for (int b = 0; b < BANDS; b++) read_word |= select.band_phase[k][b] ? 32'(active.band_phase[k][b]) : 32'h0;
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      read_word |= select.band_gain[b] ? 32'(active.band_gain[b]) : 32'h0;
+      read_word |= select.target_phase[b] ? 32'(active.target_phase[b]) : 32'h0;
+      read_word |= select.band_null[b] ? active.band_null[b] : 32'h0;
+    end
+    for (int f = 0; f < FILTERS; f++) begin
+      for (int n = 0; n < BANDS; n++) begin
+        read_word |= (req_addr == A_TAP_BASE + 16'(4 * f + n)) ? taps_active[f][n] : 32'h0;
+      end
+    end
+  end
+
+  // RING ACCESS
+  // An access takes the cycle in which the synchronized request is first
+  // seen high, and the acknowledge stays high until the request falls.
+  logic req_seen;
+  logic access;
+  logic ring_write;
+  marks_t write_select;
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  assign access = req_seen & ~ack;
+  assign ring_write = access & req_write;
+  assign write_select = ring_write ? select : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+      ack_rdata <= 32'h0000_0000;
+      ack_unknown <= 1'b0;
+      est_enable <= 1'b0;
+    end else begin
+      if (access) begin
+        ack <= 1'b1;
+        ack_rdata <= req_write ? 32'h0000_0000 : read_word;
+        ack_unknown <= req_write ? ~writable : ~readable;
+      end else if (!req_seen) begin
+        ack <= 1'b0;
+      end
+
+      if (ring_write && control_hit) est_enable <= req_wdata[0];
+    end
+  end
+
+  // COMMIT SEQUENCE
+  // A commit is carried out only while no set is computed, armed or being
+  // swapped in and the updater is idle, so the staged copy stays fixed from
+  // the start of a computation until every filter has swapped.
+  logic commit_write;
+  logic commit_held;                 // written, not yet copied to staged
+  logic commit_staged;               // copied, its set not yet active
+  logic carry;
+  logic computing;
+  logic computing_next;
+  logic armed;
+  logic armed_next;
+  logic apply_set;
+  logic [4:0] swap_hold;
+  logic [4:0] swap_hold_next;
+  logic boundary_change;
+  logic select_last;
+
+  assign commit_write = ring_write & commit_hit & req_wdata[0];
+  assign commit_open = commit_held | commit_staged;
+  assign carry = commit_held & ~recompute_req & ~computing & ~taps_ready & ~swap_busy & ~upd_busy;
+
+  assign computing_next = carry | (computing & ~(taps_ready & (~recompute_req | recompute_ack)));
+  assign apply_set = (armed | taps_ready) & (cycle_count == LAST_CYCLE);
+  assign armed_next = (armed | taps_ready) & ~apply_set;
+
+  always_comb begin
+    if (apply_set) swap_hold_next = SWAP_HOLD;
+    else if (swap_hold != 5'd0) swap_hold_next = swap_hold - 5'd1;
+    else swap_hold_next = 5'd0;
+  end
+
+  assign boundary_change = (staged.delay_diff != active.delay_diff)
+                         | (staged.delay_sum != active.delay_sum)
+                         | (staged.mon_offset != active.mon_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_held <= 1'b0;
+      commit_staged <= 1'b0;
+      recompute_req <= 1'b0;
+      computing <= 1'b0;
+      armed <= 1'b0;
+      swap_hold <= 5'd0;
+      swap_busy <= 1'b0;
+    end else begin
+      commit_held <= (commit_held | commit_write) & ~carry;
+
+      if (carry) commit_staged <= 1'b1;
+      else if (apply_set && !computing_next && !recompute_req) commit_staged <= 1'b0;
+
+      if (carry) recompute_req <= 1'b1;
+      else if (recompute_ack) recompute_req <= 1'b0;
+
+      computing <= computing_next;
+      armed <= armed_next;
+      swap_hold <= swap_hold_next;
+      swap_busy <= armed_next | (swap_hold_next != 5'd0);
+    end
+  end
+
+  // PENDING, STAGED AND ACTIVE
+  settings_t written_mask;
+  settings_t carry_mask;
+  settings_t staged_next;
+
+  assign written_mask = field_mask(write_select);
+  assign carry_mask = carry ? field_mask(marks) : '0;
+
+  // The updater writes first, so a marked commit overwrites its value.
+  always_comb begin
+    staged_next = staged;
+    for (int k = 0; k < PICKUPS; k++) begin
+      for (int b = 0; b < BANDS; b++) begin
+        if (upd_we && upd_sel == 5'(4 * k + b)) staged_next.band_phase[k][b] = upd_data[PHASE_W-1:0];
+      end
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      if (upd_we && upd_sel == 5'(16 + b)) staged_next.band_null[b] = upd_data;
+    end
+    staged_next = (staged_next & ~carry_mask) | (pending & carry_mask);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      marks <= '0;
+      staged <= '0;
+      active <= '0;
+    end else begin
+      pending <= (pending & ~written_mask) | (spread(req_wdata) & written_mask);
+      marks <= (carry ? '0 : marks) | write_select;
+      staged <= staged_next;
+      if (apply_set) active <= staged;
+    end
+  end
+
+  // FRAME COUNTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 13'd0;
+      frame_count <= 16'd0;
+      frame_start <= 1'b1;
+      apply <= 1'b0;
+      abandon <= 1'b0;
+      select_last <= 1'b0;
+    end else begin
+      cycle_count <= cycle_count + 13'd1;
+      if (cycle_count == LAST_CYCLE) frame_count <= frame_count + 16'd1;
+      frame_start <= cycle_count == LAST_CYCLE;
+      apply <= apply_set;
+      abandon <= (apply_set & boundary_change) | (dsp_select ^ select_last);
+      select_last <= dsp_select;
+    end
+  end
+
+  // OUTPUTS
+  assign est_frames = active.est_frames;
+  assign mon_offset = active.mon_offset;
+  assign null_step = staged.null_step;
+  assign delay_diff = staged.delay_diff;
+  assign delay_sum = staged.delay_sum;
+  assign sum_weight = staged.sum_weight;
+  assign pick_weight = staged.pick_weight;
+  assign frac_delay = staged.frac_delay;
+  assign band_gain = staged.band_gain;
+  assign target_phase = staged.target_phase;
+  assign band_phase = staged.band_phase;
+  assign band_null = staged.band_null;
+
+endmodule

@@ -1,0 +1,244 @@
+// Testbench for the ring node's handshake deadlines, with the data path end played by the testbench.
+`timescale 1ns / 1ps
+
+module node_tb;
+  import gesso_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic dsp_rst_n = 1'b0;
+
+  always #20.0 clk = ~clk;
+
+  // NODE
+  logic [7:0] in_data = 8'h00;
+  logic in_valid = 1'b0;
+  logic [7:0] out_data;
+  logic out_valid;
+  logic loc_we;
+  logic [15:0] loc_addr;
+  logic [31:0] loc_wdata;
+  logic [31:0] loc_rdata;
+  logic loc_hit;
+  logic req;
+  logic req_write;
+  logic [15:0] req_addr;
+  logic [31:0] req_wdata;
+  logic ack = 1'b0;
+  logic [31:0] ack_rdata = 32'h0;
+  logic ack_unknown = 1'b0;
+
+  ring_node u_ring (
+    .clk (clk), .rst_n (rst_n), .dsp_rst_n (dsp_rst_n),
+    .in_data (in_data), .in_valid (in_valid), .out_data (out_data), .out_valid (out_valid),
+    .loc_we (loc_we), .loc_addr (loc_addr), .loc_wdata (loc_wdata),
+    .loc_rdata (loc_rdata), .loc_hit (loc_hit),
+    .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
+    .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown)
+  );
+
+  logic clock_select;
+
+  ring_regs u_ring_regs (
+    .clk (clk), .rst_n (dsp_rst_n), .we (loc_we), .addr (loc_addr), .wdata (loc_wdata),
+    .rdata (loc_rdata), .hit (loc_hit), .clock_select (clock_select)
+  );
+
+  // MONITOR
+  typedef struct {
+    logic [7:0] data;
+    int launch;
+  } out_byte_t;
+
+  int ring_edge = 0;
+  out_byte_t seen[$];
+  int errors = 0;
+  int requests = 0;
+  int frame_edge = 0;
+
+  always @(posedge clk) begin
+    if (out_valid) seen.push_back('{out_data, ring_edge - 1});
+    if (in_valid && !u_ring.in_valid_q) frame_edge <= ring_edge;
+    ring_edge <= ring_edge + 1;
+  end
+
+  always @(posedge req) requests++;
+
+  // DATA PATH END
+  // The acknowledge rises a set number of cycles after the edge that raised
+  // the request, also when the node has withdrawn it by then, and falls a set
+  // number of cycles after the request falls.
+  int ack_after = 3;
+  int ack_hold = 2;
+  bit ack_enable = 1'b1;
+  logic [31:0] register_value = 32'h0;
+  logic [15:0] last_addr;
+  logic [31:0] last_wdata;
+  logic last_write;
+
+  initial begin
+    forever begin
+      @(posedge req);
+      if (ack_enable) begin
+        repeat (ack_after) @(posedge clk);
+        #5;
+        last_addr = req_addr;
+        last_write = req_write;
+        last_wdata = req_wdata;
+        ack_unknown = req_addr == 16'h01FF;
+        ack_rdata = register_value;
+        if (req_write) register_value = req_wdata;
+        ack = 1'b1;
+        wait (!req);
+        repeat (ack_hold) @(posedge clk);
+        #5 ack = 1'b0;
+      end
+    end
+  end
+
+  // DRIVER
+  task automatic drive_frame(input logic [7:0] bytes[9], output int first_edge);
+    @(negedge clk);
+    first_edge = ring_edge;
+    foreach (bytes[i]) begin
+      in_data = bytes[i];
+      in_valid = 1'b1;
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    in_data = 8'h00;
+  endtask
+
+  function automatic void check(input bit ok, input string what);
+    if (!ok) begin
+      $display("ERROR %s (at %0t)", what, $time);
+      errors++;
+    end
+  endfunction
+
+  task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic [7:0] status);
+    logic [7:0] bytes[9];
+    int first;
+    bytes = '{8'h00, {7'h00, write}, addr[15:8], addr[7:0], wdata[31:24], wdata[23:16], wdata[15:8], wdata[7:0], 8'h00};
+    seen.delete();
+    drive_frame(bytes, first);
+    while (ring_edge < first + 21) @(negedge clk);
+    check(seen.size() == 9, "frame forwarded");
+    rdata = 32'h0;
+    status = 8'h00;
+    if (seen.size() == 9) begin
+      foreach (seen[i]) check(seen[i].launch == first + 10 + i, $sformatf("byte %0d timing", i));
+      rdata = {seen[4].data, seen[5].data, seen[6].data, seen[7].data};
+      status = seen[8].data;
+    end
+  endtask
+
+  logic [31:0] rdata;
+  logic [7:0] status;
+
+  initial begin
+    #100;
+    rst_n = 1'b1;
+    dsp_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // request timing: a read rises after byte 3, a write after byte 7
+    register_value = 32'h0BAD_CAFE;
+    fork
+      access(1'b0, 16'h0123, 32'h0, rdata, status);
+      begin
+        @(posedge req);
+        #1 check(ring_edge - 1 == frame_edge + 4, "read request raised at c+4");
+      end
+    join
+    check(status == 8'h01 && rdata == 32'h0BAD_CAFE, "read returns the acknowledged word");
+    check(last_addr == 16'h0123 && !last_write, "read request fields");
+    access(1'b1, 16'h0456, 32'h1357_9BDF, rdata, status);
+    check(status == 8'h01 && last_addr == 16'h0456 && last_write && last_wdata == 32'h1357_9BDF, "write request fields");
+    check(rdata == 32'h1357_9BDF, "write data passes");
+
+    // read deadline: the synchronized acknowledge must be high by c+13
+    for (int after = 5; after <= 8; after++) begin
+      ack_after = after;
+      register_value = 32'h1111_0000 + 32'(after);
+      access(1'b0, 16'h0200, 32'hFFFF_FFFF, rdata, status);
+      if (after <= 7) check(status == 8'h01 && rdata == register_value, $sformatf("read, ack %0d cycles after the request", after));
+      else check(status == 8'h03 && rdata == 32'h0, $sformatf("read, ack %0d cycles after the request fails", after));
+      check(!req, "request low after the deadline");
+      repeat (3) @(negedge clk);
+    end
+
+    // write deadline at c+17
+    for (int after = 5; after <= 8; after++) begin
+      ack_after = after;
+      access(1'b1, 16'h0200, 32'h2222_0000 + 32'(after), rdata, status);
+      if (after <= 7) check(status == 8'h01, $sformatf("write, ack %0d cycles after the request", after));
+      else check(status == 8'h03, $sformatf("write, ack %0d cycles after the request fails", after));
+      repeat (3) @(negedge clk);
+    end
+
+    // unknown data path address
+    ack_after = 3;
+    register_value = 32'h5555_5555;
+    access(1'b0, 16'h01FF, 32'h0, rdata, status);
+    check(status == 8'h05 && rdata == 32'h0, "unknown address reads zero with bit 2");
+
+    // a late acknowledge delays the next request, and the wait counts against its frame
+    ack_after = 12;
+    ack_hold = 20;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h03, "late acknowledge fails the read");
+    ack_after = 3;
+    ack_hold = 2;
+    requests = 0;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h03 && requests == 0, "no request while the previous acknowledge is high");
+    repeat (10) @(negedge clk);
+    ack_after = 10;
+    ack_hold = 8;
+    access(1'b1, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h03, "late acknowledge fails the write");
+    ack_after = 1;
+    ack_hold = 2;
+    requests = 0;
+    register_value = 32'h7777_7777;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && requests == 1 && rdata == 32'h7777_7777, "request waits for the acknowledge to fall");
+
+    // data path in reset: no request, failed access, status bit 0 of RING_STATUS
+    dsp_rst_n = 1'b0;
+    requests = 0;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h03 && requests == 0, "read fails while the data path is in reset");
+    access(1'b1, A_CLOCK_SELECT, 32'h1, rdata, status);
+    check(status == 8'h03 && !clock_select, "local write fails while the data path is in reset");
+    access(1'b0, A_RING_STATUS, 32'h0, rdata, status);
+    check(status == 8'h01 && rdata == 32'h1, "RING_STATUS shows the data path reset");
+
+    // reset entering while the request is up
+    dsp_rst_n = 1'b1;
+    ack_enable = 1'b0;
+    fork
+      access(1'b1, 16'h0200, 32'h0, rdata, status);
+      begin
+        @(posedge req);
+        repeat (2) @(posedge clk);
+        #3 dsp_rst_n = 1'b0;
+        @(posedge clk);
+        #1 check(!req, "request withdrawn at the first edge of the data path reset");
+      end
+    join
+    check(status == 8'h03, "write fails when the data path enters reset");
+    dsp_rst_n = 1'b1;
+    ack_enable = 1'b1;
+    repeat (2) @(negedge clk);
+    access(1'b1, A_CLOCK_SELECT, 32'h1, rdata, status);
+    check(status == 8'h01 && clock_select, "local write after the data path reset");
+
+    if (errors == 0) $display("node_tb PASS");
+    else $fatal(1, "node_tb FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule

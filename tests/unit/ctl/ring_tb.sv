@@ -1,0 +1,496 @@
+// Testbench for the ring node, ring registers and data path settings with their clocks and resets.
+`timescale 1ns / 1ps
+
+module ring_tb;
+  import gesso_pkg::*;
+
+  // CLOCKS
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_ring = 1'b0;
+  logic clk_a_run = 1'b1;
+
+  always #20.0 clk_ring = ~clk_ring;
+  always #6.25 clk_b = ~clk_b;
+
+  initial begin
+    forever begin
+      #4.545;
+      if (clk_a_run) clk_a = ~clk_a;
+    end
+  end
+
+  // RESETS
+  logic rst_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic clk_dsp;
+  logic rst_dsp_n;
+  logic rst_node_n;
+  logic rst_set_n;
+  logic clock_select;
+
+  clock_mux u_clkmux_func (
+    .clk0    (clk_a),
+    .clk1    (clk_b),
+    .sel     (clock_select),
+    .rst_n   (rst_n),
+    .clk_out (clk_dsp)
+  );
+
+  reset_sync u_rst_dsp (.clk (clk_dsp), .rst_in_n (rst_n), .scan_mode (1'b0), .rst_out_n (rst_dsp_n));
+  reset_sync u_rst_node (.clk (clk_ring), .rst_in_n (rst_ring_n), .scan_mode (1'b0), .rst_out_n (rst_node_n));
+  reset_sync u_rst_set (.clk (clk_ring), .rst_in_n (rst_n), .scan_mode (1'b0), .rst_out_n (rst_set_n));
+
+  // RING
+  logic [7:0] ring_in_data = 8'h00;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic loc_we;
+  logic [15:0] loc_addr;
+  logic [31:0] loc_wdata;
+  logic [31:0] loc_rdata;
+  logic loc_hit;
+  logic xreq;
+  logic xreq_write;
+  logic [15:0] xreq_addr;
+  logic [31:0] xreq_wdata;
+  logic xack;
+  logic [31:0] xack_rdata;
+  logic xack_unknown;
+
+  ring_node u_ring (
+    .clk (clk_ring), .rst_n (rst_node_n), .dsp_rst_n (rst_set_n),
+    .in_data (ring_in_data), .in_valid (ring_in_valid),
+    .out_data (ring_out_data), .out_valid (ring_out_valid),
+    .loc_we (loc_we), .loc_addr (loc_addr), .loc_wdata (loc_wdata),
+    .loc_rdata (loc_rdata), .loc_hit (loc_hit),
+    .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
+    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown)
+  );
+
+  ring_regs u_ring_regs (
+    .clk (clk_ring), .rst_n (rst_set_n),
+    .we (loc_we), .addr (loc_addr), .wdata (loc_wdata),
+    .rdata (loc_rdata), .hit (loc_hit), .clock_select (clock_select)
+  );
+
+  // SETTINGS
+  logic dsp_select;
+  logic frame_start;
+  logic apply;
+  logic abandon;
+  logic swap_busy;
+  logic est_enable;
+  logic [7:0] est_frames;
+  logic [7:0] mon_offset;
+  logic [15:0] null_step;
+  logic [PICKUPS-1:0][7:0] delay_diff;
+  logic [PICKUPS-1:0][7:0] delay_sum;
+  logic [PICKUPS-1:0][WEIGHT_W-1:0] sum_weight;
+  logic [PICKUPS-1:0][WEIGHT_W-1:0] pick_weight;
+  logic [PICKUPS-1:0][7:0] frac_delay;
+  logic [BANDS-1:0][GAIN_W-1:0] band_gain;
+  logic [BANDS-1:0][PHASE_W-1:0] target_phase;
+  logic [PICKUPS-1:0][BANDS-1:0][PHASE_W-1:0] band_phase;
+  logic [BANDS-1:0][31:0] band_null;
+  logic recompute_req;
+  logic recompute_ack;
+  logic taps_ready;
+  logic upd_we;
+  logic [4:0] upd_sel;
+  logic [31:0] upd_data;
+  logic upd_busy;
+  logic [15:0] update_count;
+  logic [FILTERS-1:0][BANDS-1:0][31:0] taps_active;
+
+  always_comb begin
+    for (int f = 0; f < FILTERS; f++) begin
+      for (int n = 0; n < BANDS; n++) taps_active[f][n] = 32'hA000_0000 | 32'(16 * f + n);
+    end
+  end
+
+  sync_bit u_sel_sync (.clk (clk_dsp), .rst_n (rst_dsp_n), .d (clock_select), .q (dsp_select));
+
+  dsp_settings u_set (
+    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
+    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown),
+    .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon),
+    .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
+    .mon_offset (mon_offset), .null_step (null_step), .delay_diff (delay_diff),
+    .delay_sum (delay_sum), .sum_weight (sum_weight), .pick_weight (pick_weight),
+    .frac_delay (frac_delay), .band_gain (band_gain), .target_phase (target_phase),
+    .band_phase (band_phase), .band_null (band_null),
+    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .taps_ready (taps_ready),
+    .upd_we (upd_we), .upd_sel (upd_sel), .upd_data (upd_data), .taps_active (taps_active),
+    .est_kind (3'd5), .est_count (8'h42), .est_busy (1'b0), .upd_busy (upd_busy),
+    .update_count (update_count)
+  );
+
+  updater_model u_upd (
+    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .swap_busy (swap_busy),
+    .measure (1'b0), .measure_sel (5'd0), .measure_data (32'h0),
+    .upd_we (upd_we), .upd_sel (upd_sel), .upd_data (upd_data),
+    .taps_ready (taps_ready), .busy (upd_busy), .update_count (update_count)
+  );
+
+  // RING MONITOR
+  // Each output byte is logged with the edge that launched it.
+  typedef struct {
+    logic [7:0] data;
+    int launch;
+  } out_byte_t;
+
+  int ring_edge = 0;
+  out_byte_t seen[$];
+  int errors = 0;
+  int abandons = 0;
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid) seen.push_back('{ring_out_data, ring_edge - 1});
+    ring_edge <= ring_edge + 1;
+  end
+
+  always @(posedge clk_dsp) begin
+    if (abandon) abandons <= abandons + 1;
+  end
+
+  // The request fields must hold while the request is high.
+  logic [48:0] held_request;
+  logic req_last = 1'b0;
+
+  always @(posedge clk_ring) begin
+    if (xreq && req_last && held_request != {xreq_write, xreq_addr, xreq_wdata}) begin
+      $display("ERROR request fields changed while the request was high");
+      errors++;
+    end
+    held_request <= {xreq_write, xreq_addr, xreq_wdata};
+    req_last <= xreq;
+  end
+
+  // DRIVER
+  // Drives a run of bytes on consecutive cycles and returns the edge that samples the first.
+  task automatic drive_run(input logic [7:0] bytes[], output int first_edge);
+    @(negedge clk_ring);
+    first_edge = ring_edge;
+    foreach (bytes[i]) begin
+      ring_in_data = bytes[i];
+      ring_in_valid = 1'b1;
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk_ring);
+  endtask
+
+  function automatic void check(input bit ok, input string what);
+    if (!ok) begin
+      $display("ERROR %s (at %0t)", what, $time);
+      errors++;
+    end
+  endfunction
+
+  // Sends one frame, collects what the node forwards and checks its timing.
+  task automatic frame(input logic [7:0] hop, input logic [7:0] command, input logic [15:0] addr,
+                       input logic [31:0] data, input logic [7:0] status,
+                       output logic [7:0] result[9], output bit forwarded);
+    logic [7:0] bytes[];
+    int first;
+    bytes = new[9];
+    bytes = '{hop, command, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0], status};
+    seen.delete();
+    drive_run(bytes, first);
+    while (ring_edge < first + 21) @(negedge clk_ring);
+    forwarded = seen.size() == 9;
+    foreach (result[i]) result[i] = 8'h00;
+    if (forwarded) begin
+      foreach (result[i]) begin
+        result[i] = seen[i].data;
+        check(seen[i].launch == first + 10 + i, $sformatf("byte %0d launched at c+%0d", i, seen[i].launch - first));
+      end
+    end
+  endtask
+
+  task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic [7:0] status);
+    logic [7:0] result[9];
+    bit forwarded;
+    frame(8'h00, {7'h55, write}, addr, wdata, 8'h00, result, forwarded);
+    check(forwarded, $sformatf("frame to %h forwarded", addr));
+    check(result[0] == 8'hFF, "hop count 0 leaves as 255");
+    check(result[1] == {7'h55, write}, "command byte unchanged");
+    check({result[2], result[3]} == addr, "address unchanged");
+    rdata = {result[4], result[5], result[6], result[7]};
+    status = result[8];
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] data, input logic [7:0] status);
+    logic [31:0] rdata;
+    logic [7:0] got;
+    access(1'b0, addr, 32'hDEAD_BEEF, rdata, got);
+    check(got == status, $sformatf("read %h status %h, expected %h", addr, got, status));
+    check(rdata == data, $sformatf("read %h data %h, expected %h", addr, rdata, data));
+  endtask
+
+  task automatic expect_write(input logic [15:0] addr, input logic [31:0] data, input logic [7:0] status);
+    logic [31:0] rdata;
+    logic [7:0] got;
+    access(1'b1, addr, data, rdata, got);
+    check(got == status, $sformatf("write %h status %h, expected %h", addr, got, status));
+    check(rdata == data, $sformatf("write %h data bytes changed to %h", addr, rdata));
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] rdata;
+    logic [7:0] status;
+    for (int tries = 0; tries < 200; tries++) begin
+      access(1'b0, A_COMMIT, 32'h0, rdata, status);
+      if (rdata[0] == 1'b0) return;
+    end
+    check(1'b0, "commit completes");
+  endtask
+
+  // TESTS
+  localparam logic [7:0] DONE = 8'h01;
+  localparam logic [7:0] FAILED = 8'h03;
+  localparam logic [7:0] UNKNOWN = 8'h05;
+
+  logic [31:0] rdata;
+  logic [31:0] commit_word;
+  logic [7:0] status;
+  logic [7:0] result[9];
+  bit forwarded;
+  int first;
+  logic [7:0] bytes[];
+
+  initial begin
+    #200;
+    rst_n = 1'b1;
+    rst_ring_n = 1'b1;
+    idle(5);
+
+    // local registers
+    expect_read(A_ID, ID_VALUE, DONE);
+    expect_read(A_RING_STATUS, 32'h0, DONE);
+    expect_read(A_CLOCK_SELECT, 32'h0, DONE);
+    expect_write(A_ID, 32'h1234_5678, UNKNOWN);
+    expect_read(A_ID, ID_VALUE, DONE);
+    expect_write(A_RING_STATUS, 32'h0000_FF00, UNKNOWN);
+    expect_read(16'h0003, 32'h0, UNKNOWN);
+    expect_write(16'h00FF, 32'h1, UNKNOWN);
+
+    // forwarding
+    frame(8'h03, 8'hA4, 16'h0100, 32'h1122_3344, 8'hF8, result, forwarded);
+    check(forwarded, "hop 3 forwarded");
+    check(result[0] == 8'h02, "hop 3 leaves as 2");
+    check(result[1] == 8'hA4 && {result[2], result[3]} == 16'h0100, "header passes");
+    check({result[4], result[5], result[6], result[7]} == 32'h1122_3344, "data passes");
+    check(result[8] == 8'hF8, "status passes");
+    frame(8'h01, 8'hA5, A_CLOCK_SELECT, 32'h1, 8'h00, result, forwarded);
+    check(result[8] == 8'h00, "hop 1 write not executed");
+    expect_read(A_CLOCK_SELECT, 32'h0, DONE);
+    frame(8'h00, 8'hFE, A_ID, 32'h0, 8'hF8, result, forwarded);
+    check(result[8] == 8'hF9, "status bits 7 to 3 pass on an executed frame");
+
+    // data path registers
+    expect_write(A_CONTROL, 32'hFFFF_FFFF, DONE);
+    check(est_enable == 1'b1, "CONTROL bit 0 drives est_enable");
+    expect_read(A_CONTROL, 32'h1, DONE);
+    expect_read(A_EST_STATUS, {update_count, 8'h42, 8'h05}, DONE);
+    expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+    expect_read(A_TAP_BASE + 16'd3, 32'h0, UNKNOWN);
+    expect_read(A_TAP_BASE + 16'd20, 32'h0, UNKNOWN);
+    expect_write(A_FRAME, 32'h0, UNKNOWN);
+    expect_write(A_TAP_BASE, 32'h0, UNKNOWN);
+    expect_read(16'h0107, 32'h0, UNKNOWN);
+    expect_read(A_PICKUP_BASE + 16'h1B, 32'h0, UNKNOWN);
+
+    // committed setting through the ring
+    expect_write(A_PICKUP_BASE + 16'h10, 32'hFFFF_FF23, DONE);
+    expect_read(A_PICKUP_BASE + 16'h10, 32'h0, DONE);
+    expect_write(A_MON_OFFSET, 32'h0000_0107, DONE);
+    expect_write(A_COMMIT, 32'h1, DONE);
+    access(1'b0, A_PICKUP_BASE + 16'h10, 32'h0, rdata, status);
+    access(1'b0, A_COMMIT, 32'h0, commit_word, status);
+    check(commit_word[0] == 1'b0 || rdata == 32'h0, "committed setting reads its old value until the set is active");
+    wait_commit_done();
+    expect_read(A_PICKUP_BASE + 16'h10, 32'h23, DONE);
+    expect_read(A_MON_OFFSET, 32'h07, DONE);
+    check(delay_diff[1] == 8'h23 && mon_offset == 8'h07, "set reaches the data path");
+    check(abandons == 1, "delay change abandons the kind once");
+
+    // data path held in reset
+    rst_n = 1'b0;
+    idle(2);
+    expect_read(A_RING_STATUS, 32'h1, DONE);
+    expect_read(A_CONTROL, 32'h0, FAILED);
+    expect_write(A_CONTROL, 32'h1, FAILED);
+    expect_write(A_CLOCK_SELECT, 32'h1, FAILED);
+    expect_read(A_CLOCK_SELECT, 32'h0, DONE);
+    check(xreq == 1'b0, "no request while the data path is in reset");
+
+    // first access after the data path reset, at every release offset
+    for (int offset = 0; offset < 8; offset++) begin
+      rst_n = 1'b0;
+      idle(4);
+      fork
+        begin
+          idle(offset);
+          rst_n = 1'b1;
+        end
+        access(1'b1, A_CONTROL, 32'h1, rdata, status);
+      join
+      check(status == DONE || status == FAILED, $sformatf("write at release offset %0d status %h", offset, status));
+      expect_read(A_CONTROL, {31'h0, status == DONE}, DONE);
+    end
+    expect_read(A_PICKUP_BASE + 16'h10, 32'h0, DONE);
+
+    // clock stopped
+    expect_write(A_CONTROL, 32'h1, DONE);
+    clk_a_run = 1'b0;
+    expect_read(A_CONTROL, 32'h0, FAILED);
+    expect_write(A_CONTROL, 32'h0, FAILED);
+    check(xreq == 1'b0, "request withdrawn after the deadline");
+    clk_a_run = 1'b1;
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    // clock stopped with the request already in the synchronizer
+    fork
+      access(1'b1, A_CONTROL, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        #10;
+        clk_a_run = 1'b0;
+      end
+    join
+    check(status == FAILED, "write with the clock stopped fails");
+    idle(3);
+    clk_a_run = 1'b1;
+    idle(3);
+    access(1'b0, A_CONTROL, 32'h0, rdata, status);
+    check(status == DONE, "read after the clock resumes");
+    expect_read(A_CONTROL, rdata, DONE);
+    expect_write(A_CONTROL, 32'h1, DONE);
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    // clock switch
+    abandons = 0;
+    expect_write(A_CLOCK_SELECT, 32'h1, DONE);
+    expect_read(A_CLOCK_SELECT, 32'h1, DONE);
+    expect_read(A_CONTROL, 32'h1, DONE);
+    check(u_clkmux_func.leg1_enable && !u_clkmux_func.leg0_enable, "clk_dsp runs on clk_b");
+    check(abandons == 1, "clock switch abandons the kind");
+    expect_write(A_CLOCK_SELECT, 32'h0, DONE);
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    // ring reset alone in mid-frame
+    bytes = new[9];
+    bytes = '{8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    seen.delete();
+    fork
+      drive_run(bytes, first);
+      begin
+        idle(4);
+        rst_ring_n = 1'b0;
+        idle(6);
+        rst_ring_n = 1'b1;
+      end
+    join
+    idle(20);
+    check(seen.size() == 0, "frame cut by the ring reset is dropped");
+    check(est_enable == 1'b1 && clock_select == 1'b0, "ring reset keeps settings");
+
+    // byte 0 at the second edge after release is too early, at the third it is taken
+    for (int release_edge = 2; release_edge <= 3; release_edge++) begin
+      rst_ring_n = 1'b0;
+      idle(4);
+      @(posedge clk_ring);
+      #5 rst_ring_n = 1'b1;
+      repeat (release_edge - 1) @(posedge clk_ring);
+      frame(8'h00, 8'h00, A_CONTROL, 32'h0, 8'h00, result, forwarded);
+      if (release_edge == 2) begin
+        check(!forwarded, "frame at the second edge after the ring reset dropped");
+        expect_read(A_RING_STATUS, 32'h0000_0100, DONE);
+      end else begin
+        check(forwarded, "frame at the third edge after the ring reset taken");
+        check({result[4], result[5], result[6], result[7]} == 32'h1 && result[8] == DONE,
+              "first read after the ring reset");
+        expect_read(A_RING_STATUS, 32'h0, DONE);
+      end
+    end
+
+    // ring reset with a read in flight, then an access at once
+    bytes = new[9];
+    bytes = '{8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    seen.delete();
+    fork
+      drive_run(bytes, first);
+      begin
+        @(posedge xreq);
+        #1 rst_ring_n = 1'b0;
+        idle(4);
+        rst_ring_n = 1'b1;
+      end
+    join
+    check(seen.size() == 0 && xreq == 1'b0, "read cut by the ring reset is dropped");
+    repeat (2) @(posedge clk_ring);
+    frame(8'h00, 8'h00, A_CONTROL, 32'h0, 8'h00, result, forwarded);
+    check(forwarded && {result[4], result[5], result[6], result[7]} == 32'h1 && result[8] == DONE,
+          "read right after the ring reset");
+    expect_write(A_PICKUP_BASE, 32'h11, DONE);
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    // dropped frames
+    bytes = new[5];
+    bytes = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    seen.delete();
+    drive_run(bytes, first);
+    idle(25);
+    check(seen.size() == 0, "short run dropped");
+    bytes = new[10];
+    bytes = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    drive_run(bytes, first);
+    idle(25);
+    check(seen.size() == 0, "long run dropped");
+    expect_read(A_CLOCK_SELECT, 32'h0, DONE);
+    expect_read(A_RING_STATUS, 32'h0000_0200, DONE);
+
+    // frame spacing, 19 cycles dropped and 20 accepted
+    bytes = new[9];
+    bytes = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    seen.delete();
+    drive_run(bytes, first);
+    idle(9);
+    drive_run(bytes, first);
+    idle(25);
+    check(seen.size() == 9, "frame 19 cycles after the previous one dropped");
+    seen.delete();
+    drive_run(bytes, first);
+    idle(10);
+    drive_run(bytes, first);
+    idle(25);
+    check(seen.size() == 18, "frame 20 cycles after the previous one accepted");
+    expect_read(A_RING_STATUS, 32'h0000_0300, DONE);
+
+    // saturating drop count
+    bytes = new[2];
+    bytes = '{8'h00, 8'h00};
+    for (int i = 0; i < 260; i++) begin
+      drive_run(bytes, first);
+      idle(1);
+    end
+    idle(25);
+    expect_read(A_RING_STATUS, 32'h0000_FF00, DONE);
+
+    if (errors == 0) $display("ring_tb PASS");
+    else $fatal(1, "ring_tb FAIL with %0d errors", errors);
+    $finish;
+  end
+
+
+endmodule
