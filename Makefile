@@ -1,0 +1,128 @@
+include tools/tools.mk
+
+DESIGN := gesso_tcc
+PLATFORM := sky130hd
+BUILD ?= build/flow
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+
+SYNTH_DIR := $(BUILD)/synth
+RUNTIME_DIR := $(BUILD)/runtime
+FLOW_WORK := $(BUILD)/orfs
+RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+RTL := rtl/gesso_pkg.sv $(filter-out rtl/gesso_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := func_a func_b shift
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
+SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
+FLOORPLAN_HOOKS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  GESSO_BUILD=$(abspath $(BUILD)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan place cts route final pictures timing early clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs differs from the one it holds, so
+# a stage is redone when the content of its inputs changes, never for a newer date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# RUN-TIME VIEWS OF THE SRAM
+# Every input gets an antenna gate area, which the kit's LEF lacks.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The 0.04 ns transition limit at the inputs is dropped here and held by the SDC instead.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# SYNTHESIS
+$(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEF) $(SRAM_LIB),$(SYNTH_COMMAND) $(THREADS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_SLOW_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib SYNTH_SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	SYNTH_SRAM_LEF=$(SRAM_LEF) \
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -5 $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+# Includes scan replacement, macros, pins, taps and the power grid.
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_HOOKS) $(SRAM_LEF) $(SRAM_LIB),$(OPENROAD_EXE))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# Includes the scan stitch after a first global placement.
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(STAMPS)/floorplan $(PLACE_HOOKS),$(OPENROAD_EXE))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-place
+	DESIGN_DB=$(RESULTS)/3_place.odb DESIGN_DEF=$(RESULTS)/3_place.def \
+	$(OPENROAD_EXE) -exit -no_splash flow/write_def.tcl > $(RESULTS)/3_place_def.log 2>&1
+
+place: $(RESULTS)/3_place.odb
+
+# Setup and hold of the placed layout in each sign-off mode, at both corners.
+timing: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  DESIGN_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/$$mode.sdc GESSO_BUILD=$(abspath $(BUILD)) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_mode_timing.tcl > $(REPORTS)/place_$$mode.txt 2>&1; \
+	  grep -E '^(mode|worst slack|tns)' $(REPORTS)/place_$$mode.txt; \
+	done
+
+# Constraints and taps of the placed layout, once sign-off is configured.
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+
+# LATER STAGES
+cts route final:
+	@echo "$@: the flow stops at placement for now"; exit 1
+
+# PICTURES
+pictures: $(REPORTS)/placed.png
+
+$(REPORTS)/placed.png: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(RESULTS)/3_place.def PICTURE=$(abspath $@) SRAM_LEF=$(SRAM_LEF) \
+	openroad -exit -no_splash scripts/flow_picture.tcl > $(REPORTS)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/runtime

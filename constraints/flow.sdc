@@ -1,0 +1,16 @@
+# Layout timing in setting A, the fastest clock. scan_en is left free, so the shift paths are
+# timed on the clk_a tree and get hold repair in the layout. Setting B, the shift mode with
+# its reset bypass, and the case analysis on scan_en are left to sign-off.
+set dsp_clock clk_a
+source constraints/clocks.sdc
+
+# MODE
+set_case_analysis 0 [get_ports scan_mode] ;# function mode: scan multiplexer on its function leg, reset synchronizers in use
+set_case_analysis 1 [get_pins u_clkmux_func/u_join/A1] ;# setting A: leg 0 passes clk_a (the select synchronizer stops a port constant)
+set_case_analysis 0 [get_pins u_clkmux_func/u_join/B1] ;# setting A: leg 1 (clk_b) is off
+set_case_analysis 1 [get_pins u_clkmux_scan/u_join/A1] ;# function mode: leg 0 passes the function clock to the data path
+set_case_analysis 0 [get_pins u_clkmux_scan/u_join/B1] ;# function mode: leg 1 (clk_scan) is off
+
+source constraints/ports.sdc
+source constraints/crossings.sdc
+source constraints/margins.sdc

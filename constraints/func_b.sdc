@@ -1,0 +1,14 @@
+set dsp_clock clk_b
+source constraints/clocks.sdc
+
+# MODE
+set_case_analysis 0 [get_ports scan_mode] ;# function mode: scan multiplexer on its function leg, reset synchronizers in use
+set_case_analysis 0 [get_ports scan_en] ;# function mode: scan flip-flops take their data input, clock gates follow their enables
+set_case_analysis 0 [get_pins u_clkmux_func/u_join/A1] ;# setting B: leg 0 (clk_a) is off (the select synchronizer stops a port constant)
+set_case_analysis 1 [get_pins u_clkmux_func/u_join/B1] ;# setting B: leg 1 passes clk_b
+set_case_analysis 1 [get_pins u_clkmux_scan/u_join/A1] ;# function mode: leg 0 passes the function clock to the data path
+set_case_analysis 0 [get_pins u_clkmux_scan/u_join/B1] ;# function mode: leg 1 (clk_scan) is off
+
+source constraints/ports.sdc
+source constraints/crossings.sdc
+source constraints/margins.sdc

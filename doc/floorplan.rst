@@ -1,0 +1,284 @@
+Floorplan
+=========
+
+gesso_tcc is laid out along its data flow, west to east, as one flat level. The clocks,
+resets, ring and scan enter at the west edge, the plates of each pickup enter at the south
+edge under that pickup's slice, and the kicker leaves at the north edge in the middle of
+the length. Each pickup slice holds one column of two delay SRAMs with the pickup's logic
+beside it, and the centre slice holds the four estimator SRAMs with the estimator, updater,
+sum filter and combiner between them.
+
+The numbers below come from the synthesis of the complete RTL (80,709 cells, 12,562
+registers) and from the placement made from it.
+
+Outline
+-------
+
+We size the core so that cells, taps and macros fill 56% of it after placement. The area
+at placement is the synthesized cell area plus what the layout adds before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - synthesized cells
+     - 813,513
+     - synthesis at ss, 80,709 cells
+   * - synthesis buffers dropped
+     - -5,921
+     - placement buffers again by real wires
+   * - scan flip-flops
+     - 78,539
+     - 12,554 flip-flops at 6.26 um2 more each
+   * - taps
+     - 57,029
+     - 45,580 tap cells, every 14 um in every row
+   * - placement repair and port buffers
+     - 116,568
+     - 14,972 buffers, 2,466 resized cells, the scan_en tree
+   * - SRAMs
+     - 2,288,551
+     - 12 macros of 479.78 x 397.5 um
+   * - total
+     - 3,348,279
+     -
+
+At 56% that needs a core of 5.98 mm2. The outline is 4:1 with 25 um between die and core
+on every side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 5,000 x 1,250 um (6.25 mm2, within the 7 mm2 limit)
+   * - core, after snapping to rows
+     - (25.3, 27.2) to (4,974.9, 1,224.0) um, 5.92 mm2, 440 rows
+   * - utilization at placement
+     - 56.5%
+
+The first placement of this outline kept 38,000 buffers from timing-driven placement on
+paths that miss the clock by up to 3.7 ns, and reached 60%. The flow now keeps none of
+those trial repairs (see Placement), and the 56% above holds only while timing repair after
+the clock tree adds no more than the usual 7 to 10 points.
+
+Slices
+------
+
+The slice widths follow the cell area of the units in each slice, with the SRAM columns
+set first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - x (um)
+     - Units
+     - Cell area (um2)
+     - Density of free rows
+   * - west strip
+     - 25 to 175
+     - u_ring, u_ring_regs, both clock multiplexers, reset synchronizers, u_sel_sync
+     - 8,556
+     - 5%
+   * - pickup 0
+     - 175 to 905
+     - u_cap_p0, u_dly_d0, u_dly_s0, u_fir_d0
+     - 98,859
+     - 22%
+   * - pickup 1
+     - 905 to 1,635
+     - the same for pickup 1
+     - 98,771
+     - 22%
+   * - centre
+     - 1,635 to 3,415
+     - u_est, u_upd, u_fir_s, u_comb, u_set, both clock gates, u_sumw
+     - 402,553
+     - 32%
+   * - pickup 2
+     - 3,415 to 4,145
+     - the same for pickup 2, mirrored
+     - 98,826
+     - 22%
+   * - pickup 3
+     - 4,145 to 4,875
+     - the same for pickup 3, mirrored
+     - 98,788
+     - 22%
+   * - east strip
+     - 4,875 to 4,975
+     - u_cap_mon
+     - 2,252
+     - 2%
+
+The density counts the synthesized area with 10% for scan, over the rows left beside the
+macros, channels and halos. Every slice stays well under 60%, so the clock tree and repair
+have room. The widths are set in ``flow/config.mk`` (``FLOOR_SLICES``).
+
+SRAM columns
+------------
+
+Each column stacks two macros with a gap of at least 60 um. The lower macro faces its
+write port (din0, wmask0, clk0) south and the upper one, mirrored in y, faces its write
+port north, so both read ports (dout1) face the gap. Columns on the west side of their
+slice (pickups 0 and 1, and the first estimator column) keep the read address pins towards
+the logic east of them. Columns on the east side (pickups 2 and 3, and the second
+estimator column) are also mirrored in x, so that those pins face west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Lower macro, y = 196.7 um
+     - Upper macro, y = 659.0 um
+   * - pickup 0
+     - 205.0
+     - u_dly_s0/u_sram/u_macro, R0
+     - u_dly_d0/u_sram/u_macro, MX
+   * - pickup 1
+     - 935.0
+     - u_dly_s1/u_sram/u_macro, R0
+     - u_dly_d1/u_sram/u_macro, MX
+   * - estimator, west
+     - 1,665.0
+     - u_est/u_snap0/u_macro, R0
+     - u_est/u_snap1/u_macro, MX
+   * - estimator, east
+     - 2,905.22
+     - u_est/u_acc_re/u_macro, MY
+     - u_est/u_acc_im/u_macro, R180
+   * - pickup 2
+     - 3,635.22
+     - u_dly_s2/u_sram/u_macro, MY
+     - u_dly_d2/u_sram/u_macro, R180
+   * - pickup 3
+     - 4,365.22
+     - u_dly_s3/u_sram/u_macro, MY
+     - u_dly_d3/u_sram/u_macro, R180
+
+The column is centred in the core height. The lower top edge is then moved to the nearest
+point 0.8 um above a multiple of 6.9 um (594.2 um), where SRAM columns were seen to route,
+and the upper top edge to the next such point that keeps the gap at 60 um or more
+(1,056.5 um). The gap is 64.8 um. All positions lie on the 5 nm manufacturing grid.
+
+Rows are cut 10 um around every macro (the halo). Soft placement blockages cover the read
+gap and a channel of 30 um on each side of every column, so that the placer leaves them to
+control wiring and to repair buffers. The strips south and north of the columns (about
+170 um each) hold full rows, so no row shorter than 14 um is left beside a macro; the
+macros are not flush with the core edge because their write ports must face these strips.
+
+SRAM pin map
+------------
+
+Control pins do not follow the data pins, which is why both side channels stay clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of the macro (R0)
+     - Pins
+     - Layer
+   * - bottom (south in R0)
+     - din0[31:0], wmask0[3:0], addr0[0], clk0, addr1[7:4], dout0 (unused)
+     - met4
+   * - top
+     - dout1[31:0], addr1[0], clk1
+     - met4
+   * - left
+     - addr0[7:1], csb0, web0
+     - met3
+   * - right
+     - addr1[3:1], csb1
+     - met3
+   * - supply
+     - vccd1 and vssd1 rings, upright bars on met4 at both sides
+     - met3, met4
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - south
+     - dig_p0_*, dig_p1_*, dig_p2_*, dig_p3_*, dig_m_* (210)
+     - each pickup spread evenly under its own slice, the monitor under the east strip;
+       within a pickup a_i, a_q, a_valid, b_i, b_q, b_valid, west to east; met2
+   * - north
+     - kick_i, kick_q, kick_valid (25)
+     - 10 um apart, centred on x = 2,500 um; met2
+   * - west
+     - scan_in and scan_out by chain, scan_mode, scan_en, ring_in_*, rst_ring_n, clk_ring,
+       clk_scan, clk_a, clk_b, rst_n, ring_out_* (42)
+     - 8 um apart, south to north in that order, centred on the core's mid-height so that
+       the clocks arrive beside the clock multiplexers; met3
+
+Power grid
+----------
+
+The grid has met1 rails along the rows, met4 straps upright (1.6 um wide, 27.14 um pitch)
+and met5 straps level (1.6 um wide, 27.2 um pitch). The met5 straps are the block's supply
+pins, and they pass over the macros and drop onto the upright met4 bars of each SRAM's
+ring. Signals route on met1 to met4.
+
+Scan
+----
+
+Every flip-flop but the eight clock multiplexer enables is swapped for the scan flip-flop
+of the same kind and size right after the floorplan, under the same name. The chains are
+stitched after a first global placement:
+
+- chain 7 holds the 197 clk_ring flip-flops, and chains 0 to 6 the others, which run on
+  clk_dsp;
+- the clk_dsp flip-flops are split by height into seven bands of equal count, chain 0 at
+  the south;
+- a chain runs east through the upper half of its band and back west through the lower
+  half, so that both its ends lie near the west edge;
+- a chain never ends on a flip-flop whose output feeds only the D input of another one
+  (the first stage of a synchronizer), nor on one that drives a port.
+
+scan_en gets a tree of its own after global placement: one buf_8 for each 400 um of length
+and one buf_4 for each group of 32 loads, which repair then sizes.
+
+Placement
+---------
+
+Placement is timing driven, at a target density of 0.55, but keeps none of the buffers that
+its trial repairs insert; timing repair comes after the clock tree. The slices are not
+enforced yet. Regions were tried, but the placer closes every region to all cells outside
+it, and port and repair buffers join none, so no rows were left for them. Placed
+by their wires alone, the four identical filters do not stay in their own slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Slice (x, um)
+     - Mean x of its cells (um)
+   * - u_fir_d0
+     - 175 to 905
+     - 1,377
+   * - u_fir_d1
+     - 905 to 1,635
+     - 2,284
+   * - u_fir_d2
+     - 3,415 to 4,145
+     - 2,276
+   * - u_fir_d3
+     - 4,145 to 4,875
+     - 1,356
+   * - u_ring
+     - 25 to 175
+     - 2,397
+
+The captures and delay lines stay near their pins and columns. Holding each unit to its
+slice (a seeded first placement, or regions with room left for buffers) is the next step of
+the floorplan, and the slice densities above are the targets for it.
