@@ -23,29 +23,27 @@ module channel_fir
   localparam int OUT_W = IN_W + TAP_W + 2;
 
   // TAP BANKS
-  // Shadow writes go to the bank not in use. The sample with the mark is the
-  // first one multiplied by the other bank.
-  logic [BANDS-1:0][31:0] bank0;
-  logic [BANDS-1:0][31:0] bank1;
-  logic active;                    // 1 when bank1 is in use
-  logic use_bank1;
-  logic [BANDS-1:0][31:0] taps;
+  // The mark comes one cycle before the first sample of the new set and swaps
+  // the banks, so the multipliers read the current taps with no select in
+  // front of them. A shadow write in the cycle of the mark lands in the new
+  // shadow bank.
+  logic [BANDS-1:0][31:0] current;
+  logic [BANDS-1:0][31:0] shadow;
 
-  assign use_bank1 = active ^ in_mark;
-  assign taps = use_bank1 ? bank1 : bank0;
-  assign taps_active = active ? bank1 : bank0;
+  assign taps_active = current;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank0 <= '0;
-      bank1 <= '0;
-      active <= 1'b0;
+      current <= '0;
+      shadow <= '0;
     end else begin
-      for (int n = 0; n < BANDS; n++) begin
-        if (tap_we && tap_index == 2'(n) && !active) bank1[n] <= tap_data;
-        if (tap_we && tap_index == 2'(n) && active) bank0[n] <= tap_data;
+      if (in_mark) begin
+        current <= shadow;
+        shadow <= current;
       end
-      active <= use_bank1;
+      for (int n = 0; n < BANDS; n++) begin
+        if (tap_we && tap_index == 2'(n)) shadow[n] <= tap_data;
+      end
     end
   end
 
@@ -80,30 +78,32 @@ module channel_fir
   assign window_valid = {past_valid, in_valid};
 
   // COMPLEX PRODUCTS
+  // The tap is the operand that the multiplier splits and encodes, so the
+  // samples, which arrive late from the neighbouring unit, see less logic.
   logic [BANDS-1:0][PROD_W-1:0] real_real;
   logic [BANDS-1:0][PROD_W-1:0] imag_imag;
   logic [BANDS-1:0][PROD_W-1:0] real_imag;
   logic [BANDS-1:0][PROD_W-1:0] imag_real;
 
   for (genvar n = 0; n < BANDS; n++) begin : g_tap
-    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_rr (
+    pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_rr (
       .clk (clk), .rst_n (rst_n),
-      .a (window_i[n]), .b (taps[n][15:0]), .product (real_real[n])
+      .a (current[n][15:0]), .b (window_i[n]), .product (real_real[n])
     );
 
-    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ii (
+    pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ii (
       .clk (clk), .rst_n (rst_n),
-      .a (window_q[n]), .b (taps[n][31:16]), .product (imag_imag[n])
+      .a (current[n][31:16]), .b (window_q[n]), .product (imag_imag[n])
     );
 
-    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ri (
+    pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ri (
       .clk (clk), .rst_n (rst_n),
-      .a (window_i[n]), .b (taps[n][31:16]), .product (real_imag[n])
+      .a (current[n][31:16]), .b (window_i[n]), .product (real_imag[n])
     );
 
-    pipelined_multiplier #(.A_W (IN_W), .B_W (TAP_W)) u_mul_ir (
+    pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ir (
       .clk (clk), .rst_n (rst_n),
-      .a (window_q[n]), .b (taps[n][15:0]), .product (imag_real[n])
+      .a (current[n][15:0]), .b (window_q[n]), .product (imag_real[n])
     );
   end
 

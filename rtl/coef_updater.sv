@@ -85,6 +85,8 @@ module coef_updater
   logic measuring;
   logic [2:0] kind_taken;
   logic waiting;                 // operation of the current state launched
+  logic [1:0] settle;            // cycles spent in BAND_WRITE
+  logic count_update;
   logic [1:0] band;
   logic [2:0] filter;
   logic [1:0] tap;
@@ -97,13 +99,15 @@ module coef_updater
 
   // SHARED MULTIPLIER
   // Every product here has a real factor, so the complex multiplier takes a
-  // complex a and a real b.
+  // complex a and a real b. Each half gets its own copy of b to halve the
+  // load on its digit encoding.
   logic launch;
   logic [1:0] mult_pipe;
   logic product_valid;
   logic signed [23:0] mult_a_re;
   logic signed [23:0] mult_a_im;
   logic signed [23:0] mult_b;
+  logic signed [23:0] mult_b_copy;   // same value, for u_mult_im
   logic signed [47:0] product_re;
   logic signed [47:0] product_im;
 
@@ -112,7 +116,7 @@ module coef_updater
   );
 
   split_multiplier #(.A_W(24), .B_W(24), .SLICE_W(6)) u_mult_im (
-    .clk (clk), .a (mult_a_im), .b (mult_b), .product (product_im)
+    .clk (clk), .a (mult_a_im), .b (mult_b_copy), .product (product_im)
   );
 
   assign product_valid = mult_pipe[1];
@@ -153,7 +157,8 @@ module coef_updater
   // Words return two cycles after the read and are registered before the add.
   logic [8:0] read_count;
   logic [2:0] return_valid;
-  logic [2:0][1:0] return_band;
+  logic [1:0][1:0] return_band;
+  logic [BANDS-1:0] return_hit;    // band of the word in return_re, one-hot
   logic signed [31:0] return_re;
   logic signed [31:0] return_im;
   logic read_busy;
@@ -181,7 +186,8 @@ module coef_updater
   end
 
   always_ff @(posedge clk) begin
-    return_band <= {return_band[1:0], band_of_bin(acc_rd_addr)};
+    return_band <= {return_band[0], band_of_bin(acc_rd_addr)};
+    for (int b = 0; b < BANDS; b++) return_hit[b] <= return_band[1] == 2'(b);
     return_re <= acc_rd_re;
     return_im <= acc_rd_im;
   end
@@ -194,7 +200,7 @@ module coef_updater
       end
     end else if (return_valid[2]) begin
       for (int b = 0; b < BANDS; b++) begin
-        if (return_band[2] == 2'(b)) begin
+        if (return_hit[b]) begin
           band_re[b] <= band_re[b] + SUM_W'(return_re);
           band_im[b] <= band_im[b] + SUM_W'(return_im);
         end
@@ -210,10 +216,14 @@ module coef_updater
   logic norm_zero;
   logic norm_fits;
   logic norm_small;
+  logic norm_tested;
 
-  assign norm_zero = norm_re == '0 && norm_im == '0;
-  assign norm_fits = (&norm_re[SUM_W-1:W-4] || ~|norm_re[SUM_W-1:W-4]) && (&norm_im[SUM_W-1:W-4] || ~|norm_im[SUM_W-1:W-4]);
-  assign norm_small = (&norm_re[SUM_W-1:W-5] || ~|norm_re[SUM_W-1:W-5]) && (&norm_im[SUM_W-1:W-5] || ~|norm_im[SUM_W-1:W-5]);
+  // The tests are registered, so every shift takes two cycles.
+  always_ff @(posedge clk) begin
+    norm_zero <= norm_re == '0 && norm_im == '0;
+    norm_fits <= (&norm_re[SUM_W-1:W-4] || ~|norm_re[SUM_W-1:W-4]) && (&norm_im[SUM_W-1:W-4] || ~|norm_im[SUM_W-1:W-4]);
+    norm_small <= (&norm_re[SUM_W-1:W-5] || ~|norm_re[SUM_W-1:W-5]) && (&norm_im[SUM_W-1:W-5] || ~|norm_im[SUM_W-1:W-5]);
+  end
 
   // BAND SELECTION
   logic signed [SUM_W-1:0] sum_re_sel;
@@ -243,6 +253,8 @@ module coef_updater
   end
 
   // MEASUREMENT RESULTS
+  // A pipeline that runs in every cycle. BAND_WRITE waits two cycles for it,
+  // because theta and the CORDIC outputs settle on its first cycle.
   logic [31:0] theta;
   logic [15:0] theta_rounded;
   logic [15:0] new_phase;
@@ -250,13 +262,30 @@ module coef_updater
   logic signed [15:0] null_im;
   logic signed [18:0] step_re;
   logic signed [18:0] step_im;
+  logic signed [18:0] null_sum_re;
+  logic signed [18:0] null_sum_im;
 
-  assign theta_rounded = 16'((theta + 32'h0000_8000) >> 16);
-  assign new_phase = target_sel - theta_rounded;
   assign null_re = null_sel[15:0];
   assign null_im = null_sel[31:16];
-  assign step_re = 19'((cordic_x + W'(1 <<< (GUARD - 1))) >>> GUARD);
-  assign step_im = 19'((cordic_y + W'(1 <<< (GUARD - 1))) >>> GUARD);
+
+  always_ff @(posedge clk) begin
+    theta_rounded <= 16'((theta + 32'h0000_8000) >> 16);
+    new_phase <= target_sel - theta_rounded;
+    step_re <= 19'((cordic_x + W'(1 <<< (GUARD - 1))) >>> GUARD);
+    step_im <= 19'((cordic_y + W'(1 <<< (GUARD - 1))) >>> GUARD);
+    null_sum_re <= 19'(null_re) + step_re;
+    null_sum_im <= 19'(null_im) + step_im;
+  end
+
+  // PHASE OPERANDS
+  // Both stay put from GAIN to PHASE, so they are selected a cycle ahead.
+  logic [PHASE_W-1:0] phase_offset;
+  logic [7:0] frac_offset;
+
+  always_ff @(posedge clk) begin
+    phase_offset <= difference_filter ? phase_sel : '0;
+    frac_offset <= difference_filter ? frac_delay[filter[1:0]] : '0;
+  end
 
   // TAP SUMS
   logic signed [W+1:0] tap_re;
@@ -265,8 +294,8 @@ module coef_updater
   logic signed [18:0] tap_im_rounded;
   logic tap_pending;
 
-  assign tap_re_rounded = 19'((tap_re + (W+2)'(1 <<< (GUARD - 1))) >>> GUARD);
-  assign tap_im_rounded = 19'((tap_im + (W+2)'(1 <<< (GUARD - 1))) >>> GUARD);
+  assign tap_re_rounded = 19'(tap_re >>> GUARD);
+  assign tap_im_rounded = 19'(tap_im >>> GUARD);
   assign tap_we = tap_pending && !swap_busy;
 
   // SEQUENCER
@@ -276,6 +305,9 @@ module coef_updater
       measuring <= 1'b0;
       kind_taken <= '0;
       waiting <= 1'b0;
+      settle <= '0;
+      norm_tested <= 1'b0;
+      count_update <= 1'b0;
       band <= '0;
       filter <= '0;
       tap <= '0;
@@ -301,6 +333,7 @@ module coef_updater
       mult_a_re <= '0;
       mult_a_im <= '0;
       mult_b <= '0;
+      mult_b_copy <= '0;
     end else begin
       launch <= 1'b0;
       cordic_start <= 1'b0;
@@ -308,6 +341,7 @@ module coef_updater
       kind_release <= 1'b0;
       taps_ready <= 1'b0;
       upd_we <= 1'b0;
+      count_update <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -336,16 +370,21 @@ module coef_updater
           if (!waiting) begin
             norm_re <= sum_re_sel;
             norm_im <= sum_im_sel;
+            norm_tested <= 1'b0;
             waiting <= 1'b1;
+          end else if (!norm_tested) begin
+            norm_tested <= 1'b1;
           end else if (norm_zero) begin
             waiting <= 1'b0;
             state <= BAND_WRITE;
           end else if (!norm_fits) begin
             norm_re <= norm_re >>> 1;
             norm_im <= norm_im >>> 1;
+            norm_tested <= 1'b0;
           end else if (norm_small) begin
             norm_re <= norm_re <<< 1;
             norm_im <= norm_im <<< 1;
+            norm_tested <= 1'b0;
           end else begin
             rotate_x <= norm_re[W-1:0];
             rotate_y <= norm_im[W-1:0];
@@ -371,6 +410,7 @@ module coef_updater
             mult_a_re <= 24'(null_step);
             mult_a_im <= '0;
             mult_b <= 24'(INV_GAIN_23);
+            mult_b_copy <= 24'(INV_GAIN_23);
             launch <= 1'b1;
             waiting <= 1'b1;
           end else if (product_valid) begin
@@ -394,22 +434,27 @@ module coef_updater
 
         // One band's result goes to the staged settings, unless its sum was zero.
         BAND_WRITE: begin
-          if (!norm_zero) begin
-            upd_we <= 1'b1;
-            if (kind_taken[0]) begin
-              upd_sel <= 5'd16 + 5'(band);
-              upd_data <= {saturate16(19'(null_im) + step_im), saturate16(19'(null_re) + step_re)};
-            end else begin
-              upd_sel <= {1'b0, kind_taken[2:1], band};
-              upd_data <= {16'd0, new_phase};
-            end
-          end
-          if (last_band) begin
-            band <= '0;
-            state <= GAIN;
+          if (settle != 2'd2) begin
+            settle <= settle + 2'd1;
           end else begin
-            band <= band + 2'd1;
-            state <= NORMALIZE;
+            settle <= '0;
+            if (!norm_zero) begin
+              upd_we <= 1'b1;
+              if (kind_taken[0]) begin
+                upd_sel <= 5'd16 + 5'(band);
+                upd_data <= {saturate16(null_sum_im), saturate16(null_sum_re)};
+              end else begin
+                upd_sel <= {1'b0, kind_taken[2:1], band};
+                upd_data <= {16'd0, new_phase};
+              end
+            end
+            if (last_band) begin
+              band <= '0;
+              state <= GAIN;
+            end else begin
+              band <= band + 2'd1;
+              state <= NORMALIZE;
+            end
           end
         end
 
@@ -420,6 +465,7 @@ module coef_updater
             mult_a_re <= 24'($signed(pick_weight[filter[1:0]]));
             mult_a_im <= '0;
             mult_b <= 24'(gain_sel);
+            mult_b_copy <= 24'(gain_sel);
             launch <= 1'b1;
             waiting <= 1'b1;
           end else if (product_valid) begin
@@ -436,6 +482,7 @@ module coef_updater
               mult_a_im <= 24'(null_im);
             end
             mult_b <= 24'(BAND_SCALE);
+            mult_b_copy <= 24'(BAND_SCALE);
             launch <= 1'b1;
             waiting <= 1'b1;
           end else if (product_valid) begin
@@ -453,13 +500,14 @@ module coef_updater
 
         PHASE: begin
           if (!waiting) begin
-            mult_a_re <= 24'($signed({1'b0, tap, 8'd0})) - (difference_filter ? 24'(frac_delay[filter[1:0]]) : 24'd0);
+            mult_a_re <= 24'($signed({1'b0, tap, 8'd0})) - 24'(frac_offset);
             mult_a_im <= '0;
             mult_b <= band_step(band);
+            mult_b_copy <= band_step(band);
             launch <= 1'b1;
             waiting <= 1'b1;
           end else if (product_valid) begin
-            rotate_z <= product_re[31:0] + (difference_filter ? {phase_sel, 16'd0} : 32'd0);
+            rotate_z <= product_re[31:0] + {phase_offset, 16'd0};
             waiting <= 1'b0;
             state <= ROTATE;
           end
@@ -502,7 +550,7 @@ module coef_updater
             end else begin
               taps_ready <= 1'b1;
               kind_release <= measuring;
-              if (measuring) update_count <= update_count + 16'd1;
+              count_update <= measuring;
               state <= FINISH;
             end
           end
@@ -516,14 +564,17 @@ module coef_updater
           state <= IDLE;
         end
       endcase
+
+      if (count_update) update_count <= update_count + 16'd1;
     end
   end
 
-  // Tap sums restart for every tap and take each rotated band term.
+  // Tap sums restart for every tap and take each rotated band term. They start
+  // from half an LSB of the tap, so the rounding needs no adder of its own.
   always_ff @(posedge clk) begin
     if (state == TAP_WRITE || state == IDLE) begin
-      tap_re <= '0;
-      tap_im <= '0;
+      tap_re <= (W+2)'(1 <<< (GUARD - 1));
+      tap_im <= (W+2)'(1 <<< (GUARD - 1));
     end else if (state == ROTATE && waiting && cordic_done) begin
       tap_re <= tap_re + (W+2)'(cordic_x);
       tap_im <= tap_im + (W+2)'(cordic_y);

@@ -1,4 +1,4 @@
-// Iterative CORDIC for vectoring and rotation, one micro-rotation per cycle.
+// Iterative CORDIC for vectoring and rotation, one micro-rotation every two cycles.
 module cordic #(
   parameter int W = 26
 ) (
@@ -45,13 +45,6 @@ module cordic #(
     endcase
   endfunction
 
-  logic running;
-  logic mode_vectoring;
-  logic [4:0] step;
-  logic signed [W-1:0] x;
-  logic signed [W-1:0] y;
-  logic [31:0] z;
-
   // PRE-ROTATION
   // A half turn brings the start into the range that the micro-rotations reach.
   logic flip;
@@ -67,37 +60,20 @@ module cordic #(
     end
   end
 
-  // MICRO-ROTATION
-  logic counterclockwise;
-  logic signed [W-1:0] x_shifted;
-  logic signed [W-1:0] y_shifted;
-
-  assign counterclockwise = mode_vectoring ? y[W-1] : !z[31];
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      x <= flip ? -x_in : x_in;
-      y <= flip ? -y_in : y_in;
-      z <= z_start;
-    end else if (running) begin
-      if (counterclockwise) begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - arctan(step);
-      end else begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + arctan(step);
-      end
-    end
-  end
+  // CONTROL
+  // Each micro-rotation takes two cycles: the shift cycle registers the
+  // shifted terms, the angle and the directions, and the add cycle adds them.
+  // The first add after start is the pre-rotation itself.
+  logic running;
+  logic mode_vectoring;
+  logic shift_cycle;
+  logic [4:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       mode_vectoring <= 1'b0;
+      shift_cycle <= 1'b0;
       step <= '0;
       done <= 1'b0;
     end else begin
@@ -105,14 +81,66 @@ module cordic #(
       if (start) begin
         running <= 1'b1;
         mode_vectoring <= vectoring;
+        shift_cycle <= 1'b0;
         step <= '0;
-      end else if (running) begin
+      end else if (running && shift_cycle) begin
+        shift_cycle <= 1'b0;
         step <= step + 5'd1;
-        if (step == 5'(ITERATIONS - 1)) begin
+      end else if (running) begin
+        if (step == 5'(ITERATIONS)) begin
           running <= 1'b0;
           done <= 1'b1;
+        end else begin
+          shift_cycle <= 1'b1;
         end
       end
+    end
+  end
+
+  // SHIFTED TERMS AND DIRECTIONS
+  // At start, x and y are cleared and the inputs wait as the shifted terms,
+  // so the first add passes them on or negates them.
+  logic signed [W-1:0] x;
+  logic signed [W-1:0] y;
+  logic [31:0] z;
+  logic signed [W-1:0] x_shifted;
+  logic signed [W-1:0] y_shifted;
+  logic [31:0] angle;
+  logic x_subtract;
+  logic y_subtract;
+  logic z_subtract;
+  logic counterclockwise;
+
+  assign counterclockwise = mode_vectoring ? y[W-1] : !z[31];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      x_shifted <= y_in;
+      y_shifted <= x_in;
+      angle <= '0;
+      x_subtract <= flip;
+      y_subtract <= flip;
+      z_subtract <= 1'b0;
+    end else if (running && shift_cycle) begin
+      x_shifted <= x >>> step;
+      y_shifted <= y >>> step;
+      angle <= arctan(step);
+      x_subtract <= counterclockwise;
+      y_subtract <= !counterclockwise;
+      z_subtract <= counterclockwise;
+    end
+  end
+
+  // MICRO-ROTATION
+  always_ff @(posedge clk) begin
+    if (start) begin
+      x <= '0;
+      y <= '0;
+      z <= z_start;
+    end else if (running && !shift_cycle) begin
+      x <= x_subtract ? x - y_shifted : x + y_shifted;
+      y <= y_subtract ? y - x_shifted : y + x_shifted;
+      z <= z_subtract ? z - angle : z + angle;
     end
   end
 

@@ -35,7 +35,7 @@ module delay_line
   // SRAM
   // A read issued in cycle c returns in cycle c + 2, too late for apply in
   // cycle t to change the output of cycle t + 1. Every line therefore switches
-  // and marks the output of cycle t + 2, and the read issued with apply already
+  // for the output of cycle t + 2, and the read issued with apply already
   // uses delay_next. The word written in cycle c + 1 - D is at
   // write_pointer + 1 - D.
   logic [7:0] read_delay;
@@ -92,22 +92,21 @@ module delay_line
   // OUTPUT SELECT AND MARK
   // Both selects are registered beside the read data, so only an AND-OR
   // follows the SRAM's output register. sram_open stays low until the word
-  // read has been written since reset.
+  // read has been written since reset. The mark leads the first sample of the
+  // new delay by one cycle, which gives the units downstream a cycle to load
+  // their weights or taps.
   logic sram_open;
   logic bypass_open;
-  logic apply_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_open <= 1'b0;
       bypass_open <= 1'b0;
-      apply_seen <= 1'b0;
       out_mark <= 1'b0;
     end else begin
       sram_open <= delay_active >= 8'd2 && filled >= delay_active;
       bypass_open <= delay_active < 8'd2;
-      apply_seen <= apply;
-      out_mark <= apply_seen;
+      out_mark <= apply;
     end
   end
 

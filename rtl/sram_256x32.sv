@@ -11,6 +11,9 @@ module sram_256x32 (
 );
 
   logic [31:0] macro_dout1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] unused_dout0;   // port 0 never reads
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Port 0 only writes and port 1 only reads. The read word appears after the
   // falling edge and is registered on the next rising edge.
@@ -21,7 +24,7 @@ module sram_256x32 (
     .wmask0 (w_mask),
     .addr0  (w_addr),
     .din0   (w_data),
-    .dout0  (),
+    .dout0  (unused_dout0),
     .clk1   (clk),
     .csb1   (~r_en),
     .addr1  (r_addr),

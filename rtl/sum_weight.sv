@@ -21,44 +21,44 @@ module sum_weight
   localparam int ROUND = 512;
 
   // WEIGHTS
+  // The mark arrives one cycle before the first sample of the new set, so the
+  // multipliers read a plain register.
   logic [PICKUPS-1:0][WEIGHT_W-1:0] weight_active;
-  logic [PICKUPS-1:0][WEIGHT_W-1:0] weight_used;
-
-  assign weight_used = in_mark ? weight_next : weight_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) weight_active <= '0;
-    else weight_active <= weight_used;
+    else if (in_mark) weight_active <= weight_next;
   end
 
   // WEIGHT TIMES SUM
   // The rounding constant rides on pickup 0's product, so the stages that
-  // cross the die carry one adder each.
+  // cross the die carry one adder each. The weight is the operand that the
+  // multiplier splits and encodes, which keeps the late samples short.
   logic [PICKUPS-1:0][PROD_W-1:0] product_i;
   logic [PICKUPS-1:0][PROD_W-1:0] product_q;
 
   for (genvar k = 0; k < PICKUPS; k++) begin : g_pickup
     pipelined_multiplier #(
-      .A_W  (DIFF_W),
-      .B_W  (WEIGHT_W),
+      .A_W  (WEIGHT_W),
+      .B_W  (DIFF_W),
       .BIAS (k == 0 ? ROUND : 0)
     ) u_mul_i (
       .clk     (clk),
       .rst_n   (rst_n),
-      .a       (in_i[k]),
-      .b       (weight_used[k]),
+      .a       (weight_active[k]),
+      .b       (in_i[k]),
       .product (product_i[k])
     );
 
     pipelined_multiplier #(
-      .A_W  (DIFF_W),
-      .B_W  (WEIGHT_W),
+      .A_W  (WEIGHT_W),
+      .B_W  (DIFF_W),
       .BIAS (k == 0 ? ROUND : 0)
     ) u_mul_q (
       .clk     (clk),
       .rst_n   (rst_n),
-      .a       (in_q[k]),
-      .b       (weight_used[k]),
+      .a       (weight_active[k]),
+      .b       (in_q[k]),
       .product (product_q[k])
     );
   end

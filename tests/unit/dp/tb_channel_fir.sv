@@ -41,16 +41,18 @@ module tb_channel_fir #(
   always #5 clk = ~clk;
 
   // REFERENCE MODEL
-  // The sample with the mark and every later one use the other bank.
-  // Shadow writes go to the bank that is not in use before the swap.
+  // The mark swaps the banks after its own sample, so the next sample and
+  // every later one use the new taps. A write in the cycle of the mark goes
+  // to the new shadow bank.
   int sample_i [HISTORY];
   int sample_q [HISTORY];
   bit sample_valid [HISTORY];
   longint hist_i [HISTORY];
   longint hist_q [HISTORY];
   bit hist_valid [HISTORY];
-  logic [31:0] bank [2][BANDS];
-  bit active;
+  logic [31:0] current [BANDS];
+  logic [31:0] shadow [BANDS];
+  logic [31:0] previous [BANDS];
   int cycle;
   int extreme_pct;
   int checks;
@@ -94,17 +96,16 @@ module tb_channel_fir #(
                  cycle, $signed(out_i), $signed(out_q), out_valid, expect_i, expect_q, expect_valid);
     end
     for (int n = 0; n < BANDS; n++) begin
-      if (taps_active[n] != bank[active][n]) begin
+      if (taps_active[n] != current[n]) begin
         errors++;
         if (errors <= 10)
           $display("MISMATCH cycle %0d: active tap %0d is %h, expected %h",
-                   cycle, n, taps_active[n], bank[active][n]);
+                   cycle, n, taps_active[n], current[n]);
       end
     end
   endtask
 
   task automatic step(input int mark_pct, input int write_pct);
-    bit use_bank;
     longint total_i;
     longint total_q;
     bit all_valid;
@@ -123,13 +124,12 @@ module tb_channel_fir #(
     tap_index = 2'($urandom_range(3));
     tap_data = {random_tap(), random_tap()};
 
-    use_bank = active ^ in_mark;
     total_i = 0;
     total_q = 0;
     all_valid = 1'b1;
     for (int n = 0; n < BANDS; n++) begin
-      tap_re = int'($signed(bank[use_bank][n][15:0]));
-      tap_im = int'($signed(bank[use_bank][n][31:16]));
+      tap_re = int'($signed(current[n][15:0]));
+      tap_im = int'($signed(current[n][31:16]));
       if (cycle - n >= 0) begin
         total_i += longint'(tap_re) * sample_i[cycle-n] - longint'(tap_im) * sample_q[cycle-n];
         total_q += longint'(tap_im) * sample_i[cycle-n] + longint'(tap_re) * sample_q[cycle-n];
@@ -142,9 +142,13 @@ module tb_channel_fir #(
     hist_q[cycle] = total_q;
     hist_valid[cycle] = all_valid;
 
-    if (tap_we && tap_index < BANDS) bank[!active][tap_index] = tap_data;
-    if (in_mark) swaps++;
-    active = use_bank;
+    if (in_mark) begin
+      previous = current;
+      current = shadow;
+      shadow = previous;
+      swaps++;
+    end
+    if (tap_we && tap_index < BANDS) shadow[tap_index] = tap_data;
     @(negedge clk);
     cycle++;
   endtask
@@ -156,10 +160,9 @@ module tb_channel_fir #(
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     cycle = 0;
-    active = 1'b0;
     for (int n = 0; n < BANDS; n++) begin
-      bank[0][n] = '0;
-      bank[1][n] = '0;
+      current[n] = '0;
+      shadow[n] = '0;
     end
   endtask
 

@@ -154,14 +154,12 @@ module tb_data_path;
   // One filter on its input of cycle c, giving its output of cycle c + 3.
   function automatic sample_t filter(int f, sample_t window [BANDS]);
     sample_t result;
-    bit use_bank;
     int tap_re;
     int tap_im;
-    use_bank = active[f] ^ window[0].mark;
     result = '{0, 0, 1'b1, 1'b0};
     for (int n = 0; n < BANDS; n++) begin
-      tap_re = int'($signed(bank[f][use_bank][n][15:0]));
-      tap_im = int'($signed(bank[f][use_bank][n][31:16]));
+      tap_re = int'($signed(bank[f][active[f]][n][15:0]));
+      tap_im = int'($signed(bank[f][active[f]][n][31:16]));
       result.re += tap_re * window[n].re - tap_im * window[n].im;
       result.im += tap_im * window[n].re + tap_re * window[n].im;
       result.valid &= window[n].valid;
@@ -181,21 +179,20 @@ module tb_data_path;
     c = cycle;
     zero = '{0, 0, 1'b0, 1'b0};
 
-    // Delay lines: apply in cycle c - 2 sets the delay of cycle c.
+    // Delay lines: apply in cycle c - 2 sets the delay of cycle c, and the
+    // mark comes one cycle earlier.
     if (c >= 2 && apply_hist[c-2]) begin
       delay_now = delay_staged;
     end
     for (int k = 0; k < PICKUPS; k++) begin
       stage3_diff[k][c] = delayed(0, k, c - 1 - delay_now[0][k]);
       stage3_sum[k][c] = delayed(1, k, c - 1 - delay_now[1][k]);
-      stage3_diff[k][c].mark = c >= 2 && apply_hist[c-2];
-      stage3_sum[k][c].mark = c >= 2 && apply_hist[c-2];
+      stage3_diff[k][c].mark = c >= 1 && apply_hist[c-1];
+      stage3_sum[k][c].mark = c >= 1 && apply_hist[c-1];
     end
 
     // Sum weighting of the stage 3 sums into the combined sum of cycle c + 4.
-    if (stage3_sum[0][c].mark) begin
-      for (int k = 0; k < PICKUPS; k++) weight_now[k] = int'($signed(sum_weight_next[k]));
-    end
+    // The weights offered with the mark apply from the next sample on.
     total_re = 0;
     total_im = 0;
     all_valid = 1'b1;
@@ -205,6 +202,9 @@ module tb_data_path;
       all_valid &= stage3_sum[k][c].valid;
     end
     csum[c+4] = '{clip(total_re, 10), clip(total_im, 10), all_valid, stage3_sum[0][c].mark};
+    if (stage3_sum[0][c].mark) begin
+      for (int k = 0; k < PICKUPS; k++) weight_now[k] = int'($signed(sum_weight_next[k]));
+    end
 
     // Difference filters on stage 3, the sum filter on stage 7.
     for (int k = 0; k < PICKUPS; k++) begin
@@ -215,11 +215,12 @@ module tb_data_path;
     sfir[c+3] = filter(4, window);
 
     // Bank swaps and shadow writes take effect after this cycle's products.
+    // A write in the cycle of a mark goes to the new shadow bank.
+    for (int k = 0; k < PICKUPS; k++) active[k] ^= stage3_diff[k][c].mark;
+    active[4] ^= csum[c].mark;
     for (int f = 0; f < FILTERS; f++) begin
       if (tap_we && tap_filter == 3'(f) && tap_index < BANDS) bank[f][!active[f]][tap_index] = tap_data;
     end
-    for (int k = 0; k < PICKUPS; k++) active[k] ^= stage3_diff[k][c].mark;
-    active[4] ^= csum[c].mark;
 
     // Kicker of cycle c.
     if (c >= 5) begin

@@ -34,7 +34,8 @@ module tb_delay_line;
 
   // REFERENCE MODEL
   // Inputs are kept by cycle since the last reset. apply in cycle t gives
-  // the new delay and the mark to the output of cycle t + 2.
+  // the mark to the output of cycle t + 1 and the new delay to the output of
+  // cycle t + 2.
   int hist_i [HISTORY];
   int hist_q [HISTORY];
   bit hist_valid [HISTORY];
@@ -63,8 +64,8 @@ module tb_delay_line;
     bit expect_valid;
     bit expect_mark;
 
-    expect_mark = cycle >= 2 && hist_apply[cycle-2];
-    if (expect_mark) model_delay = hist_delay[cycle-2];
+    expect_mark = cycle >= 1 && hist_apply[cycle-1];
+    if (cycle >= 2 && hist_apply[cycle-2]) model_delay = hist_delay[cycle-2];
     source = cycle - 1 - model_delay;
     expect_i = source >= 0 ? hist_i[source] : 0;
     expect_q = source >= 0 ? hist_q[source] : 0;

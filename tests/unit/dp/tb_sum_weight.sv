@@ -96,6 +96,8 @@ module tb_sum_weight;
     end
   endtask
 
+  // The sample that carries the mark still uses the old weights, and the
+  // weights offered with the mark apply from the next sample on.
   task automatic step(input int mark_pct);
     longint total_i;
     longint total_q;
@@ -110,7 +112,6 @@ module tb_sum_weight;
     for (int k = 0; k < PICKUPS; k++) begin
       weight = random_weight();
       weight_next[k] = WEIGHT_W'(weight);
-      if (in_mark) model_weight[k] = weight;
       in_valid[k] = $urandom_range(19) != 0;
       sample_i = in_valid[k] ? random_sample() : 0;
       sample_q = in_valid[k] ? random_sample() : 0;
@@ -118,6 +119,7 @@ module tb_sum_weight;
       in_q[k] = DIFF_W'(sample_q);
       total_i += longint'(model_weight[k]) * sample_i;
       total_q += longint'(model_weight[k]) * sample_q;
+      if (in_mark) model_weight[k] = weight;
     end
     hist_i[cycle] = clip12(total_i);
     hist_q[cycle] = clip12(total_q);

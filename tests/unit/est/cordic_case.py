@@ -59,7 +59,7 @@ def check(case_dir):
         (worst_angle / 2 ** 16 <= VECTOR_LIMIT,
          f"vectoring worst angle error {worst_angle:.0f} x 2^-32 turn ({worst_angle / 2 ** 16:.4f} phase LSB)"),
         (worst_rotation <= ROTATE_LIMIT, f"rotation worst error {worst_rotation:.4f} tap LSB"),
-        (latency == {21}, f"cycles from start to done: {sorted(latency)}"),
+        (latency == {42}, f"cycles from start to done: {sorted(latency)}"),
     ]
     for ok, text in checks:
         print(("PASS " if ok else "FAIL ") + text)
