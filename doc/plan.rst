@@ -53,7 +53,7 @@ plate_capture
    Stage 1 registers every port bit in every cycle. Stage 2 forms, for I and Q alike, diff = a - b and sum = a + b from the sign-extended 10-bit plates, and valid = a_valid and b_valid. When valid is 0 both results are 0.
 
 delay_line
-   Each line advances in every cycle and writes its input sample, with the valid bit, into its SRAM at a write pointer that counts up by one per cycle. With delay D active, the output in cycle t + 1 is the input of cycle t - D. D = 0 and D = 1 are served by registers, because the SRAM cannot return a word in the cycle it is written, and D = 2 to 255 read the SRAM at the write pointer minus D. The output valid is the stored valid bit, and 0 when the word read has not been written since reset; the output data is then 0 as well. When apply is 1 in cycle t, the staged delay takes effect for the output of cycle t + 2, and out_mark is 1 in cycle t + 1. The mark thus runs one cycle ahead of the first sample of the new set, so that every unit downstream can load its new weight or taps into the registers that its multipliers read, with no select logic in the multiply stage. The extra cycle is needed because the SRAM read for the output of cycle t + 1 is issued in cycle t - 1, before apply is seen, and every delay line, bypassed or not, switches in the same cycle. The SRAM word holds I in bits 10:0, Q in bits 21:11 and valid in bit 22, and byte 3 is never written.
+   Each line advances in every cycle and writes its input sample, with the valid bit, into its SRAM at a write pointer that counts up by one per cycle. With delay D active, the output in cycle t + 1 is the input of cycle t - D. D = 0 and D = 1 are served by registers, because the SRAM cannot return a word in the cycle it is written, and D = 2 to 255 read the SRAM at the write pointer minus D. The output valid is the stored valid bit, and 0 when the word read has not been written since reset; the output data is then 0 as well. When apply is 1 in cycle t, each line registers it beside itself, the staged delay takes effect for the output of cycle t + 3, and out_mark is 1 in cycle t + 2. The local register keeps the wire from the settings at the centre of the die off the SRAM address. The mark runs one cycle ahead of the first sample of the new set, so that every unit downstream can load its new weight or taps into the registers that its multipliers read, with no select logic in the multiply stage. Every delay line, bypassed or not, switches in the same cycle. The SRAM word holds I in bits 10:0, Q in bits 21:11 and valid in bit 22, and byte 3 is never written.
 
 sum_weight
    Each pickup's delayed sum (stage 3) is multiplied by its signed weight (1.0 = 1024), I and Q alike. A weight changes for the sample that follows the mark and all later ones, and the mark leaves one cycle ahead of the first combined sum of the new set. The four products are added in two stages, and the total t gives sat12((t + 512) >>> 10). The combined sum is valid when all four delayed sums are valid.

@@ -19,6 +19,20 @@ module delay_line
   logic [7:0] write_pointer;
   logic [7:0] filled;              // cycles since reset, saturating
   logic [7:0] delay_active;
+  logic apply_local;               // apply, registered beside the line
+  logic [7:0] delay_staged;
+
+  // Apply comes from the settings at the die's centre. It is registered here
+  // first, so the long wire ends at a flip-flop and not at the SRAM address.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_local <= 1'b0;
+      delay_staged <= '0;
+    end else begin
+      apply_local <= apply;
+      if (apply) delay_staged <= delay_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,15 +42,14 @@ module delay_line
     end else begin
       write_pointer <= write_pointer + 8'd1;
       if (filled != 8'hFF) filled <= filled + 8'd1;
-      if (apply) delay_active <= delay_next;
+      if (apply_local) delay_active <= delay_staged;
     end
   end
 
   // SRAM
-  // A read issued in cycle c returns in cycle c + 2, too late for apply in
-  // cycle t to change the output of cycle t + 1. Every line therefore switches
-  // for the output of cycle t + 2, and the read issued with apply already
-  // uses delay_next. The word written in cycle c + 1 - D is at
+  // A read issued in cycle c returns in cycle c + 2. With apply in cycle t and
+  // its local copy in t + 1, every line switches for the output of cycle t + 3,
+  // and the read issued with the local copy already uses the staged delay. The word written in cycle c + 1 - D is at
   // write_pointer + 1 - D.
   logic [7:0] read_delay;
   logic [7:0] read_address;
@@ -45,7 +58,7 @@ module delay_line
   logic [31:0] read_word;          // bits 31:23 carry nothing
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_delay = apply ? delay_next : delay_active;
+  assign read_delay = apply_local ? delay_staged : delay_active;
   assign read_address = write_pointer + 8'd1 - read_delay;
   assign write_word = {9'd0, in_valid, in_q, in_i};
 
@@ -106,7 +119,7 @@ module delay_line
     end else begin
       sram_open <= delay_active >= 8'd2 && filled >= delay_active;
       bypass_open <= delay_active < 8'd2;
-      out_mark <= apply;
+      out_mark <= apply_local;
     end
   end
 

@@ -179,16 +179,16 @@ module tb_data_path;
     c = cycle;
     zero = '{0, 0, 1'b0, 1'b0};
 
-    // Delay lines: apply in cycle c - 2 sets the delay of cycle c, and the
+    // Delay lines: apply in cycle c - 3 sets the delay of cycle c, and the
     // mark comes one cycle earlier.
-    if (c >= 2 && apply_hist[c-2]) begin
+    if (c >= 3 && apply_hist[c-3]) begin
       delay_now = delay_staged;
     end
     for (int k = 0; k < PICKUPS; k++) begin
       stage3_diff[k][c] = delayed(0, k, c - 1 - delay_now[0][k]);
       stage3_sum[k][c] = delayed(1, k, c - 1 - delay_now[1][k]);
-      stage3_diff[k][c].mark = c >= 1 && apply_hist[c-1];
-      stage3_sum[k][c].mark = c >= 1 && apply_hist[c-1];
+      stage3_diff[k][c].mark = c >= 2 && apply_hist[c-2];
+      stage3_sum[k][c].mark = c >= 2 && apply_hist[c-2];
     end
 
     // Sum weighting of the stage 3 sums into the combined sum of cycle c + 4.

@@ -34,8 +34,8 @@ module tb_delay_line;
 
   // REFERENCE MODEL
   // Inputs are kept by cycle since the last reset. apply in cycle t gives
-  // the mark to the output of cycle t + 1 and the new delay to the output of
-  // cycle t + 2.
+  // the mark to the output of cycle t + 2 and the new delay to the output of
+  // cycle t + 3.
   int hist_i [HISTORY];
   int hist_q [HISTORY];
   bit hist_valid [HISTORY];
@@ -64,8 +64,8 @@ module tb_delay_line;
     bit expect_valid;
     bit expect_mark;
 
-    expect_mark = cycle >= 1 && hist_apply[cycle-1];
-    if (cycle >= 2 && hist_apply[cycle-2]) model_delay = hist_delay[cycle-2];
+    expect_mark = cycle >= 2 && hist_apply[cycle-2];
+    if (cycle >= 3 && hist_apply[cycle-3]) model_delay = hist_delay[cycle-3];
     source = cycle - 1 - model_delay;
     expect_i = source >= 0 ? hist_i[source] : 0;
     expect_q = source >= 0 ? hist_q[source] : 0;
