@@ -143,51 +143,121 @@ module dsp_settings
   settings_t active;
   marks_t marks;
 
+  // REQUEST CAPTURE
+  // The fields are copied in the cycle in which the synchronized request is
+  // first seen, and the access works from the copies, so every path from the
+  // ring node ends at these registers. A request withdrawn after its capture
+  // still completes.
+  logic req_seen;
+  logic start;
+  logic decoding;                    // copies loaded, decode in this cycle
+  logic executing;                   // selects loaded, access in this cycle
+  logic access_write;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  assign start = req_seen & ~ack & ~decoding & ~executing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoding <= 1'b0;
+      executing <= 1'b0;
+      access_write <= 1'b0;
+      access_addr <= 16'h0000;
+      access_wdata <= 32'h0000_0000;
+    end else begin
+      decoding <= start;
+      executing <= decoding;
+      if (start) begin
+        access_write <= req_write;
+        access_addr <= req_addr;
+        access_wdata <= req_wdata;
+      end
+    end
+  end
+
   // ADDRESS DECODE
+  marks_t address_select;
+  logic [FILTERS-1:0][BANDS-1:0] address_tap;
+  logic address_control;
+  logic address_commit;
+  logic address_frame;
+  logic address_status;
+  logic writable;
+  logic readable;
+
+  always_comb begin
+    address_select = '0;
+    address_select.est_frames = access_addr == A_EST_FRAMES;
+    address_select.mon_offset = access_addr == A_MON_OFFSET;
+    address_select.null_step = access_addr == A_NULL_STEP;
+    for (int k = 0; k < PICKUPS; k++) begin
+      address_select.delay_diff[k] = access_addr == pickup_address(k, P_DELAY_DIFF);
+      address_select.delay_sum[k] = access_addr == pickup_address(k, P_DELAY_SUM);
+      address_select.sum_weight[k] = access_addr == pickup_address(k, P_SUM_WEIGHT);
+      address_select.pick_weight[k] = access_addr == pickup_address(k, P_PICK_WEIGHT);
+      address_select.frac_delay[k] = access_addr == pickup_address(k, P_FRAC_DELAY);
+      for (int b = 0; b < BANDS; b++) address_select.band_phase[k][b] = access_addr == pickup_address(k, P_BAND_PHASE + b);
+    end
+    for (int b = 0; b < BANDS; b++) begin
+      address_select.band_gain[b] = access_addr == A_BAND_GAIN + 16'(b);
+      address_select.target_phase[b] = access_addr == A_TARGET_PHASE + 16'(b);
+      address_select.band_null[b] = access_addr == A_NULL + 16'(b);
+    end
+
+    for (int f = 0; f < FILTERS; f++) begin
+      for (int n = 0; n < BANDS; n++) address_tap[f][n] = access_addr == A_TAP_BASE + 16'(4 * f + n);
+    end
+
+    address_control = access_addr == A_CONTROL;
+    address_commit = access_addr == A_COMMIT;
+    address_frame = access_addr == A_FRAME;
+    address_status = access_addr == A_EST_STATUS;
+    writable = (|address_select) | address_control | address_commit;
+    readable = writable | address_frame | address_status | (|address_tap);
+  end
+
+  // DECODE REGISTERS
+  // The selects are registered to leave the read word's cycle to the AND-OR
+  // tree and to the tap words, which come from filters across the die.
   marks_t select;
+  logic [FILTERS-1:0][BANDS-1:0] tap_select;
   logic control_hit;
   logic commit_hit;
   logic frame_hit;
   logic status_hit;
-  logic tap_hit;
-  logic readable;
-  logic writable;
+  logic unknown;
 
-  always_comb begin
-    select = '0;
-    select.est_frames = req_addr == A_EST_FRAMES;
-    select.mon_offset = req_addr == A_MON_OFFSET;
-    select.null_step = req_addr == A_NULL_STEP;
-    for (int k = 0; k < PICKUPS; k++) begin
-      select.delay_diff[k] = req_addr == pickup_address(k, P_DELAY_DIFF);
-      select.delay_sum[k] = req_addr == pickup_address(k, P_DELAY_SUM);
-      select.sum_weight[k] = req_addr == pickup_address(k, P_SUM_WEIGHT);
-      select.pick_weight[k] = req_addr == pickup_address(k, P_PICK_WEIGHT);
-      select.frac_delay[k] = req_addr == pickup_address(k, P_FRAC_DELAY);
-      for (int b = 0; b < BANDS; b++) select.band_phase[k][b] = req_addr == pickup_address(k, P_BAND_PHASE + b);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+      tap_select <= '0;
+      control_hit <= 1'b0;
+      commit_hit <= 1'b0;
+      frame_hit <= 1'b0;
+      status_hit <= 1'b0;
+      unknown <= 1'b0;
+    end else begin
+      select <= address_select;
+      tap_select <= address_tap;
+      control_hit <= address_control;
+      commit_hit <= address_commit;
+      frame_hit <= address_frame;
+      status_hit <= address_status;
+      unknown <= access_write ? ~writable : ~readable;
     end
-    for (int b = 0; b < BANDS; b++) begin
-      select.band_gain[b] = req_addr == A_BAND_GAIN + 16'(b);
-      select.target_phase[b] = req_addr == A_TARGET_PHASE + 16'(b);
-      select.band_null[b] = req_addr == A_NULL + 16'(b);
-    end
-
-    tap_hit = 1'b0;
-    for (int f = 0; f < FILTERS; f++) begin
-      for (int n = 0; n < BANDS; n++) tap_hit |= req_addr == A_TAP_BASE + 16'(4 * f + n);
-    end
-
-    control_hit = req_addr == A_CONTROL;
-    commit_hit = req_addr == A_COMMIT;
-    frame_hit = req_addr == A_FRAME;
-    status_hit = req_addr == A_EST_STATUS;
-    writable = (|select) | control_hit | commit_hit;
-    readable = writable | frame_hit | status_hit | tap_hit;
   end
 
   // READ WORD
   // Committed registers read their active copy. Every term is masked by its
-  // own decode, so the word is an AND-OR tree rather than a priority chain.
+  // own select, so the word is an AND-OR tree rather than a priority chain.
   logic commit_open;
   logic [12:0] cycle_count;
   logic [15:0] frame_count;
@@ -216,29 +286,17 @@ module dsp_settings
       read_word |= select.band_null[b] ? active.band_null[b] : 32'h0;
     end
     for (int f = 0; f < FILTERS; f++) begin
-      for (int n = 0; n < BANDS; n++) begin
-        read_word |= (req_addr == A_TAP_BASE + 16'(4 * f + n)) ? taps_active[f][n] : 32'h0;
-      end
+      for (int n = 0; n < BANDS; n++) read_word |= tap_select[f][n] ? taps_active[f][n] : 32'h0;
     end
   end
 
   // RING ACCESS
-  // An access takes the cycle in which the synchronized request is first
-  // seen high, and the acknowledge stays high until the request falls.
-  logic req_seen;
-  logic access;
+  // The access is carried out two cycles after the capture. The acknowledge
+  // rises with its result and stays high until the request falls.
   logic ring_write;
   marks_t write_select;
 
-  sync_bit u_req_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (req),
-    .q     (req_seen)
-  );
-
-  assign access = req_seen & ~ack;
-  assign ring_write = access & req_write;
+  assign ring_write = executing & access_write;
   assign write_select = ring_write ? select : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,15 +306,15 @@ module dsp_settings
       ack_unknown <= 1'b0;
       est_enable <= 1'b0;
     end else begin
-      if (access) begin
+      if (executing) begin
         ack <= 1'b1;
-        ack_rdata <= req_write ? 32'h0000_0000 : read_word;
-        ack_unknown <= req_write ? ~writable : ~readable;
+        ack_rdata <= access_write ? 32'h0000_0000 : read_word;
+        ack_unknown <= unknown;
       end else if (!req_seen) begin
         ack <= 1'b0;
       end
 
-      if (ring_write && control_hit) est_enable <= req_wdata[0];
+      if (ring_write && control_hit) est_enable <= access_wdata[0];
     end
   end
 
@@ -278,7 +336,7 @@ module dsp_settings
   logic boundary_change;
   logic select_last;
 
-  assign commit_write = ring_write & commit_hit & req_wdata[0];
+  assign commit_write = ring_write & commit_hit & access_wdata[0];
   assign commit_open = commit_held | commit_staged;
   assign carry = commit_held & ~recompute_req & ~computing & ~taps_ready & ~swap_busy & ~upd_busy;
 
@@ -350,7 +408,7 @@ module dsp_settings
       staged <= '0;
       active <= '0;
     end else begin
-      pending <= (pending & ~written_mask) | (spread(req_wdata) & written_mask);
+      pending <= (pending & ~written_mask) | (spread(access_wdata) & written_mask);
       marks <= (carry ? '0 : marks) | write_select;
       staged <= staged_next;
       if (apply_set) active <= staged;

@@ -29,13 +29,16 @@ lint:
 	$(VERILATOR) $(LINT_FLAGS) $(PKG) $(SYNC) $(SET) --top-module dsp_settings
 
 node_tb:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module $@ -Mdir $(BUILD)/$@ -o $@ $(NODE_FILES)
 	$(BUILD)/$@/$@
 
 settings_tb:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module $@ -Mdir $(BUILD)/$@ -o $@ $(SETTINGS_FILES)
 	$(BUILD)/$@/$@
 
 ring_tb:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module $@ -Mdir $(BUILD)/$@ -o $@ $(RING_FILES)
 	$(BUILD)/$@/$@

@@ -170,6 +170,20 @@ module ring_tb;
     req_last <= xreq;
   end
 
+  // ROUND TRIP
+  // Longest request to acknowledge at the node, in clk_ring cycles, for each clock setting.
+  int request_edge = 0;
+  int round_trip[2] = '{0, 0};
+  logic round_trip_req = 1'b0;
+
+  always @(posedge clk_ring) begin
+    if (xreq && !round_trip_req) request_edge <= ring_edge;
+    if (u_ring.ack_seen && ring_edge - request_edge + 1 > round_trip[clock_select]) begin
+      round_trip[clock_select] <= ring_edge - request_edge + 1;
+    end
+    round_trip_req <= xreq;
+  end
+
   // DRIVER
   // Drives a run of bytes on consecutive cycles and returns the edge that samples the first.
   task automatic drive_run(input logic [7:0] bytes[], output int first_edge);
@@ -486,6 +500,9 @@ module ring_tb;
     end
     idle(25);
     expect_read(A_RING_STATUS, 32'h0000_FF00, DONE);
+
+    $display("ring_tb longest round trip %0d clk_ring cycles on clk_a, %0d on clk_b", round_trip[0], round_trip[1]);
+    check(round_trip[0] > 0 && round_trip[1] > 0, "accesses acknowledged in both clock settings");
 
     if (errors == 0) $display("ring_tb PASS");
     else $fatal(1, "ring_tb FAIL with %0d errors", errors);

@@ -124,26 +124,34 @@ module settings_tb;
       recompute_ack_last <= recompute_ack;
     end else begin
       last_frame_start <= -1;
+      swap_busy_last <= 1'b0;
+      recompute_req_last <= 1'b0;
+      recompute_ack_last <= 1'b0;
     end
   end
 
   // RING END
-  // Plays the ring node: fields change only while the request is low.
+  // Plays the ring node: fields change only while the request is low. The
+  // request is raised before a rising edge, which samples it into the first
+  // synchronizer stage, and the acknowledge follows at the fifth edge: two to
+  // synchronize, then capture, decode and access.
+  localparam int ACK_EDGES = 5;
+
   task automatic ring(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                       output logic [31:0] rdata, output logic unknown);
+    int edges;
     @(negedge clk);
     req_write = write;
     req_addr = addr;
     req_wdata = wdata;
     #3 req = 1'b1;
-    fork : wait_ack
-      wait (ack);
-      begin
-        #2000;
-        check(1'b0, $sformatf("acknowledge for %h", addr));
-      end
-    join_any
-    disable wait_ack;
+    edges = 0;
+    while (!ack && edges < 200) begin
+      @(posedge clk);
+      #1 edges++;
+    end
+    check(ack, $sformatf("acknowledge for %h", addr));
+    check(edges == ACK_EDGES, $sformatf("acknowledge for %h at edge %0d", addr, edges));
     rdata = ack_rdata;
     unknown = ack_unknown;
     #7 req = 1'b0;
@@ -186,6 +194,7 @@ module settings_tb;
   logic [31:0] rdata;
   logic unknown;
   int first_recomputes;
+  bit withdrawn_ack;
 
   initial begin
     #50;
@@ -198,6 +207,27 @@ module settings_tb;
     expect_write(A_CONTROL, 32'h8000_0001);
     check(est_enable, "est_enable set at once");
     expect_read(A_CONTROL, 32'h1);
+
+    // fields that change after the capture do not reach the access
+    @(negedge clk);
+    req_write = 1'b1;
+    req_addr = A_CONTROL;
+    req_wdata = 32'h0;
+    #3 req = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    req = 1'b0;
+    req_addr = A_COMMIT;
+    req_wdata = 32'h1;
+    withdrawn_ack = 1'b0;
+    repeat (8) begin
+      @(posedge clk);
+      #1 withdrawn_ack |= ack;
+    end
+    check(withdrawn_ack && !ack, "request withdrawn after its capture is acknowledged once");
+    check(!est_enable && !recompute_req && !u_set.commit_open, "withdrawn request uses the captured fields");
+    expect_read(A_CONTROL, 32'h0);
+    expect_write(A_CONTROL, 32'h1);
     expect_read(A_EST_STATUS, {update_count, 8'h17, 8'h06});
     expect_read(A_TAP_BASE + 16'd9, 32'hC000_0021);
     expect_read(A_TAP_BASE + 16'd18, 32'hC000_0042);
@@ -307,28 +337,40 @@ module settings_tb;
     repeat (4) @(negedge clk);
     check(abandons == 2, "switch back abandons once");
 
-    // reset in mid-handshake, then an access in the first cycle after release
-    @(negedge clk);
-    req_write = 1'b1;
-    req_addr = A_CONTROL;
-    req_wdata = 32'h0;
-    req = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b0;
-    #1 check(!ack, "acknowledge cleared by reset");
-    req = 1'b0;
-    #200;
-    req_write = 1'b0;
-    req_addr = A_CONTROL;
-    req = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    wait (ack);
-    check(ack_rdata == 32'h0 && !ack_unknown, "first access after reset reads the reset value");
-    req = 1'b0;
-    wait (!ack);
+    // reset in each cycle of a commit write, then an access in the first cycle after release
+    for (int offset = 0; offset < 9; offset++) begin
+      expect_write(A_CONTROL, 32'h1);
+      expect_write(pickup(0, P_DELAY_DIFF), 32'h33);
+      @(negedge clk);
+      req_write = 1'b1;
+      req_addr = A_COMMIT;
+      req_wdata = 32'h1;
+      #3 req = 1'b1;
+      repeat (offset) @(posedge clk);
+      #1 rst_n = 1'b0;
+      #1 check(!ack && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing,
+               $sformatf("reset %0d edges into a write clears the handshake", offset));
+      req = 1'b0;
+      #160;
+      req_write = 1'b0;
+      req_addr = A_COMMIT;
+      req_wdata = 32'h0;
+      req = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (ACK_EDGES) @(posedge clk);
+      #1 check(ack && ack_rdata == 32'h0 && !ack_unknown,
+            $sformatf("first access after a reset %0d edges into a write", offset));
+      req = 1'b0;
+      wait (!ack);
+      repeat (4) @(negedge clk);
+      check(delay_diff[0] == 8'h00 && !recompute_req && !u_set.commit_open && !est_enable,
+            $sformatf("reset %0d edges into a write leaves no commit", offset));
+    end
     expect_read(pickup(2, P_DELAY_SUM), 32'h0);
-    check(delay_sum[2] == 8'h00 && !recompute_req, "reset clears the settings");
+    expect_write(A_COMMIT, 32'h1);
+    repeat (2) @(negedge clk);
+    check(delay_diff[0] == 8'h00 && delay_sum[2] == 8'h00, "reset clears pending values and marks");
 
     if (errors == 0) $display("settings_tb PASS");
     else $fatal(1, "settings_tb FAIL with %0d errors", errors);
