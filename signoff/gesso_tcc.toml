@@ -1,0 +1,36 @@
+include = "signoff/gesso_tcc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/gesso_tcc.v"
+def = "build/flow/results/sky130hd/gesso_tcc/base/6_final.def"
+gds = "build/flow/results/sky130hd/gesso_tcc/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
