@@ -153,7 +153,7 @@ A frame is nine bytes on consecutive clk_ring cycles with ring_in_valid high, se
    * - 8
      - status: bit 0 executed, bit 1 access failed, bit 2 address unknown or not writable; bits 7 to 3 are passed on
 
-A node takes in the whole frame before it sends it on. Cycles are numbered by the clk_ring rising edge: c is the edge that samples byte 0, and byte j leaves on ring_out after edge c + 10 + j. Its hop count leaves decremented (0 becomes 255). A node executes a frame that arrives with hop count 0. It then ORs its own status bits into byte 8, and for a read it replaces bytes 4 to 7 with the register's value, or with zero when the read failed or the address is unknown. Frames with any other hop count pass unchanged but for byte 0.
+A node takes in the whole frame before it sends it on. Cycles are numbered by the clk_ring rising edge: c is the edge that samples byte 0 at ring_in, and byte j is driven on ring_out from edge c + 10 + j, so the next node samples it at edge c + 11 + j. Its hop count leaves decremented (0 becomes 255). A node executes a frame that arrives with hop count 0. It then ORs its own status bits into byte 8, and for a read it replaces bytes 4 to 7 with the register's value, or with zero when the read failed or the address is unknown. Frames with any other hop count pass unchanged but for byte 0.
 
 A frame must start at least 20 cycles after the previous one started. A frame that starts earlier, a run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped. Dropped frames are not forwarded and are counted in RING_STATUS. After rst_ring_n is released the node waits for ring_in_valid low, and it accepts a frame whose byte 0 arrives at the third clk_ring rising edge after the release or later.
 
