@@ -252,33 +252,70 @@ Placement
 ---------
 
 Placement is timing driven, at a target density of 0.55, but keeps none of the buffers that
-its trial repairs insert; timing repair comes after the clock tree. The slices are not
-enforced yet. Regions were tried, but the placer closes every region to all cells outside
-it, and port and repair buffers join none, so no rows were left for them. Placed
-by their wires alone, the four identical filters do not stay in their own slices:
+its trial repairs insert; timing repair comes after the clock tree.
+
+Each pickup's units (u_cap_pK, u_dly_dK, u_dly_sK, u_fir_dK), the west strip's units
+(u_ring, u_ring_regs, u_rst_dsp, u_rst_node, u_rst_set, u_sel_sync and both clock
+multiplexers) and u_cap_mon are held in their slices by inclusive regions that span the
+slice over the full core height (``flow/slices.tcl``). The members are found by the unit
+part of their names. The centre units are not held.
+
+The placers keep every cell that is not a member out of a region, and repair puts each new
+buffer into the region of the cell that drives it. So before every legalization each
+placed cell outside the held units becomes a member of the slice that it stands in, and
+legalization leaves repair buffers where repair put them. Ports get no buffer of their own,
+because a port buffer joins no slice and was pushed out of its pickup slice.
+
+After placement and repair (commit 8f8c155) every held unit lies in its slice:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Slice (x, um)
-     - Mean x of its cells (um)
-   * - u_fir_d0
-     - 175 to 905
-     - 1,377
-   * - u_fir_d1
-     - 905 to 1,635
-     - 2,284
-   * - u_fir_d2
-     - 3,415 to 4,145
-     - 2,276
-   * - u_fir_d3
-     - 4,145 to 4,875
-     - 1,356
-   * - u_ring
-     - 25 to 175
-     - 2,397
+   * - Slice
+     - Row area (um2)
+     - Cell area (um2)
+     - Density
+   * - west strip
+     - 179,520
+     - 14,999
+     - 8%
+   * - pickup 0
+     - 451,659
+     - 134,059
+     - 30%
+   * - pickup 1
+     - 451,659
+     - 136,968
+     - 30%
+   * - centre
+     - 1,286,295
+     - 525,285
+     - 41%
+   * - pickup 2
+     - 451,659
+     - 134,773
+     - 30%
+   * - pickup 3
+     - 451,659
+     - 133,174
+     - 30%
+   * - east strip
+     - 119,201
+     - 5,280
+     - 4%
 
-The captures and delay lines stay near their pins and columns. Holding each unit to its
-slice (a seeded first placement, or regions with room left for buffers) is the next step of
-the floorplan, and the slice densities above are the targets for it.
+The cell area counts taps and repair buffers. ``make slices`` gives these figures and the
+mean place of each unit.
+
+Global route
+------------
+
+Signals route on met1 to met4. The placer works with the platform's adjustment of 0.2 on
+every layer, and the global route keeps back 0.45 of met1, 0.35 of met2 and 0.1 of met3
+and met4 for the detailed router (``flow/route_layers.tcl``, sourced before the flow's
+global route). ``make groute`` routes the placed layout and sorts the overflow by area:
+the read gaps, the side channels, the strips and the logic between the columns.
+
+Across each pickup column only the two strips and the read gap, about 400 um of height,
+carry the horizontal wires between slices, and they carry them on met1 and met3 alone. The
+wires of pickup 0 cross the pickup 1 column, and those of pickup 3 the pickup 2 column.

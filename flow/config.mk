@@ -44,9 +44,19 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/slices.tcl
+export PRE_DETAIL_PLACE_TCL = $(GESSO_ROOT)/flow/slices.tcl
+# Every input and output has its register at the pin. A port buffer joins no slice, so the
+# placer pushed it out of the pickup slices, up to 1 mm from its pin and its register.
+export DONT_BUFFER_PORTS = 1
 # Placement weights nets by timing but keeps none of its trial repairs. While the filter
 # multipliers miss the clock it kept 38,000 buffers (250,000 um2) on paths that no buffer
 # mends; timing repair comes after the clock tree.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
+
+# GLOBAL ROUTE
+# The floorplan's adjustment of 0.2 on every layer stays for the placer, which would
+# otherwise swell cells for the tighter values below.
+export PRE_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_layers.tcl

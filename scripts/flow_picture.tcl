@@ -10,4 +10,4 @@ foreach control {"Rows/*" "Tracks/Pref" "Tracks/Non Pref" "Nets/Power" "Nets/Gro
     "Instances/Physical/*" "Misc/Instances/Names" "Misc/Instances/Pins"} {
   lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}] {*}$options $::env(PICTURE)

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/gesso_tcc.v"
-def = "build/flow/results/sky130hd/gesso_tcc/base/6_final.def"
-gds = "build/flow/results/sky130hd/gesso_tcc/base/6_final.gds"
+synth = "build/flow/synth/gesso_tcc.v"
+def = "build/flow/orfs/results/sky130hd/gesso_tcc/base/3_place.def"
+gds = "build/flow/orfs/results/sky130hd/gesso_tcc/base/6_final.gds"
 
 # MODES
 [[mode]]
