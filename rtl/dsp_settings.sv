@@ -10,9 +10,11 @@ module dsp_settings
   input  logic req_write,            // stable while req is high
   input  logic [15:0] req_addr,
   input  logic [31:0] req_wdata,
+  input  logic req_tag,
   output logic ack,
   output logic [31:0] ack_rdata,
   output logic ack_unknown,
+  output logic ack_tag,
 
   // FRAMES AND SETS
   input  logic dsp_select,
@@ -147,7 +149,8 @@ module dsp_settings
   // The fields are copied in the cycle in which the synchronized request is
   // first seen, and the access works from the copies, so every path from the
   // ring node ends at these registers. A request withdrawn after its capture
-  // still completes.
+  // still takes effect, and its tag goes back with the acknowledge so that the
+  // node can refuse it for a later request.
   logic req_seen;
   logic start;
   logic decoding;                    // copies loaded, decode in this cycle
@@ -155,6 +158,7 @@ module dsp_settings
   logic access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
+  logic access_tag;
 
   sync_bit u_req_sync (
     .clk   (clk),
@@ -172,6 +176,7 @@ module dsp_settings
       access_write <= 1'b0;
       access_addr <= 16'h0000;
       access_wdata <= 32'h0000_0000;
+      access_tag <= 1'b0;
     end else begin
       decoding <= start;
       executing <= decoding;
@@ -179,6 +184,7 @@ module dsp_settings
         access_write <= req_write;
         access_addr <= req_addr;
         access_wdata <= req_wdata;
+        access_tag <= req_tag;
       end
     end
   end
@@ -292,7 +298,9 @@ module dsp_settings
 
   // RING ACCESS
   // The access is carried out two cycles after the capture. The acknowledge
-  // rises with its result and stays high until the request falls.
+  // rises with its result only while the request is still seen, and stays
+  // high until the request falls. An access whose request has gone by then is
+  // not answered, so no short acknowledge can meet the node's next request.
   logic ring_write;
   marks_t write_select;
 
@@ -304,12 +312,14 @@ module dsp_settings
       ack <= 1'b0;
       ack_rdata <= 32'h0000_0000;
       ack_unknown <= 1'b0;
+      ack_tag <= 1'b0;
       est_enable <= 1'b0;
     end else begin
-      if (executing) begin
+      if (executing && req_seen) begin
         ack <= 1'b1;
         ack_rdata <= access_write ? 32'h0000_0000 : read_word;
         ack_unknown <= unknown;
+        ack_tag <= access_tag;
       end else if (!req_seen) begin
         ack <= 1'b0;
       end

@@ -119,9 +119,11 @@ module gesso_tcc
   logic xreq_write;
   logic [15:0] xreq_addr;
   logic [31:0] xreq_wdata;
+  logic xreq_tag;
   logic xack;
   logic [31:0] xack_rdata;
   logic xack_unknown;
+  logic xack_tag;
 
   ring_node u_ring (
     .clk          (clk_ring),
@@ -140,9 +142,11 @@ module gesso_tcc
     .req_write    (xreq_write),
     .req_addr     (xreq_addr),
     .req_wdata    (xreq_wdata),
+    .req_tag      (xreq_tag),
     .ack          (xack),
     .ack_rdata    (xack_rdata),
-    .ack_unknown  (xack_unknown)
+    .ack_unknown  (xack_unknown),
+    .ack_tag      (xack_tag)
   );
 
   ring_regs u_ring_regs (
@@ -202,9 +206,11 @@ module gesso_tcc
     .req_write     (xreq_write),
     .req_addr      (xreq_addr),
     .req_wdata     (xreq_wdata),
+    .req_tag       (xreq_tag),
     .ack           (xack),
     .ack_rdata     (xack_rdata),
     .ack_unknown   (xack_unknown),
+    .ack_tag       (xack_tag),
     .dsp_select    (dsp_select),
     .frame_start   (frame_start),
     .apply         (apply),

@@ -24,9 +24,11 @@ module ring_node
   output logic req_write,
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
+  output logic req_tag,
   input  logic ack,                  // clk_dsp, synchronized here
   input  logic [31:0] ack_rdata,     // stable while ack is high
-  input  logic ack_unknown
+  input  logic ack_unknown,
+  input  logic ack_tag
 );
 
   // The frame counter holds k in the cycle after byte k was sampled, so the
@@ -98,6 +100,8 @@ module ring_node
   logic ack_seen;
   logic give_up;
   logic raise;
+  logic unanswered;                  // a raised request has had no acknowledge yet
+  logic unanswered_tag;
 
   sync_bit u_ack_sync (
     .clk   (clk),
@@ -110,9 +114,32 @@ module ring_node
   assign write_start = (count == WRITE_SLOT) & in_valid_q & execute & write_access & ~local_access;
   assign access_start = read_start | write_start;
   assign deadline = write_access ? (count == WRITE_DEADLINE) : (count == READ_DEADLINE);
-  assign ack_seen = req & ack_sync;
+  assign ack_seen = req & ack_sync & (ack_tag == req_tag);
   assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline);
   assign raise = (access_start | waiting) & ~give_up & ~ack_sync;
+
+  // REQUEST TAG
+  // A withdrawn request can still be answered once clk_dsp resumes, however
+  // many requests later. New requests therefore take the tag opposite to the
+  // first unanswered one until some acknowledge is seen again. The tag state is
+  // reset with the data path end, not by rst_ring_n, so an answer owed from
+  // before a ring reset is refused as well.
+  always_ff @(posedge clk or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      req_tag <= 1'b0;
+      unanswered <= 1'b0;
+      unanswered_tag <= 1'b0;
+    end else begin
+      if (access_start) req_tag <= unanswered ? ~unanswered_tag : ~req_tag;
+
+      if (ack_sync) begin
+        unanswered <= 1'b0;
+      end else if (req && !unanswered) begin
+        unanswered <= 1'b1;
+        unanswered_tag <= req_tag;
+      end
+    end
+  end
 
   // LOCAL ACCESS
   logic local_slot;

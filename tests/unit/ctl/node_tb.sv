@@ -24,9 +24,11 @@ module node_tb;
   logic req_write;
   logic [15:0] req_addr;
   logic [31:0] req_wdata;
+  logic req_tag;
   logic ack = 1'b0;
   logic [31:0] ack_rdata = 32'h0;
   logic ack_unknown = 1'b0;
+  logic ack_tag = 1'b0;
 
   ring_node u_ring (
     .clk (clk), .rst_n (rst_n), .dsp_rst_n (dsp_rst_n),
@@ -34,7 +36,8 @@ module node_tb;
     .loc_we (loc_we), .loc_addr (loc_addr), .loc_wdata (loc_wdata),
     .loc_rdata (loc_rdata), .loc_hit (loc_hit),
     .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
-    .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown)
+    .req_tag (req_tag),
+    .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown), .ack_tag (ack_tag)
   );
 
   logic clock_select;
@@ -64,6 +67,23 @@ module node_tb;
 
   always @(posedge req) requests++;
 
+  // The tag holds while the request is high, and each raised request's tag is
+  // logged. The data path reset clears the tag one edge before the request
+  // falls, which the data path end cannot see because it is in reset too.
+  logic tag_last = 1'b0;
+  logic req_last = 1'b0;
+  logic raised_tags[$];
+
+  always @(posedge clk) begin
+    if (req && req_last && req_tag != tag_last && dsp_rst_n) begin
+      $display("ERROR request tag changed while the request was high (at %0t)", $time);
+      errors++;
+    end
+    if (req && !req_last) raised_tags.push_back(req_tag);
+    tag_last <= req_tag;
+    req_last <= req;
+  end
+
   // DATA PATH END
   // The acknowledge rises a set number of cycles after the edge that raised
   // the request, also when the node has withdrawn it by then, and falls a set
@@ -87,6 +107,7 @@ module node_tb;
         last_wdata = req_wdata;
         ack_unknown = req_addr == 16'h01FF;
         ack_rdata = register_value;
+        ack_tag = req_tag;
         if (req_write) register_value = req_wdata;
         ack = 1'b1;
         wait (!req);
@@ -134,8 +155,33 @@ module node_tb;
     end
   endtask
 
+  // Raises an acknowledge with the tag given on the next request, as an
+  // access left over from before a clock stop would, and holds it until that
+  // request falls.
+  task automatic stale_ack(input logic tag, input int after);
+    @(posedge req);
+    repeat (after) @(posedge clk);
+    #5;
+    ack_tag = tag;
+    ack_rdata = 32'h5A5A_0000;
+    ack_unknown = 1'b0;
+    ack = 1'b1;
+    wait (!req);
+    repeat (2) @(posedge clk);
+    #5 ack = 1'b0;
+  endtask
+
   logic [31:0] rdata;
   logic [7:0] status;
+  logic first_tag;
+  logic [7:0] frame_bytes[9];
+  int first_edge;
+
+  // WATCHDOG
+  initial begin
+    #1_000_000;
+    $fatal(1, "node_tb timed out");
+  end
 
   initial begin
     #100;
@@ -235,6 +281,86 @@ module node_tb;
     repeat (2) @(negedge clk);
     access(1'b1, A_CLOCK_SELECT, 32'h1, rdata, status);
     check(status == 8'h01 && clock_select, "local write after the data path reset");
+
+    // answered requests alternate their tag
+    raised_tags.delete();
+    ack_after = 3;
+    for (int i = 0; i < 4; i++) begin
+      access(i[0], 16'h0200, 32'h0, rdata, status);
+      check(status == 8'h01, "answered access");
+    end
+    check(raised_tags.size() == 4, "four requests raised");
+    for (int i = 1; i < raised_tags.size(); i++) check(raised_tags[i] != raised_tags[i - 1], "tag alternates");
+
+    // an acknowledge with the other tag is refused and waited out
+    ack_enable = 1'b0;
+    fork
+      access(1'b0, 16'h0200, 32'h0, rdata, status);
+      stale_ack(u_ring.req_tag, 2);
+    join
+    check(status == 8'h03 && rdata == 32'h0, "read refuses an acknowledge with the other tag");
+    ack_enable = 1'b1;
+    register_value = 32'h2468_ACE0;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && rdata == 32'h2468_ACE0, "next read after the refused acknowledge");
+
+    // after an unanswered request, later requests keep the other tag until an acknowledge is seen
+    ack_enable = 1'b0;
+    raised_tags.delete();
+    access(1'b1, 16'h0200, 32'h1, rdata, status);
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    access(1'b1, 16'h0200, 32'h2, rdata, status);
+    check(status == 8'h03 && raised_tags.size() == 3, "three unanswered requests");
+    first_tag = raised_tags[0];
+    check(raised_tags[1] != first_tag && raised_tags[2] != first_tag, "no request reuses the unanswered tag");
+    fork
+      access(1'b0, 16'h0200, 32'h0, rdata, status);
+      stale_ack(first_tag, 2);
+    join
+    check(status == 8'h03 && rdata == 32'h0, "late answer to the first request is refused");
+    ack_enable = 1'b1;
+    register_value = 32'h1357_0000;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && rdata == 32'h1357_0000 && raised_tags[$] == first_tag,
+          "tags alternate again once an acknowledge was seen");
+
+    // the ring reset keeps the tag state
+    ack_enable = 1'b0;
+    frame_bytes = '{8'h00, 8'h01, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h03, 8'h00};
+    fork
+      drive_frame(frame_bytes, first_edge);
+      begin
+        @(posedge req);
+        first_tag = req_tag;
+        repeat (2) @(posedge clk);
+        #3 rst_n = 1'b0;
+      end
+    join
+    repeat (4) @(negedge clk);
+    check(!req && u_ring.unanswered && req_tag == first_tag, "ring reset keeps the tag state");
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    fork
+      access(1'b0, 16'h0200, 32'h0, rdata, status);
+      stale_ack(first_tag, 2);
+    join
+    check(status == 8'h03 && rdata == 32'h0, "answer owed from before the ring reset is refused");
+    ack_enable = 1'b1;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && rdata == 32'h1357_0000, "read after the refused answer");
+
+    // the data path reset clears the tag state
+    ack_enable = 1'b0;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h03 && u_ring.unanswered, "unanswered read");
+    dsp_rst_n = 1'b0;
+    #1 check(!req_tag && !u_ring.unanswered, "data path reset clears the tag state");
+    repeat (4) @(negedge clk);
+    dsp_rst_n = 1'b1;
+    ack_enable = 1'b1;
+    raised_tags.delete();
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && raised_tags.size() == 1 && raised_tags[0] == 1'b1, "first request after the data path reset");
 
     if (errors == 0) $display("node_tb PASS");
     else $fatal(1, "node_tb FAIL with %0d errors", errors);

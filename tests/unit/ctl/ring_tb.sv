@@ -55,9 +55,11 @@ module ring_tb;
   logic xreq_write;
   logic [15:0] xreq_addr;
   logic [31:0] xreq_wdata;
+  logic xreq_tag;
   logic xack;
   logic [31:0] xack_rdata;
   logic xack_unknown;
+  logic xack_tag;
 
   ring_node u_ring (
     .clk (clk_ring), .rst_n (rst_node_n), .dsp_rst_n (rst_set_n),
@@ -66,7 +68,8 @@ module ring_tb;
     .loc_we (loc_we), .loc_addr (loc_addr), .loc_wdata (loc_wdata),
     .loc_rdata (loc_rdata), .loc_hit (loc_hit),
     .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
-    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown)
+    .req_tag (xreq_tag),
+    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag)
   );
 
   ring_regs u_ring_regs (
@@ -115,7 +118,8 @@ module ring_tb;
   dsp_settings u_set (
     .clk (clk_dsp), .rst_n (rst_dsp_n),
     .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
-    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown),
+    .req_tag (xreq_tag),
+    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag),
     .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon),
     .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
     .mon_offset (mon_offset), .null_step (null_step), .delay_diff (delay_diff),
@@ -158,16 +162,26 @@ module ring_tb;
   end
 
   // The request fields must hold while the request is high.
-  logic [48:0] held_request;
+  logic [49:0] held_request;
   logic req_last = 1'b0;
 
   always @(posedge clk_ring) begin
-    if (xreq && req_last && held_request != {xreq_write, xreq_addr, xreq_wdata}) begin
+    if (xreq && req_last && held_request != {xreq_tag, xreq_write, xreq_addr, xreq_wdata}) begin
       $display("ERROR request fields changed while the request was high");
       errors++;
     end
-    held_request <= {xreq_write, xreq_addr, xreq_wdata};
+    held_request <= {xreq_tag, xreq_write, xreq_addr, xreq_wdata};
     req_last <= xreq;
+  end
+
+  // An acknowledge that the node takes must answer the access that the data
+  // path carried out for this very request.
+  always @(posedge clk_ring) begin
+    if (u_ring.ack_seen
+        && {u_set.access_write, u_set.access_addr, u_set.access_wdata} != {xreq_write, xreq_addr, xreq_wdata}) begin
+      $display("ERROR acknowledge of access %h taken for request %h (at %0t)", u_set.access_addr, xreq_addr, $time);
+      errors++;
+    end
   end
 
   // ROUND TRIP
@@ -281,6 +295,39 @@ module ring_tb;
   bit forwarded;
   int first;
   logic [7:0] bytes[];
+  logic stale_tag;
+
+  // Stops clk_a once the data path has captured the next request, which
+  // leaves that access between capture and answer.
+  task automatic stop_after_capture();
+    @(posedge u_set.decoding);
+    clk_a_run = 1'b0;
+  endtask
+
+  // Sets the tag of the current request so that the next one takes the tag
+  // given, with an extra read where needed.
+  task automatic next_tag(input logic tag);
+    if (u_ring.req_tag == tag) expect_read(A_CONTROL, 32'h1, DONE);
+  endtask
+
+  // Starts a read of TAP[3][2] and lets clk_a run again once its request is up.
+  task automatic read_tap_resuming(output logic [31:0] rdata, output logic [7:0] status);
+    fork
+      access(1'b0, A_TAP_BASE + 16'd14, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        check(xreq_tag != stale_tag, "request after an unanswered one takes the other tag");
+        idle(1);
+        clk_a_run = 1'b1;
+      end
+    join
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #2_000_000;
+    $fatal(1, "ring_tb timed out");
+  end
 
   initial begin
     #200;
@@ -392,6 +439,61 @@ module ring_tb;
     expect_write(A_CONTROL, 32'h1, DONE);
     expect_read(A_CONTROL, 32'h1, DONE);
 
+    // clock stopped between capture and answer, resumed during the next request
+    for (int round = 0; round < 2; round++) begin
+      expect_write(A_CONTROL, 32'h1, DONE);
+      next_tag(1'(round));
+      fork
+        access(1'b1, A_CONTROL, 32'h0, rdata, status);
+        stop_after_capture();
+      join
+      check(status == FAILED && est_enable, "write held between capture and answer fails");
+      stale_tag = u_set.access_tag;
+      check(stale_tag == 1'(round), $sformatf("stale tag %0d", round));
+      read_tap_resuming(rdata, status);
+      check(status == FAILED && rdata == 32'h0,
+            $sformatf("read meeting a stale acknowledge with tag %0d fails, status %h data %h", round, status, rdata));
+      check(!est_enable, "withdrawn write takes effect once the clock resumes");
+      idle(4);
+      check(!xreq && !xack, "handshake idle after the stale acknowledge");
+      expect_read(A_CONTROL, 32'h0, DONE);
+      expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+    end
+
+    // clock stopped across two requests, resumed during the third
+    for (int round = 0; round < 2; round++) begin
+      expect_write(A_CONTROL, 32'h1, DONE);
+      next_tag(1'(round));
+      fork
+        access(1'b1, A_CONTROL, 32'h0, rdata, status);
+        stop_after_capture();
+      join
+      stale_tag = u_set.access_tag;
+      check(status == FAILED && stale_tag == 1'(round), "write held between capture and answer fails");
+      access(1'b0, A_CONTROL, 32'h0, rdata, status);
+      check(status == FAILED && xreq_tag != stale_tag, "second request with the clock stopped fails");
+      read_tap_resuming(rdata, status);
+      check(status == FAILED && rdata == 32'h0,
+            $sformatf("third request refuses the stale acknowledge with tag %0d, status %h data %h", round, status, rdata));
+      idle(4);
+      check(!xreq && !xack && !est_enable, "handshake idle, withdrawn write done");
+      expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+      expect_read(A_CONTROL, 32'h0, DONE);
+    end
+
+    // clock resumed between requests: the withdrawn write lands unanswered
+    expect_write(A_CONTROL, 32'h1, DONE);
+    fork
+      access(1'b1, A_CONTROL, 32'h0, rdata, status);
+      stop_after_capture();
+    join
+    check(status == FAILED, "write held between capture and answer fails");
+    clk_a_run = 1'b1;
+    idle(2);
+    check(!est_enable && !xack, "withdrawn write done without a lasting acknowledge");
+    expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+    expect_write(A_CONTROL, 32'h1, DONE);
+
     // clock switch
     abandons = 0;
     expect_write(A_CLOCK_SELECT, 32'h1, DONE);
@@ -458,6 +560,62 @@ module ring_tb;
           "read right after the ring reset");
     expect_write(A_PICKUP_BASE, 32'h11, DONE);
     expect_read(A_CONTROL, 32'h1, DONE);
+
+    // ring reset alone with an access held between capture and answer
+    bytes = new[9];
+    bytes = '{8'h00, 8'h01, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    for (int round = 0; round < 2; round++) begin
+      next_tag(1'(round));
+      seen.delete();
+      fork
+        drive_run(bytes, first);
+        begin
+          stop_after_capture();
+          #1 rst_ring_n = 1'b0;
+          idle(4);
+          rst_ring_n = 1'b1;
+        end
+      join
+      stale_tag = u_set.access_tag;
+      check(seen.size() == 0 && !xreq && stale_tag == 1'(round), "write cut by the ring reset is dropped");
+      check(est_enable, "held write not yet done");
+      repeat (2) @(posedge clk_ring);
+      read_tap_resuming(rdata, status);
+      check(status == FAILED && rdata == 32'h0,
+            $sformatf("first request after the ring reset refuses the stale acknowledge with tag %0d, status %h", round, status));
+      idle(4);
+      check(!xreq && !xack && !est_enable, "handshake idle after the ring reset, withdrawn write done");
+      expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+      expect_write(A_CONTROL, 32'h1, DONE);
+    end
+
+    // block reset alone, and both resets together, with an access held between capture and answer
+    for (int both = 0; both < 2; both++) begin
+      expect_write(A_PICKUP_BASE + 16'h10, 32'h44, DONE);
+      fork
+        access(1'b1, A_COMMIT, 32'h1, rdata, status);
+        stop_after_capture();
+      join
+      check(status == FAILED, "commit held between capture and answer fails");
+      rst_n = 1'b0;
+      if (both == 1) rst_ring_n = 1'b0;
+      #1 check(!u_set.decoding && !u_set.executing && !xack, "block reset clears the held access");
+      clk_a_run = 1'b1;
+      idle(4);
+      @(posedge clk_ring);
+      #5 rst_n = 1'b1;
+      rst_ring_n = 1'b1;
+      check(!u_ring.req_tag && !u_ring.unanswered, "block reset clears the tag state");
+      repeat (2) @(posedge clk_ring);
+      frame(8'h00, 8'h00, A_TAP_BASE + 16'd14, 32'h0, 8'h00, result, forwarded);
+      check(forwarded && {result[4], result[5], result[6], result[7]} == 32'hA000_0032 && result[8] == DONE,
+            $sformatf("first read after the reset, ring reset too %0d", both));
+      idle(4);
+      check(!xreq && !xack, "handshake idle after the reset");
+      expect_read(A_COMMIT, 32'h0, DONE);
+      expect_read(A_PICKUP_BASE + 16'h10, 32'h0, DONE);
+    end
+    expect_write(A_CONTROL, 32'h1, DONE);
 
     // dropped frames
     bytes = new[5];

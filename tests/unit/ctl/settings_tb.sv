@@ -5,18 +5,26 @@ module settings_tb;
   import gesso_pkg::*;
 
   logic clk = 1'b0;
+  logic clk_run = 1'b1;
   logic rst_n = 1'b0;
 
-  always #4.545 clk = ~clk;
+  initial begin
+    forever begin
+      #4.545;
+      if (clk_run) clk = ~clk;
+    end
+  end
 
   // DEVICE
   logic req = 1'b0;
   logic req_write = 1'b0;
   logic [15:0] req_addr = 16'h0;
   logic [31:0] req_wdata = 32'h0;
+  logic req_tag = 1'b0;
   logic ack;
   logic [31:0] ack_rdata;
   logic ack_unknown;
+  logic ack_tag;
   logic dsp_select = 1'b0;
   logic frame_start;
   logic apply;
@@ -57,7 +65,8 @@ module settings_tb;
   dsp_settings u_set (
     .clk (clk), .rst_n (rst_n),
     .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
-    .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown),
+    .req_tag (req_tag),
+    .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown), .ack_tag (ack_tag),
     .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon),
     .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
     .mon_offset (mon_offset), .null_step (null_step), .delay_diff (delay_diff),
@@ -144,6 +153,7 @@ module settings_tb;
     req_write = write;
     req_addr = addr;
     req_wdata = wdata;
+    req_tag = ~req_tag;
     #3 req = 1'b1;
     edges = 0;
     while (!ack && edges < 200) begin
@@ -152,6 +162,7 @@ module settings_tb;
     end
     check(ack, $sformatf("acknowledge for %h", addr));
     check(edges == ACK_EDGES, $sformatf("acknowledge for %h at edge %0d", addr, edges));
+    check(ack_tag == req_tag, $sformatf("acknowledge for %h returns the request tag", addr));
     rdata = ack_rdata;
     unknown = ack_unknown;
     #7 req = 1'b0;
@@ -195,6 +206,14 @@ module settings_tb;
   logic unknown;
   int first_recomputes;
   bit withdrawn_ack;
+  logic stale_tag;
+  int edges;
+
+  // WATCHDOG
+  initial begin
+    #2_000_000;
+    $fatal(1, "settings_tb timed out");
+  end
 
   initial begin
     #50;
@@ -227,6 +246,66 @@ module settings_tb;
     check(withdrawn_ack && !ack, "request withdrawn after its capture is acknowledged once");
     check(!est_enable && !recompute_req && !u_set.commit_open, "withdrawn request uses the captured fields");
     expect_read(A_CONTROL, 32'h0);
+
+    // a request withdrawn in its capture cycle takes effect, unanswered
+    expect_write(A_CONTROL, 32'h1);
+    @(negedge clk);
+    req_write = 1'b1;
+    req_addr = A_CONTROL;
+    req_wdata = 32'h0;
+    req_tag = ~req_tag;
+    #3 req = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    req = 1'b0;
+    withdrawn_ack = 1'b0;
+    repeat (8) begin
+      @(posedge clk);
+      #1 withdrawn_ack |= ack;
+    end
+    check(!withdrawn_ack && !est_enable, "request withdrawn in the capture cycle takes effect without an acknowledge");
+
+    // clock stopped between capture and answer, resumed after the next request is up
+    expect_write(A_CONTROL, 32'h1);
+    @(negedge clk);
+    req_write = 1'b1;
+    req_addr = A_CONTROL;
+    req_wdata = 32'h0;
+    req_tag = ~req_tag;
+    stale_tag = req_tag;
+    #3 req = 1'b1;
+    @(posedge u_set.decoding);
+    clk_run = 1'b0;
+    #100 req = 1'b0;
+    #100;
+    req_write = 1'b0;
+    req_addr = A_TAP_BASE + 16'd14;
+    req_tag = ~req_tag;
+    #3 req = 1'b1;
+    #100 clk_run = 1'b1;
+    edges = 0;
+    while (!ack && edges < 20) begin
+      @(posedge clk);
+      #1 edges++;
+    end
+    check(ack && ack_tag == stale_tag && ack_rdata == 32'h0,
+          "stale access answered with its own tag and result");
+    check(!est_enable, "stale write takes effect");
+    repeat (10) begin
+      @(posedge clk);
+      #1 check(ack && ack_tag == stale_tag, "stale acknowledge held while the request is high");
+    end
+    @(negedge clk);
+    req = 1'b0;
+    edges = 0;
+    while (ack && edges < 20) begin
+      @(posedge clk);
+      #1 edges++;
+    end
+    check(!ack && edges <= 3, "stale acknowledge falls once the request is seen low");
+    expect_read(A_TAP_BASE + 16'd14, 32'hC000_0032);
+    expect_read(A_CONTROL, 32'h0);
+
     expect_write(A_CONTROL, 32'h1);
     expect_read(A_EST_STATUS, {update_count, 8'h17, 8'h06});
     expect_read(A_TAP_BASE + 16'd9, 32'hC000_0021);
@@ -345,21 +424,23 @@ module settings_tb;
       req_write = 1'b1;
       req_addr = A_COMMIT;
       req_wdata = 32'h1;
+      req_tag = ~req_tag;
       #3 req = 1'b1;
       repeat (offset) @(posedge clk);
       #1 rst_n = 1'b0;
-      #1 check(!ack && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing,
+      #1 check(!ack && !ack_tag && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing,
                $sformatf("reset %0d edges into a write clears the handshake", offset));
       req = 1'b0;
       #160;
       req_write = 1'b0;
       req_addr = A_COMMIT;
       req_wdata = 32'h0;
+      req_tag = ~req_tag;
       req = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
       repeat (ACK_EDGES) @(posedge clk);
-      #1 check(ack && ack_rdata == 32'h0 && !ack_unknown,
+      #1 check(ack && ack_rdata == 32'h0 && !ack_unknown && ack_tag == req_tag,
             $sformatf("first access after a reset %0d edges into a write", offset));
       req = 1'b0;
       wait (!ack);
