@@ -82,7 +82,8 @@
       "+test=switch",
       "+test=reset_dsp",
       "+test=reset_ring",
-      "+test=reset_min",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=ring",
       "+test=delays",
       "+test=commit",
