@@ -115,7 +115,7 @@ module ring_node
   assign access_start = read_start | write_start;
   assign deadline = write_access ? (count == WRITE_DEADLINE) : (count == READ_DEADLINE);
   assign ack_seen = req & ack_sync & (ack_tag == req_tag);
-  assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline);
+  assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline | short_run);
   assign raise = (access_start | waiting) & ~give_up & ~ack_sync;
 
   // REQUEST TAG
@@ -241,8 +241,10 @@ module ring_node
       out_data <= 8'h00;
     end else begin
       // frame slot and spacing
+      // A run shorter than a frame is no frame, so the next run may start at once.
+      // This matters after a ring reset, when the tail of a cut frame arrives.
       if (accept) count <= 5'd1;
-      else if (count == SPACING_LAST) count <= 5'd0;
+      else if (short_run || count == SPACING_LAST) count <= 5'd0;
       else if (count != 5'd0) count <= count + 5'd1;
 
       if (accept) keep <= 1'b1;
