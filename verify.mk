@@ -1,0 +1,38 @@
+# VERIFICATION
+# The test command of the README is 'make test'. Each target stops on the first failure.
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTEST ?= python3 -m pytest
+
+.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan
+
+test: test-model test-units test-checks test-function test-layout
+
+# Reference model properties.
+test-model:
+	$(PYTEST) -q tests/model
+
+# Unit benches of the data path, the ring and settings, the estimator and updater.
+test-units:
+	$(MAKE) -C tests/unit/dp all BUILD=$(abspath $(BUILD))/unit/dp
+	$(MAKE) -C tests/unit/ctl all BUILD=$(abspath $(BUILD))/unit/ctl
+	BUILD_DIR=$(abspath $(BUILD))/unit/est tests/unit/est/run.sh
+
+# Own checks, each also seen to fail on its fault patch.
+test-checks:
+	$(MAKE) -C tests/clock_switch check fault
+	$(MAKE) -C tests/xcheck check fault
+
+# Sign-off's function group: lock, design, bench, mutants and coverage.
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# The flow at full size as far as it goes, then its checks.
+test-layout: place groute test-early test-floorplan equiv
+
+test-early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+test-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
+	$(MAKE) -C tests/floorplan_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
