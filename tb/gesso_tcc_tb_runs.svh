@@ -479,15 +479,32 @@ task automatic run_reset_dsp();
   logic [31:0] data;
   bit failed;
   int asserted;
+  logic [15:0] frame_before;
+  int polls;
   u_plates.mode = PLATES_RANDOM;
   u_plates.amplitude = 255;
   start_up(200);
   load_case("set_reset.hex");
   write_case();
   write_reg(A_CONTROL, 32'h1);
+  write_reg(A_EST_FRAMES, 32'h3);
   commit_set(1, "reset set");
   switch_clock(1'b1, 8);
   wait_cycles(400);
+
+  // Give rst_n state to clear: frames counted and a frame accumulated.
+  read_reg(A_FRAME, data);
+  frame_before = data[31:16];
+  wait_cycles(FRAME_CYCLES);
+  read_reg(A_FRAME, data);
+  if (data[31:16] != frame_before + 16'd1) fail($sformatf("FRAME count went from %0d to %0d over one frame", frame_before, data[31:16]));
+  polls = 0;
+  do begin
+    wait_cycles(1024);
+    read_reg(A_EST_STATUS, data);
+    polls++;
+  end while (data[15:8] == 8'd0 && polls < 40);
+  if (data[15:8] == 8'd0) fail("the estimator accumulated no frame in five frames");
 
   // rst_n falls while a read of a data path register is in its handshake
   expect_failure = 1;
