@@ -28,7 +28,8 @@ read_rtl -top gesso_tcc {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 report_results > $out/results.txt

@@ -1,0 +1,67 @@
+# EQUIVALENCE CHECKS
+# Both checks prove a netlist against a reference written from the RTL. The checker
+# refuses paths through a symbolic link and inputs in its own folder, so each check runs
+# in the real path of its folder with the inputs in in/ below it.
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_WALL ?= 3600
+EQUIV_RTL ?= $(RTL)
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DB ?= $(RESULTS)/3_place.odb
+EQUIV_STAMP ?= $(STAMPS)/synth
+EQUIV_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SCAN_OUTPUT := scan_out
+
+# The SRAM stays a box, compared at its pins.
+equiv_reference = gatesyn ref --top $(DESIGN) --lib $(EQUIV_CELL_LIB) --lib $(SRAM_LIB) \
+  --threads $(EQUIV_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(EQUIV_RTL) \
+  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+
+# The reference is only valid for the sources that the netlist was built from, so a
+# source edited since synthesis stops the check. The stamp's last line is the command.
+equiv_sources = $(if $(EQUIV_STAMP),sed '$$d' $(EQUIV_STAMP) | sha256sum --quiet --check \
+  || { echo "sources changed since synthesis"; exit 1; })
+
+equiv_job = sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+  -e "s|@LIBERTY@|'$(realpath $(EQUIV_CELL_LIB))', '$(realpath $(SRAM_LIB))'|" tools/equivalence.yaml > $(1)/job.yaml
+
+# The copy of the placed netlist loses the port from its header, its declaration and the
+# assigns that join it to the chains.
+strip_scan_output = perl -ne 'if (!$$header) { $$text .= $$_; if (/;/) { $$text =~ s/,\s*$(SCAN_OUTPUT)(?=\s*[,)])//; print $$text; $$header = 1 } next } print unless /^\s*(output \[\d+:0\] $(SCAN_OUTPUT);|assign $(SCAN_OUTPUT)\[\d+\] = )/'
+
+# Only exit 0 passes. Exit 2 (no answer) fails as well.
+equiv_run = cd "$$(readlink -f $(1))" && start=$$(date +%s); \
+  $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
+  grep -h -E 'Verdict|diagnosis' run.log | cut -c1-400; exit $$status
+
+.PHONY: equiv-synth equiv-place
+
+# SYNTHESIZED NETLIST
+equiv-synth: $(EQUIV_NETLIST) $(SRAM_LIB)
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth/in
+	$(call equiv_reference,$(EQUIV_DIR)/synth,)
+	$(equiv_sources)
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/synth/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/synth/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/synth)
+	$(call equiv_run,$(EQUIV_DIR)/synth)
+
+# PLACED NETLIST
+# The chains drive scan_out only in the layout, so the port goes from both sides, and scan
+# is held off. The stages of synthesis still guide the search.
+equiv-place: $(EQUIV_DB) $(SRAM_LIB)
+	rm -rf $(EQUIV_DIR)/place
+	mkdir -p $(EQUIV_DIR)/place/in
+	DESIGN_DB=$(EQUIV_DB) DESIGN_NETLIST=$(EQUIV_DIR)/place/$(DESIGN).v \
+	$(OPENROAD_EXE) -exit -no_splash tools/equivalence_netlist.tcl > $(EQUIV_DIR)/place/netlist.log 2>&1
+	$(call equiv_reference,$(EQUIV_DIR)/place,--remove-port $(SCAN_OUTPUT))
+	$(equiv_sources)
+	$(strip_scan_output) $(EQUIV_DIR)/place/$(DESIGN).v > $(EQUIV_DIR)/place/in/net.v
+	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_DIR)/place/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/place/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/place)
+	echo 'constants: {scan_en: 0, scan_mode: 0}' >> $(EQUIV_DIR)/place/job.yaml
+	$(call equiv_run,$(EQUIV_DIR)/place)
