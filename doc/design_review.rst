@@ -41,7 +41,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A toggle handshake lost or repeated a transfer when one side alone was reset.
      - serious
      - Four-phase handshakes whose idle state is the reset state of both sides, with no request while the other side is in reset.
-     - bench run resets (each reset alone and together, in every cycle of a read and a write)
+     - bench runs reset_min (each reset alone and together, in every cycle of a read and a write), reset_dsp, reset_ring; ring unit bench
    * - R7
      - Case analysis on ports could not select a clock mux leg, because the selects pass through synchronizers.
      - serious
@@ -51,12 +51,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - SRAM contents survived reset: stale words were emitted as valid, and accumulators added onto old sums.
      - serious
      - Fill counters mask unwritten words, the first frame of each kind overwrites, and a kind with a clock switch restarts.
-     - bench run delays (D = 255 after reset); gate simulation from random starts in sign-off
+     - bench runs reset_dsp (D = 255 in setting B) and delays; gate simulation from random starts in sign-off (not run yet)
    * - R9
      - A ring reset alone switched the data path clock back to clk_a.
      - serious
      - CLOCK_SELECT and all settings belong to rst_n.
-     - bench run ring (ring reset alone in setting B with traffic)
+     - bench run reset_ring (ring reset alone in setting B with traffic)
    * - R10
      - 256 frames at full scale could wrap a 32-bit accumulator.
      - minor
@@ -96,12 +96,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - An accumulation of 256 frames could mix frames of both clocks, or of old and new delays, and load a phase right for neither.
      - serious
      - A clock switch, or a boundary that changes any integer delay or MON_OFFSET, abandons the whole kind, which restarts with an overwriting frame.
-     - bench run estimator (switch and delay change in mid-kind)
+     - estimator unit bench (abandon in every state); not yet in the top-level bench, which changes no delay in mid-kind
    * - R22
      - A write's status left before the write could complete, so a failed write looked successful.
      - serious
      - The status is byte 8, after the data, and leaves 400 ns after byte 7 arrived. Status bit 1 covers the write.
-     - bench run ring (writes while rst_n is asserted)
+     - bench runs ring and reset_dsp (writes while rst_n is asserted fail with status bit 1)
    * - R23
      - A frame boundary between two related writes left a mixed setting for a whole frame.
      - serious
