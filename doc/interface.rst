@@ -157,7 +157,7 @@ A node takes in the whole frame before it sends it on. Cycles are numbered by th
 
 A frame must start at least 20 cycles after the previous one started. A frame that starts earlier, a run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped. Dropped frames are not forwarded and are counted in RING_STATUS. After rst_ring_n is released the node waits for ring_in_valid low, and it accepts a frame whose byte 0 arrives at the third clk_ring rising edge after the release or later.
 
-Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request once byte 3 has arrived and must have its acknowledge by cycle c + 13. A write raises its request once byte 7 has arrived and must have its acknowledge by cycle c + 17. That allows 360 ns, against a round trip of about 175 ns (235 ns during a clock switch). When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. A withdrawn request may still take effect if the data path had taken it in before its clock stopped, and the host sees that on readback. Its acknowledge is never taken for a later request. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared by rst_n and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
+Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request once byte 3 has arrived and must have its acknowledge by cycle c + 13. A write raises its request once byte 7 has arrived and must have its acknowledge by cycle c + 17. That allows 360 ns, against a round trip of about 185 ns (245 ns during a clock switch). When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. A withdrawn request may still take effect if the data path had taken it in before its clock stopped, and the host sees that on readback. Its acknowledge is never taken for a later request. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared by rst_n and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
 
 Register map
 ------------

@@ -204,7 +204,7 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - clk, enable, test_enable; gclk
    * - sram_256x32
      - u_sram in each delay line; u_snap0, u_snap1, u_acc_re, u_acc_im in u_est
-     - clk, w_en, w_addr, w_data, w_mask, r_en, r_addr; r_data. A write sampled at edge e is in the array before edge e + 1. A read sampled at edge e has its word in r_data after edge e + 1, registered beside the macro from the falling-edge output
+     - clk, rst_n, w_en, w_addr, w_data, w_mask, r_en, r_addr, r_bypass, r_bypass_data; r_data. With r_bypass set, the read register loads r_bypass_data instead of the macro's word, so a delay line's bypass and masking sit before the register. rst_n clears only the read register. A write sampled at edge e is in the array before edge e + 1. A read sampled at edge e has its word in r_data after edge e + 1, registered beside the macro from the falling-edge output
    * - ring_node
      - u_ring
      - frame handling, ring status, the ring end of the crossing (req, req_write, req_addr, req_wdata; ack, ack_rdata, ack_unknown) and the local register port (loc_we, loc_addr, loc_wdata; loc_rdata, loc_hit)

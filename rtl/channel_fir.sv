@@ -21,13 +21,26 @@ module channel_fir
 
   localparam int PROD_W = IN_W + TAP_W;
   localparam int OUT_W = IN_W + TAP_W + 2;
+  localparam int TAP_DIGITS = (TAP_W + 1) / 2;
+
+  // Magnitude of each radix-4 digit of a tap component, {two, one}.
+  function automatic logic [TAP_DIGITS-1:0][1:0] tap_digits(input logic [TAP_W-1:0] value);
+    logic [2*TAP_DIGITS:0] wide;
+    wide = {(2 * TAP_DIGITS)'($signed(value)), 1'b0};
+    for (int d = 0; d < TAP_DIGITS; d++) begin
+      tap_digits[d][0] = wide[2*d+1] ^ wide[2*d];
+      tap_digits[d][1] = wide[2*d +: 3] == 3'b100 || wide[2*d +: 3] == 3'b011;
+    end
+  endfunction
 
   // TAP BANKS
   // The mark comes one cycle before the first sample of the new set and swaps
   // the banks, so the multipliers read the current taps with no select in
-  // front of them. A shadow write in the cycle of the mark lands in the new
-  // shadow bank.
+  // front of them. The digit magnitudes of the current taps are registered
+  // with them, which takes the digit encoding out of the multiply stage. A
+  // shadow write in the cycle of the mark lands in the new shadow bank.
   logic [BANDS-1:0][31:0] current;
+  logic [BANDS-1:0][1:0][TAP_DIGITS-1:0][1:0] current_digits;   // real, then imaginary
   logic [BANDS-1:0][31:0] shadow;
 
   assign taps_active = current;
@@ -35,11 +48,16 @@ module channel_fir
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
+      current_digits <= '0;
       shadow <= '0;
     end else begin
       if (in_mark) begin
         current <= shadow;
         shadow <= current;
+        for (int n = 0; n < BANDS; n++) begin
+          current_digits[n][0] <= tap_digits(shadow[n][15:0]);
+          current_digits[n][1] <= tap_digits(shadow[n][31:16]);
+        end
       end
       for (int n = 0; n < BANDS; n++) begin
         if (tap_we && tap_index == 2'(n)) shadow[n] <= tap_data;
@@ -88,22 +106,22 @@ module channel_fir
   for (genvar n = 0; n < BANDS; n++) begin : g_tap
     pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_rr (
       .clk (clk), .rst_n (rst_n),
-      .a (current[n][15:0]), .b (window_i[n]), .product (real_real[n])
+      .a (current[n][15:0]), .a_digits (current_digits[n][0]), .b (window_i[n]), .product (real_real[n])
     );
 
     pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ii (
       .clk (clk), .rst_n (rst_n),
-      .a (current[n][31:16]), .b (window_q[n]), .product (imag_imag[n])
+      .a (current[n][31:16]), .a_digits (current_digits[n][1]), .b (window_q[n]), .product (imag_imag[n])
     );
 
     pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ri (
       .clk (clk), .rst_n (rst_n),
-      .a (current[n][31:16]), .b (window_i[n]), .product (real_imag[n])
+      .a (current[n][31:16]), .a_digits (current_digits[n][1]), .b (window_i[n]), .product (real_imag[n])
     );
 
     pipelined_multiplier #(.A_W (TAP_W), .B_W (IN_W)) u_mul_ir (
       .clk (clk), .rst_n (rst_n),
-      .a (current[n][15:0]), .b (window_q[n]), .product (imag_real[n])
+      .a (current[n][15:0]), .a_digits (current_digits[n][0]), .b (window_q[n]), .product (imag_real[n])
     );
   end
 

@@ -49,11 +49,13 @@ module delay_line
   // SRAM
   // A read issued in cycle c returns in cycle c + 2. With apply in cycle t and
   // its local copy in t + 1, every line switches for the output of cycle t + 3,
-  // and the read issued with the local copy already uses the staged delay. The word written in cycle c + 1 - D is at
-  // write_pointer + 1 - D.
+  // and the read issued with the local copy already uses the staged delay. The
+  // word written in cycle c + 1 - D is at write_pointer + 1 - D.
   logic [7:0] read_delay;
   logic [7:0] read_address;
   logic [31:0] write_word;
+  logic read_bypass;
+  logic [31:0] bypass_word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] read_word;          // bits 31:23 carry nothing
   /* verilator lint_on UNUSEDSIGNAL */
@@ -62,73 +64,61 @@ module delay_line
   assign read_address = write_pointer + 8'd1 - read_delay;
   assign write_word = {9'd0, in_valid, in_q, in_i};
 
+  // The read register is the stage 3 output register. It takes the bypass
+  // word for D = 0 and D = 1, and zero while the word read has not been
+  // written since reset, so no select follows the macro's own register.
   sram_256x32 u_sram (
-    .clk    (clk),
-    .w_en   (1'b1),
-    .w_addr (write_pointer),
-    .w_data (write_word),
-    .w_mask (4'b0111),
-    .r_en   (1'b1),
-    .r_addr (read_address),
-    .r_data (read_word)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .w_en          (1'b1),
+    .w_addr        (write_pointer),
+    .w_data        (write_word),
+    .w_mask        (4'b0111),
+    .r_en          (1'b1),
+    .r_addr        (read_address),
+    .r_bypass      (read_bypass),
+    .r_bypass_data (bypass_word),
+    .r_data        (read_word)
   );
 
   // REGISTER BYPASS FOR D = 0 AND D = 1
   logic [DIFF_W-1:0] hold_i;
   logic [DIFF_W-1:0] hold_q;
   logic hold_valid;
-  logic [DIFF_W-1:0] bypass_i;
-  logic [DIFF_W-1:0] bypass_q;
-  logic bypass_valid;
   logic bypass_zero;
-
-  assign bypass_zero = delay_active == 8'd0;
+  logic bypass_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_i <= '0;
       hold_q <= '0;
       hold_valid <= 1'b0;
-      bypass_i <= '0;
-      bypass_q <= '0;
-      bypass_valid <= 1'b0;
     end else begin
       hold_i <= in_i;
       hold_q <= in_q;
       hold_valid <= in_valid;
-      bypass_i <= bypass_zero ? in_i : hold_i;
-      bypass_q <= bypass_zero ? in_q : hold_q;
-      bypass_valid <= bypass_zero ? in_valid : hold_valid;
     end
   end
 
-  // OUTPUT SELECT AND MARK
-  // Both selects are registered beside the read data, so only an AND-OR
-  // follows the SRAM's output register. sram_open stays low until the word
-  // read has been written since reset. The mark leads the first sample of the
-  // new delay by one cycle, which gives the units downstream a cycle to load
-  // their weights or taps.
-  logic sram_open;
-  logic bypass_open;
+  assign bypass_zero = delay_active == 8'd0;
+  assign bypass_open = delay_active < 8'd2;
+  assign read_bypass = bypass_open || filled < delay_active;
+  assign bypass_word = !bypass_open ? '0
+                     : bypass_zero ? {9'd0, in_valid, in_q, in_i}
+                     : {9'd0, hold_valid, hold_q, hold_i};
+
+  // OUTPUT AND MARK
+  // The SRAM keeps the data of an invalid sample, which the capture has
+  // already set to zero. The mark leads the first sample of the new delay by
+  // one cycle, which gives the units downstream a cycle to load their weights
+  // or taps.
+  assign out_i = read_word[DIFF_W-1:0];
+  assign out_q = read_word[2*DIFF_W-1:DIFF_W];
+  assign out_valid = read_word[2*DIFF_W];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_open <= 1'b0;
-      bypass_open <= 1'b0;
-      out_mark <= 1'b0;
-    end else begin
-      sram_open <= delay_active >= 8'd2 && filled >= delay_active;
-      bypass_open <= delay_active < 8'd2;
-      out_mark <= apply_local;
-    end
+    if (!rst_n) out_mark <= 1'b0;
+    else out_mark <= apply_local;
   end
-
-  // OUTPUT
-  logic sram_take;
-
-  assign sram_take = sram_open & read_word[22];
-  assign out_valid = sram_take | (bypass_open & bypass_valid);
-  assign out_i = ({DIFF_W{sram_take}} & read_word[DIFF_W-1:0]) | ({DIFF_W{bypass_open}} & bypass_i);
-  assign out_q = ({DIFF_W{sram_take}} & read_word[2*DIFF_W-1:DIFF_W]) | ({DIFF_W{bypass_open}} & bypass_q);
 
 endmodule

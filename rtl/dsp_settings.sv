@@ -155,6 +155,7 @@ module dsp_settings
   logic start;
   logic decoding;                    // copies loaded, decode in this cycle
   logic executing;                   // selects loaded, access in this cycle
+  logic answering;                   // read word registered, acknowledge in this cycle
   logic access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
@@ -167,7 +168,7 @@ module dsp_settings
     .q     (req_seen)
   );
 
-  assign start = req_seen & ~ack & ~decoding & ~executing;
+  assign start = req_seen & ~ack & ~decoding & ~executing & ~answering;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,43 +265,73 @@ module dsp_settings
   // READ WORD
   // Committed registers read their active copy. Every term is masked by its
   // own select, so the word is an AND-OR tree rather than a priority chain.
+  // The tree is split over the access cycle and the one after it. The taps
+  // of each filter, which come from across the die, are ORed into a register
+  // of their own, and the last cycle ORs those with the local word.
   logic commit_open;
   logic [12:0] cycle_count;
   logic [15:0] frame_count;
-  logic [31:0] read_word;
+  logic [31:0] local_word;
+  logic [FILTERS-1:0][31:0] filter_word;
 
   always_comb begin
-    read_word = 32'h0000_0000;
-    read_word |= control_hit ? {31'h0, est_enable} : 32'h0;
-    read_word |= commit_hit ? {30'h0, upd_busy, commit_open} : 32'h0;
-    read_word |= frame_hit ? {frame_count, 3'h0, cycle_count} : 32'h0;
-    read_word |= status_hit ? {update_count, est_count, 5'h00, est_kind} : 32'h0;
-    read_word |= select.est_frames ? 32'(active.est_frames) : 32'h0;
-    read_word |= select.mon_offset ? 32'(active.mon_offset) : 32'h0;
-    read_word |= select.null_step ? 32'(active.null_step) : 32'h0;
+    local_word = 32'h0000_0000;
+    local_word |= control_hit ? {31'h0, est_enable} : 32'h0;
+    local_word |= commit_hit ? {30'h0, upd_busy, commit_open} : 32'h0;
+    local_word |= frame_hit ? {frame_count, 3'h0, cycle_count} : 32'h0;
+    local_word |= status_hit ? {update_count, est_count, 5'h00, est_kind} : 32'h0;
+    local_word |= select.est_frames ? 32'(active.est_frames) : 32'h0;
+    local_word |= select.mon_offset ? 32'(active.mon_offset) : 32'h0;
+    local_word |= select.null_step ? 32'(active.null_step) : 32'h0;
     for (int k = 0; k < PICKUPS; k++) begin
-      read_word |= select.delay_diff[k] ? 32'(active.delay_diff[k]) : 32'h0;
-      read_word |= select.delay_sum[k] ? 32'(active.delay_sum[k]) : 32'h0;
-      read_word |= select.sum_weight[k] ? 32'(active.sum_weight[k]) : 32'h0;
-      read_word |= select.pick_weight[k] ? 32'(active.pick_weight[k]) : 32'h0;
-      read_word |= select.frac_delay[k] ? 32'(active.frac_delay[k]) : 32'h0;
-      for (int b = 0; b < BANDS; b++) read_word |= select.band_phase[k][b] ? 32'(active.band_phase[k][b]) : 32'h0;
+      local_word |= select.delay_diff[k] ? 32'(active.delay_diff[k]) : 32'h0;
+      local_word |= select.delay_sum[k] ? 32'(active.delay_sum[k]) : 32'h0;
+      local_word |= select.sum_weight[k] ? 32'(active.sum_weight[k]) : 32'h0;
+      local_word |= select.pick_weight[k] ? 32'(active.pick_weight[k]) : 32'h0;
+      local_word |= select.frac_delay[k] ? 32'(active.frac_delay[k]) : 32'h0;
+      for (int b = 0; b < BANDS; b++) local_word |= select.band_phase[k][b] ? 32'(active.band_phase[k][b]) : 32'h0;
     end
     for (int b = 0; b < BANDS; b++) begin
-      read_word |= select.band_gain[b] ? 32'(active.band_gain[b]) : 32'h0;
-      read_word |= select.target_phase[b] ? 32'(active.target_phase[b]) : 32'h0;
-      read_word |= select.band_null[b] ? active.band_null[b] : 32'h0;
-    end
-    for (int f = 0; f < FILTERS; f++) begin
-      for (int n = 0; n < BANDS; n++) read_word |= tap_select[f][n] ? taps_active[f][n] : 32'h0;
+      local_word |= select.band_gain[b] ? 32'(active.band_gain[b]) : 32'h0;
+      local_word |= select.target_phase[b] ? 32'(active.target_phase[b]) : 32'h0;
+      local_word |= select.band_null[b] ? active.band_null[b] : 32'h0;
     end
   end
 
+  always_comb begin
+    for (int f = 0; f < FILTERS; f++) begin
+      filter_word[f] = 32'h0000_0000;
+      for (int n = 0; n < BANDS; n++) filter_word[f] |= tap_select[f][n] ? taps_active[f][n] : 32'h0;
+    end
+  end
+
+  logic [31:0] local_read;
+  logic [FILTERS-1:0][31:0] filter_read;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answering <= 1'b0;
+      local_read <= 32'h0000_0000;
+      filter_read <= '0;
+    end else begin
+      answering <= executing;
+      local_read <= local_word;
+      filter_read <= filter_word;
+    end
+  end
+
+  always_comb begin
+    read_word = local_read;
+    for (int f = 0; f < FILTERS; f++) read_word |= filter_read[f];
+  end
+
   // RING ACCESS
-  // The access is carried out two cycles after the capture. The acknowledge
-  // rises with its result only while the request is still seen, and stays
-  // high until the request falls. An access whose request has gone by then is
-  // not answered, so no short acknowledge can meet the node's next request.
+  // A write is carried out two cycles after the capture, and the acknowledge
+  // follows one cycle later for reads and writes alike. The acknowledge rises
+  // with its result only while the request is still seen, and stays high
+  // until the request falls. An access whose request has gone by then is not
+  // answered, so no short acknowledge can meet the node's next request.
   logic ring_write;
   marks_t write_select;
 
@@ -315,7 +346,7 @@ module dsp_settings
       ack_tag <= 1'b0;
       est_enable <= 1'b0;
     end else begin
-      if (executing && req_seen) begin
+      if (answering && req_seen) begin
         ack <= 1'b1;
         ack_rdata <= access_write ? 32'h0000_0000 : read_word;
         ack_unknown <= unknown;

@@ -21,6 +21,25 @@ module kicker_combine
   localparam int SHIFT = 14;
   localparam int ROUND = 2 ** (SHIFT - 1);
 
+  // HOP REGISTERS
+  // The filters of pickups 0 and 3 sit far from the combiner, so their
+  // outputs cross the first stage with no adder behind them.
+  logic [PICKUPS-1:0][DFIR_W-1:0] hop_i;
+  logic [PICKUPS-1:0][DFIR_W-1:0] hop_q;
+  logic [PICKUPS-1:0] hop_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_i <= '0;
+      hop_q <= '0;
+      hop_valid <= '0;
+    end else begin
+      hop_i <= diff_i;
+      hop_q <= diff_q;
+      hop_valid <= diff_valid;
+    end
+  end
+
   // HALF SUMS
   // Registered on each half of the die before they meet at the centre.
   logic signed [HALF_W-1:0] west_i;
@@ -39,27 +58,23 @@ module kicker_combine
       west_valid <= 1'b0;
       east_valid <= 1'b0;
     end else begin
-      west_i <= HALF_W'($signed(diff_i[0])) + HALF_W'($signed(diff_i[1]));
-      west_q <= HALF_W'($signed(diff_q[0])) + HALF_W'($signed(diff_q[1]));
-      east_i <= HALF_W'($signed(diff_i[2])) + HALF_W'($signed(diff_i[3]));
-      east_q <= HALF_W'($signed(diff_q[2])) + HALF_W'($signed(diff_q[3]));
-      west_valid <= diff_valid[0] & diff_valid[1];
-      east_valid <= diff_valid[2] & diff_valid[3];
+      west_i <= HALF_W'($signed(hop_i[0])) + HALF_W'($signed(hop_i[1]));
+      west_q <= HALF_W'($signed(hop_q[0])) + HALF_W'($signed(hop_q[1]));
+      east_i <= HALF_W'($signed(hop_i[2])) + HALF_W'($signed(hop_i[3]));
+      east_q <= HALF_W'($signed(hop_q[2])) + HALF_W'($signed(hop_q[3]));
+      west_valid <= hop_valid[0] & hop_valid[1];
+      east_valid <= hop_valid[2] & hop_valid[3];
     end
   end
 
-  // DIFFERENCE TOTAL AND BALANCE
-  // The rounding constant is added in a balance stage at the centre, away
-  // from the long wires.
+  // DIFFERENCE TOTAL AND ROUNDING
+  // The rounding constant is added at the centre, away from the long wires.
   logic signed [TOTAL_W-1:0] total_i;
   logic signed [TOTAL_W-1:0] total_q;
   logic total_valid;
   logic signed [KICK_SUM_W-1:0] rounded_i;
   logic signed [KICK_SUM_W-1:0] rounded_q;
   logic rounded_valid;
-  logic signed [KICK_SUM_W-1:0] balance_i;
-  logic signed [KICK_SUM_W-1:0] balance_q;
-  logic balance_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,9 +84,6 @@ module kicker_combine
       rounded_i <= '0;
       rounded_q <= '0;
       rounded_valid <= 1'b0;
-      balance_i <= '0;
-      balance_q <= '0;
-      balance_valid <= 1'b0;
     end else begin
       total_i <= TOTAL_W'(west_i) + TOTAL_W'(east_i);
       total_q <= TOTAL_W'(west_q) + TOTAL_W'(east_q);
@@ -79,9 +91,6 @@ module kicker_combine
       rounded_i <= KICK_SUM_W'(total_i) + KICK_SUM_W'(ROUND);
       rounded_q <= KICK_SUM_W'(total_q) + KICK_SUM_W'(ROUND);
       rounded_valid <= total_valid;
-      balance_i <= rounded_i;
-      balance_q <= rounded_q;
-      balance_valid <= rounded_valid;
     end
   end
 
@@ -91,8 +100,8 @@ module kicker_combine
   logic signed [KICK_SUM_W-1:0] kick_sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign kick_sum_i = balance_i - KICK_SUM_W'($signed(sum_i));
-  assign kick_sum_q = balance_q - KICK_SUM_W'($signed(sum_q));
+  assign kick_sum_i = rounded_i - KICK_SUM_W'($signed(sum_i));
+  assign kick_sum_q = rounded_q - KICK_SUM_W'($signed(sum_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +111,7 @@ module kicker_combine
     end else begin
       kick_i <= saturate(kick_sum_i[KICK_SUM_W-1:SHIFT]);
       kick_q <= saturate(kick_sum_q[KICK_SUM_W-1:SHIFT]);
-      kick_valid <= balance_valid & sum_valid;
+      kick_valid <= rounded_valid & sum_valid;
     end
   end
 

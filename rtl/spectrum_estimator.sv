@@ -306,25 +306,31 @@ module spectrum_estimator
   logic [1:0][31:0] snap_w_data;
 
   sram_256x32 u_snap0 (
-    .clk    (clk),
-    .w_en   (snap_w_en[0]),
-    .w_addr (snap_w_addr[0]),
-    .w_data (snap_w_data[0]),
-    .w_mask (4'hF),
-    .r_en   (snap_r_en[0]),
-    .r_addr (read_addr),
-    .r_data (snap_r_data[0])
+    .clk           (clk),
+    .rst_n         (1'b1),
+    .w_en          (snap_w_en[0]),
+    .w_addr        (snap_w_addr[0]),
+    .w_data        (snap_w_data[0]),
+    .w_mask        (4'hF),
+    .r_en          (snap_r_en[0]),
+    .r_addr        (read_addr),
+    .r_bypass      (1'b0),
+    .r_bypass_data ('0),
+    .r_data        (snap_r_data[0])
   );
 
   sram_256x32 u_snap1 (
-    .clk    (clk),
-    .w_en   (snap_w_en[1]),
-    .w_addr (snap_w_addr[1]),
-    .w_data (snap_w_data[1]),
-    .w_mask (4'hF),
-    .r_en   (snap_r_en[1]),
-    .r_addr (read_addr),
-    .r_data (snap_r_data[1])
+    .clk           (clk),
+    .rst_n         (1'b1),
+    .w_en          (snap_w_en[1]),
+    .w_addr        (snap_w_addr[1]),
+    .w_data        (snap_w_data[1]),
+    .w_mask        (4'hF),
+    .r_en          (snap_r_en[1]),
+    .r_addr        (read_addr),
+    .r_bypass      (1'b0),
+    .r_bypass_data ('0),
+    .r_data        (snap_r_data[1])
   );
 
   // BUTTERFLY INPUTS
@@ -457,25 +463,31 @@ module spectrum_estimator
   assign acc_r_addr = state == READY ? acc_rd_addr : acc_read_addr;
 
   sram_256x32 u_acc_re (
-    .clk    (clk),
-    .w_en   (acc_w_en),
-    .w_addr (acc_w_addr),
-    .w_data (acc_w_re),
-    .w_mask (4'hF),
-    .r_en   (acc_r_en),
-    .r_addr (acc_r_addr),
-    .r_data (acc_r_re)
+    .clk           (clk),
+    .rst_n         (1'b1),
+    .w_en          (acc_w_en),
+    .w_addr        (acc_w_addr),
+    .w_data        (acc_w_re),
+    .w_mask        (4'hF),
+    .r_en          (acc_r_en),
+    .r_addr        (acc_r_addr),
+    .r_bypass      (1'b0),
+    .r_bypass_data ('0),
+    .r_data        (acc_r_re)
   );
 
   sram_256x32 u_acc_im (
-    .clk    (clk),
-    .w_en   (acc_w_en),
-    .w_addr (acc_w_addr),
-    .w_data (acc_w_im),
-    .w_mask (4'hF),
-    .r_en   (acc_r_en),
-    .r_addr (acc_r_addr),
-    .r_data (acc_r_im)
+    .clk           (clk),
+    .rst_n         (1'b1),
+    .w_en          (acc_w_en),
+    .w_addr        (acc_w_addr),
+    .w_data        (acc_w_im),
+    .w_mask        (4'hF),
+    .r_en          (acc_r_en),
+    .r_addr        (acc_r_addr),
+    .r_bypass      (1'b0),
+    .r_bypass_data ('0),
+    .r_data        (acc_r_im)
   );
 
   assign acc_rd_re = acc_r_re;

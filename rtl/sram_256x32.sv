@@ -1,12 +1,15 @@
 // Two-port 256 x 32 SRAM with its read data registered beside the macro.
 module sram_256x32 (
   input  logic clk,
+  input  logic rst_n,              // clears the read register only
   input  logic w_en,
   input  logic [7:0] w_addr,
   input  logic [31:0] w_data,
   input  logic [3:0] w_mask,
   input  logic r_en,
   input  logic [7:0] r_addr,
+  input  logic r_bypass,           // load r_bypass_data instead of the macro word
+  input  logic [31:0] r_bypass_data,
   output logic [31:0] r_data
 );
 
@@ -31,8 +34,11 @@ module sram_256x32 (
     .dout1  (macro_dout1)
   );
 
-  always_ff @(posedge clk) begin
-    r_data <= macro_dout1;
+  // The bypass select must be settled well before the falling edge. The macro
+  // word then passes one AND-OR level on its half cycle to the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) r_data <= '0;
+    else r_data <= r_bypass ? r_bypass_data : macro_dout1;
   end
 
 endmodule

@@ -19,35 +19,52 @@ module sum_weight
   localparam int HALF_W = PROD_W + 1;
   localparam int TOTAL_W = PROD_W + 2;
   localparam int ROUND = 512;
+  localparam int WEIGHT_DIGITS = (WEIGHT_W + 1) / 2;
 
-  // WEIGHTS
-  // The mark arrives one cycle before the first sample of the new set, so the
-  // multipliers read a plain register.
-  logic [PICKUPS-1:0][WEIGHT_W-1:0] weight_active;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) weight_active <= '0;
-    else if (in_mark) weight_active <= weight_next;
-  end
+  // Magnitude of each radix-4 digit of a weight, {two, one}.
+  function automatic logic [WEIGHT_DIGITS-1:0][1:0] weight_digits(input logic [WEIGHT_W-1:0] value);
+    logic [2*WEIGHT_DIGITS:0] wide;
+    wide = {(2 * WEIGHT_DIGITS)'($signed(value)), 1'b0};
+    for (int d = 0; d < WEIGHT_DIGITS; d++) begin
+      weight_digits[d][0] = wide[2*d+1] ^ wide[2*d];
+      weight_digits[d][1] = wide[2*d +: 3] == 3'b100 || wide[2*d +: 3] == 3'b011;
+    end
+  endfunction
 
   // WEIGHT TIMES SUM
-  // The rounding constant rides on pickup 0's product, so the stages that
-  // cross the die carry one adder each. The weight is the operand that the
-  // multiplier splits and encodes, which keeps the late samples short.
+  // Each pickup's weight register and its two multipliers are placed in that
+  // pickup's slice, beside the delay line that feeds them. The mark arrives
+  // one cycle before the first sample of the new set, so the multipliers read
+  // a plain register. The rounding constant rides on pickup 0's product, so
+  // the stages that cross the die carry one adder each.
   logic [PICKUPS-1:0][PROD_W-1:0] product_i;
   logic [PICKUPS-1:0][PROD_W-1:0] product_q;
 
   for (genvar k = 0; k < PICKUPS; k++) begin : g_pickup
+    logic [WEIGHT_W-1:0] weight;
+    logic [WEIGHT_DIGITS-1:0][1:0] digits;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight <= '0;
+        digits <= '0;
+      end else if (in_mark) begin
+        weight <= weight_next[k];
+        digits <= weight_digits(weight_next[k]);
+      end
+    end
+
     pipelined_multiplier #(
       .A_W  (WEIGHT_W),
       .B_W  (DIFF_W),
       .BIAS (k == 0 ? ROUND : 0)
     ) u_mul_i (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (weight_active[k]),
-      .b       (in_i[k]),
-      .product (product_i[k])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .a        (weight),
+      .a_digits (digits),
+      .b        (in_i[k]),
+      .product  (product_i[k])
     );
 
     pipelined_multiplier #(
@@ -55,11 +72,12 @@ module sum_weight
       .B_W  (DIFF_W),
       .BIAS (k == 0 ? ROUND : 0)
     ) u_mul_q (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (weight_active[k]),
-      .b       (in_q[k]),
-      .product (product_q[k])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .a        (weight),
+      .a_digits (digits),
+      .b        (in_q[k]),
+      .product  (product_q[k])
     );
   end
 

@@ -142,9 +142,9 @@ module settings_tb;
   // RING END
   // Plays the ring node: fields change only while the request is low. The
   // request is raised before a rising edge, which samples it into the first
-  // synchronizer stage, and the acknowledge follows at the fifth edge: two to
-  // synchronize, then capture, decode and access.
-  localparam int ACK_EDGES = 5;
+  // synchronizer stage, and the acknowledge follows at the sixth edge: two to
+  // synchronize, then capture, decode, access and the registered read word.
+  localparam int ACK_EDGES = 6;
 
   task automatic ring(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                       output logic [31:0] rdata, output logic unknown);
@@ -233,7 +233,7 @@ module settings_tb;
     req_addr = A_CONTROL;
     req_wdata = 32'h0;
     #3 req = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     @(negedge clk);
     req = 1'b0;
     req_addr = A_COMMIT;
@@ -417,7 +417,7 @@ module settings_tb;
     check(abandons == 2, "switch back abandons once");
 
     // reset in each cycle of a commit write, then an access in the first cycle after release
-    for (int offset = 0; offset < 9; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       expect_write(A_CONTROL, 32'h1);
       expect_write(pickup(0, P_DELAY_DIFF), 32'h33);
       @(negedge clk);
@@ -428,7 +428,8 @@ module settings_tb;
       #3 req = 1'b1;
       repeat (offset) @(posedge clk);
       #1 rst_n = 1'b0;
-      #1 check(!ack && !ack_tag && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing,
+      #1 check(!ack && !ack_tag && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing
+               && !u_set.answering,
                $sformatf("reset %0d edges into a write clears the handshake", offset));
       req = 1'b0;
       #160;
