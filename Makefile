@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/layout.mk
 
 DESIGN := gesso_tcc
 PLATFORM := sky130hd
@@ -26,7 +27,8 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
 SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
 FLOORPLAN_HOOKS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl
+PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl \
+  tools/place_repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -35,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route final pictures timing early clean FORCE
+.PHONY: all synth floorplan place cts route final clocks pictures timing slices groute early equiv clean FORCE
 
 all: place
 
@@ -65,7 +67,7 @@ $(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
 	SYNTH_SLOW_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib SYNTH_SRAM_LIB=$(SRAM_LIB) \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	SYNTH_SRAM_LEF=$(SRAM_LEF) \
@@ -104,17 +106,91 @@ timing: $(RESULTS)/3_place.odb
 	@mkdir -p $(REPORTS)
 	for mode in $(MODES); do \
 	  DESIGN_DB=$(RESULTS)/3_place.odb MODE_SDC=constraints/$$mode.sdc GESSO_BUILD=$(abspath $(BUILD)) \
+	  FAILING_PATHS=$(abspath $(REPORTS))/place_$${mode}_failing.tsv \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_mode_timing.tcl > $(REPORTS)/place_$$mode.txt 2>&1; \
 	  grep -E '^(mode|worst slack|tns)' $(REPORTS)/place_$$mode.txt; \
+	  sed -n '/^PATH CLASSES/,$$p' $(REPORTS)/place_$$mode.txt | head -12; \
 	done
+
+# Floorplan settings that the report scripts share with the flow.
+floor_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+FLOOR_ENV = FLOOR_SLICES="$(call floor_setting,FLOOR_SLICES)" \
+  FLOOR_SRAM_CHANNEL=$(call floor_setting,FLOOR_SRAM_CHANNEL) FLOOR_SRAM_HALO=$(call floor_setting,FLOOR_SRAM_HALO)
+
+# Cell density of each slice and the place of each unit, after global and after detailed placement.
+slices: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	for stage in 3_3_place_gp 3_place; do \
+	  DESIGN_DB=$(RESULTS)/$$stage.odb $(FLOOR_ENV) \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_slices.tcl > $(REPORTS)/slices_$$stage.txt 2>&1; \
+	done
+	sed -n '/^SLICES/,$$p' $(REPORTS)/slices_3_place.txt
+
+# Global route of the placed layout, for the overflow and the congestion at the SRAM columns.
+groute: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	DESIGN_DB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(abspath $(REPORTS))/place_congestion.rpt \
+	GESSO_BUILD=$(abspath $(BUILD)) $(FLOOR_ENV) \
+	$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_global_route.tcl > $(REPORTS)/place_groute.txt 2>&1
+	grep -E 'GRT-0(096|101|102|103|111)|^Total|^met[1-4]|^(CONGESTION|read_gap|channel|strip|logic)' $(REPORTS)/place_groute.txt
 
 # Constraints and taps of the placed layout, once sign-off is configured.
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
-# LATER STAGES
-cts route final:
-	@echo "$@: the flow stops at placement for now"; exit 1
+# EQUIVALENCE
+# The synthesized netlist and the last netlist of the layout, each against the RTL.
+include tools/equivalence.mk
+
+equiv: equiv-synth equiv-place
+
+# CLOCK TREE
+# Includes timing repair against the constraints of the built tree.
+CTS_HOOKS := flow/config.mk tools/layout.mk flow/slices.tcl flow/legalize.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(STAMPS)/place $(SDC) $(CTS_HOOKS),$(OPENROAD_EXE))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+# Global route with repair and antenna diodes, detailed route on met1 to met4, filler cells.
+ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepare.tcl flow/route_layers.tcl \
+  flow/route_antennas.tcl
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(STAMPS)/cts $(ROUTE_HOOKS),$(OPENROAD_EXE))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+
+route: $(RESULTS)/5_route.odb
+
+# FINAL
+# Metal fill, the final reports, DEF and netlist, and the GDS merged with the SRAM layout.
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(STAMPS)/route flow/config.mk,$(OPENROAD_EXE))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# Insertion and skew of clk_dsp in each mode, from each clock pin to every register and SRAM
+# clock pin, with slack, on the last layout that exists.
+CLOCK_STAGE = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+clocks:
+	@mkdir -p $(REPORTS)
+	for mode in $(MODES); do \
+	  MODE=$$mode DESIGN_DB=$(CLOCK_STAGE) DESIGN_SPEF=$(wildcard $(RESULTS)/6_final.spef) \
+	  GESSO_BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_clock_report.tcl > $(REPORTS)/clocks_$$mode.txt 2>&1; \
+	  grep -E '^(SLACK|CLOCK|SRAM)' $(REPORTS)/clocks_$$mode.txt; \
+	done
 
 # PICTURES
 pictures: $(REPORTS)/placed.png
@@ -126,3 +202,6 @@ $(REPORTS)/placed.png: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/runtime
+
+# TESTS
+include verify.mk

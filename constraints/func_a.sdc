@@ -12,3 +12,9 @@ set_case_analysis 0 [get_pins u_clkmux_scan/u_join/B1] ;# function mode: leg 1 (
 source constraints/ports.sdc
 source constraints/crossings.sdc
 source constraints/margins.sdc
+
+# SCAN PORTS
+# Every port keeps its delay in every mode, so that none is left unconstrained. With scan_en
+# at 0 the scan ports are not used, and their paths are cut in both directions.
+set_false_path -from [get_ports scan_in*] ;# scan_in reaches only scan inputs, which scan_en at 0 does not select
+set_false_path -to [get_ports scan_out*] ;# scan_out is sampled only while shifting

@@ -62,8 +62,9 @@ on every side:
 
 The first placement of this outline kept 38,000 buffers from timing-driven placement on
 paths that miss the clock by up to 3.7 ns, and reached 60%. The flow now keeps none of
-those trial repairs (see Placement), and the 56% above holds only while timing repair after
-the clock tree adds no more than the usual 7 to 10 points.
+those trial repairs (see Placement). Setup repair at placement then brings the placed
+utilization to 61% (commit 613f9a0), and the clock tree and hold repair come on top of
+that.
 
 Slices
 ------
@@ -134,8 +135,8 @@ estimator column) are also mirrored in x, so that those pins face west.
 
    * - Column
      - x (um)
-     - Lower macro, y = 196.7 um
-     - Upper macro, y = 659.0 um
+     - Lower macro, y = 127.7 um
+     - Upper macro, y = 728.0 um
    * - pickup 0
      - 205.0
      - u_dly_s0/u_sram/u_macro, R0
@@ -162,14 +163,21 @@ estimator column) are also mirrored in x, so that those pins face west.
      - u_dly_d3/u_sram/u_macro, R180
 
 The column is centred in the core height. The lower top edge is then moved to the nearest
-point 0.8 um above a multiple of 6.9 um (594.2 um), where SRAM columns were seen to route,
-and the upper top edge to the next such point that keeps the gap at 60 um or more
-(1,056.5 um). The gap is 64.8 um. All positions lie on the 5 nm manufacturing grid.
+point 0.8 um above a multiple of 6.9 um (525.2 um), where SRAM columns were seen to route,
+and the upper top edge to the next such point that keeps the gap at 200 um or more
+(1,125.5 um). The gap is 202.8 um. All positions lie on the 5 nm manufacturing grid.
+
+The macros block met1 to met3, so the wires between the slices cross a column only in its
+read gap and in the strips, and the horizontal ones only on met1 and met3. With a gap of
+64.8 um the read gaps and their mouths overflowed in global route, and at 133.8 um the
+gap of the west estimator column still did, since every wire from the centre to pickups 0
+and 1 and to the ring passes it. At 202.8 um the overflow fell from 19,661 to 2,233 on the
+same netlist (see the read gap run record).
 
 Rows are cut 10 um around every macro (the halo). Soft placement blockages cover the read
 gap and a channel of 30 um on each side of every column, so that the placer leaves them to
 control wiring and to repair buffers. The strips south and north of the columns (about
-170 um each) hold full rows, so no row shorter than 14 um is left beside a macro; the
+100 um each) hold full rows, so no row shorter than 14 um is left beside a macro; the
 macros are not flush with the core edge because their write ports must face these strips.
 
 SRAM pin map
@@ -252,13 +260,19 @@ Placement
 ---------
 
 Placement is timing driven, at a target density of 0.55, but keeps none of the buffers that
-its trial repairs insert; timing repair comes after the clock tree.
+its trial repairs insert. After the design repair, one setup repair runs with the layout
+constraints (``flow/place_repair.tcl``), before detailed placement. It prices one point of
+the period at ten points of area, since the core has room, and closes the ends within
+reach even where the worst one stays missed (the tool's settings are in ``tools/``). Hold
+waits for the clock tree.
 
 Each pickup's units (u_cap_pK, u_dly_dK, u_dly_sK, u_fir_dK), the west strip's units
 (u_ring, u_ring_regs, u_rst_dsp, u_rst_node, u_rst_set, u_sel_sync and both clock
 multiplexers) and u_cap_mon are held in their slices by inclusive regions that span the
 slice over the full core height (``flow/slices.tcl``). The members are found by the unit
-part of their names. The centre units are not held.
+part of their names. The centre units are not held, except the weight register and the two
+multipliers of each pickup in u_sumw (``u_sumw/g_pickup[K]``), which are held in the slice
+of pickup K beside the delay line that feeds them.
 
 The placers keep every cell that is not a member out of a region, and repair puts each new
 buffer into the region of the cell that drives it. So before every legalization each
@@ -266,7 +280,7 @@ placed cell outside the held units becomes a member of the slice that it stands 
 legalization leaves repair buffers where repair put them. Ports get no buffer of their own,
 because a port buffer joins no slice and was pushed out of its pickup slice.
 
-After placement and repair (commit 8f8c155) every held unit lies in its slice:
+After placement and setup repair (commit 613f9a0) every held unit lies in its slice:
 
 .. list-table::
    :header-rows: 1
@@ -277,32 +291,32 @@ After placement and repair (commit 8f8c155) every held unit lies in its slice:
      - Density
    * - west strip
      - 179,520
-     - 14,999
-     - 8%
+     - 16,802
+     - 9%
    * - pickup 0
-     - 451,659
-     - 134,059
-     - 30%
+     - 453,021
+     - 177,491
+     - 39%
    * - pickup 1
-     - 451,659
-     - 136,968
-     - 30%
-   * - centre
-     - 1,286,295
-     - 525,285
+     - 453,021
+     - 184,228
      - 41%
+   * - centre
+     - 1,289,017
+     - 557,536
+     - 43%
    * - pickup 2
-     - 451,659
-     - 134,773
-     - 30%
+     - 453,021
+     - 179,945
+     - 40%
    * - pickup 3
-     - 451,659
-     - 133,174
-     - 30%
+     - 453,021
+     - 175,694
+     - 39%
    * - east strip
      - 119,201
-     - 5,280
-     - 4%
+     - 6,021
+     - 5%
 
 The cell area counts taps and repair buffers. ``make slices`` gives these figures and the
 mean place of each unit.
@@ -316,6 +330,9 @@ and met4 for the detailed router (``flow/route_layers.tcl``, sourced before the 
 global route). ``make groute`` routes the placed layout and sorts the overflow by area:
 the read gaps, the side channels, the strips and the logic between the columns.
 
-Across each pickup column only the two strips and the read gap, about 400 um of height,
-carry the horizontal wires between slices, and they carry them on met1 and met3 alone. The
-wires of pickup 0 cross the pickup 1 column, and those of pickup 3 the pickup 2 column.
+Across each column only the two strips and the read gap, about 400 um of height, carry
+the horizontal wires between slices, and they carry them on met1 and met3 alone. The
+wires of pickup 0 cross the pickup 1 column, those of pickup 3 the pickup 2 column, and
+all wires from the centre to the west pass the west estimator column. With the gap at
+202.8 um the global route of commit 613f9a0 overflows by 3,482, most of it in the centre
+logic at the east mouth of that column's gap and in the strips north of the columns.

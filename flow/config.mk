@@ -27,7 +27,9 @@ export CORE_AREA = 25 25 4975 1225
 # Slice widths in um, west to east: west strip, pickups 0 and 1, centre, pickups 2 and 3, east strip.
 export FLOOR_SLICES = 150 730 730 1780 730 730 100
 export FLOOR_SRAM_CHANNEL = 30
-export FLOOR_SRAM_GAP = 60
+# The read gap is the widest way across a column for the horizontal layers, met1 and met3.
+# At 65 um the gaps overflowed in global route, at 134 um the west estimator column still did.
+export FLOOR_SRAM_GAP = 200
 export FLOOR_SRAM_HALO = 10
 # Pins are placed with the floorplan, so the flow skips its own pin placement.
 export FOOTPRINT_TCL = $(GESSO_ROOT)/flow/pins.tcl
@@ -44,6 +46,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# The repairs put two-stage buffers (bufbuf) on scan links and in the scan_en tree, which the
+# floorplan and scan check does not follow, so they take plain buffers only. The platform
+# adds its own list to this one.
+export DONT_USE_CELLS = sky130_fd_sc_hd__bufbuf_*
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/slices.tcl
 export PRE_DETAIL_PLACE_TCL = $(GESSO_ROOT)/flow/slices.tcl
 # Every input and output has its register at the pin. A port buffer joins no slice, so the
@@ -51,12 +57,37 @@ export PRE_DETAIL_PLACE_TCL = $(GESSO_ROOT)/flow/slices.tcl
 export DONT_BUFFER_PORTS = 1
 # Placement weights nets by timing but keeps none of its trial repairs. While the filter
 # multipliers miss the clock it kept 38,000 buffers (250,000 um2) on paths that no buffer
-# mends; timing repair comes after the clock tree.
+# mends. Setup repair runs once, after the design repair.
 export GPL_KEEP_OVERFLOW = 0
+export POST_RESIZE_TCL = $(GESSO_ROOT)/flow/place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
+
+# CLOCK TREE
+# The builder's own tree of clk_dsp missed both insertion and skew, so a placed trunk of
+# clock inverters feeds eight taps, and the builder makes only the levels below them. Its
+# options stand in the tool's make include.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(GESSO_ROOT)/flow/clock_trunk.tcl
+# Port budgets follow the built tree, so repair waits for the constraints to be read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GESSO_ROOT)/flow/cts_repair.tcl
+export TREE_SDC_FILE = $(GESSO_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
 # The floorplan's adjustment of 0.2 on every layer stays for the placer, which would
 # otherwise swell cells for the tighter values below.
-export PRE_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_prepare.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_antennas.tcl
+
+# DETAILED ROUTE
+# The first routes stalled near 900 violations after eight passes, so the router stops
+# after fifteen. Antennas are repaired with margin at global route, and the rerouting
+# rounds after detailed route are left out.
+export DETAILED_ROUTE_END_ITERATION = 15
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINAL
+export USE_FILL = 1

@@ -8,18 +8,21 @@ foreach width $::env(FLOOR_SLICES) { lappend edges [expr {[lindex $edges end] + 
 
 # UNITS
 # The units of each pickup, the west strip and the east strip are held inside their slice.
-# The centre units stay free.
+# The centre units stay free, except the weight and multipliers of each pickup in u_sumw,
+# which are held beside the delay line that feeds them.
 #               slice name   units
 set slices {
   {0 west_strip {u_ring u_ring_regs u_rst_dsp u_rst_node u_rst_set u_sel_sync u_clkmux_func u_clkmux_scan}}
-  {1 pickup_0   {u_cap_p0 u_dly_d0 u_dly_s0 u_fir_d0}}
-  {2 pickup_1   {u_cap_p1 u_dly_d1 u_dly_s1 u_fir_d1}}
-  {4 pickup_2   {u_cap_p2 u_dly_d2 u_dly_s2 u_fir_d2}}
-  {5 pickup_3   {u_cap_p3 u_dly_d3 u_dly_s3 u_fir_d3}}
+  {1 pickup_0   {u_cap_p0 u_dly_d0 u_dly_s0 u_fir_d0 u_sumw/g_pickup[0]}}
+  {2 pickup_1   {u_cap_p1 u_dly_d1 u_dly_s1 u_fir_d1 u_sumw/g_pickup[1]}}
+  {4 pickup_2   {u_cap_p2 u_dly_d2 u_dly_s2 u_fir_d2 u_sumw/g_pickup[2]}}
+  {5 pickup_3   {u_cap_p3 u_dly_d3 u_dly_s3 u_fir_d3 u_sumw/g_pickup[3]}}
   {6 east_strip {u_cap_mon}}
 }
 
-# The database escapes the divider of flat names; the unit is the part before it.
+# The database escapes the divider of flat names. A unit is the part before the first
+# divider, and a generate block inside it adds the next part up to its dot
+# (u_sumw/g_pickup[0] for u_sumw/g_pickup[0].u_mul_i/...).
 set slice_of {}
 foreach slice $slices {
   lassign $slice index name units
@@ -55,8 +58,12 @@ foreach slice $slices {
 set counts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
-  set unit [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
-  if {[dict exists $slice_of $unit]} {
+  set parts [split [string map {\\ {}} [$inst getName]] /]
+  set unit [lindex $parts 0]
+  set block_unit $unit/[lindex [split [lindex $parts 1] .] 0]
+  if {[dict exists $slice_of $block_unit]} {
+    set wanted [dict get $regions [dict get $slice_of $block_unit]]
+  } elseif {[dict exists $slice_of $unit]} {
     set wanted [dict get $regions [dict get $slice_of $unit]]
   } elseif {[$inst isPlaced]} {
     set box [$inst getBBox]

@@ -69,3 +69,73 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 19,661
      - not run
      - 3,373,088
+   * - setup repair of the placed database (:doc:`place_repair`)
+     - 2026-12-22
+     - 8f8c155
+     - placement
+     - +0.06 / +3.14 / +3.14
+     - 0
+     - 0.084
+     - not run
+     - not run
+     - 3,552,796
+   * - read gap 133.8 um (:doc:`route_read_gap`)
+     - 2026-12-22
+     - 8f8c155
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 7,075
+     - not run
+     - 3,375,025
+   * - read gap 133.8 um, setup repair at placement (:doc:`route_read_gap`)
+     - 2026-12-22
+     - 8f8c155
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 8,812
+     - not run
+     - not kept
+   * - read gap 202.8 um, setup repair at placement (:doc:`route_read_gap`)
+     - 2026-12-22
+     - 8f8c155
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 2,233
+     - not run
+     - 3,518,618
+   * - read gap 202.8 um, whole flow (:doc:`route_read_gap`)
+     - 2026-12-22
+     - 006bc9d
+     - global route
+     - -1.16 / +2.25 / +3.12
+     - -1.2
+     - 0.076
+     - 4,838
+     - not run
+     - 3,556,051
+   * - carry-save multipliers, hop registers, held sum weights (:doc:`route_read_gap`)
+     - 2026-12-22
+     - 613f9a0
+     - global route
+     - +0.28 / +2.92 / +3.11
+     - 0
+     - 0.096
+     - 3,482
+     - not run
+     - 3,586,268
+   * - first clock tree and detailed route (:doc:`route_first`)
+     - 2026-12-22
+     - 006bc9d
+     - ROW_STAGE
+     - ROW_WNS
+     - ROW_TNS
+     - ROW_HOLD
+     - 21,220
+     - ROW_DRC
+     - ROW_AREA

@@ -20,6 +20,16 @@ sdc = ["constraints/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+# The scan pins sit with the ring pins on the west edge, and the outside gets 45% of the
+# 40 ns shift period, as the ring does. The inputs change at least 0.5 ns after the edge,
+# as the digitizer's do. This tightens the "*" entry of the limits.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.5, 18.0]
+output_ns = [0.0, 18.0]
+
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
