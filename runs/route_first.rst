@@ -66,6 +66,9 @@ takes 1.98 ns for 4.6 mm (0.43 ns per mm). What misses is the rest:
 - The levels below the taps take 1.9 to 2.4 ns, against 0.9 ns. The builder made five to
   seven levels under taps of 600 to 2,600 sinks, with slews of up to 0.84 ns at registers.
 
+The trunk nets were routed with 8,119 um on met3, 435 um on met4 and 2,090 um on met1 and
+met2 at the cell pins, so the met4 straps are crossed only at the taps and branch points.
+
 Only 0.65 ns is left for the leaf levels at ss once the trunk is at the taps. So the tree
 misses 4.0 ns while the leaf levels stay as the builder makes them, and skew follows the
 uneven tap trees. The next step is more taps (16) with a fixed leaf level of our own, or the
@@ -88,11 +91,15 @@ placement parasitics, from ``scripts/flow_clock_report.tcl``.
    * - after the tree and its repair
      - +0.19 / +2.91 / +2.91
      - 0.0
-     - +0.10
+     - +0.100
    * - after global route and its repair
-     - -6.02 / see below / see below
+     - -6.02 / -2.61 / +0.04
      - -5,640
-     - see below
+     - +0.092
+   * - routed layout (placement parasitics)
+     - -6.02 / -2.61 / +0.04
+     - -5,640
+     - +0.092
 
 Global route undoes it. Its repair of slew and load strings dozens of buffers along long
 detours, and the flow's own report at global route gives a worst slack of -9.97 ns and
@@ -120,10 +127,70 @@ on 8,680 gcell edges.
 Antenna repair at global route with a margin of 30% found 1,191 violations, inserted 134
 diodes, 73 repeaters and tied 50 open gates, and left 6 nets in violation.
 
-A first detailed route with 30 passes fell from 9,182 violations to 891 after eight passes
-and then stalled (892 at the ninth). We stopped it and limited the router to 15 passes.
+A first detailed route, on the layout with the clkbuf_16 trunk and 30 passes allowed, fell
+from 9,182 violations to 891 after eight passes and then stalled (892 at the ninth). We
+stopped it, limited the router to 15 passes and left out the antenna rounds after it. On
+the layout of the inverter trunk the router stopped on its own::
 
-RESULTS_PLACEHOLDER
+    [INFO DRT-0198] Complete detail routing.
+    [WARNING DRT-9910] 630 violations are left after 8 rounds; this call does not close the route.
+    [INFO ANT-0002] Found 1980 net violations.
+    [INFO ANT-0001] Found 2168 pin violations.
+
+The detailed route does not converge, and the cause is the global route overflow above.
+Its 630 violations include shorts, so extraction in the final step refused the layout::
+
+    [ERROR RCX-0577] 333 faults of the layout; no parasitics are kept.
+
+The final DEF and netlist were written before extraction, and the GDS was merged from that
+DEF with the SRAM layout. The routed figures above are therefore with placement
+parasitics, and the clock figures of the routed layout equal those after global route.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clk_dsp insertion ss, func_a / func_b / shift
+     - 5.67 / 5.59 / 5.32 ns (target 4.0)
+   * - clk_dsp skew ss, every mode
+     - 1.31 ns (target 0.6)
+   * - clk_dsp insertion and skew ff, func_a
+     - 2.41 ns, 0.63 ns
+   * - SRAM clock pins ss, func_a
+     - 4.80 to 5.67 ns
+   * - router DRC violations
+     - 630
+   * - antenna violations after detailed route
+     - 1,980 nets, 2,168 pins
+   * - global route overflow
+     - 21,220 tracks on 8,680 gcell edges
+   * - design area with the SRAMs
+     - 3,643,541 um2 (62%)
+   * - run time, 8 threads
+     - clock tree 2:23, global route 2:20, detailed route 9:38, fill and GDS 0:21 (min:s)
+   * - peak memory
+     - 2.8 GB (detailed route)
+
+.. image:: route_first.png
+
+Commands
+--------
+
+We ran an export of commit 006bc9d with the hooks of this record added, so that edits made
+meanwhile in the working tree did not reach the run::
+
+    make place BUILD=build/route
+    make cts route final BUILD=build/route/v2run
+
+The first detailed route was stopped as described above. The detailed route was then rerun
+alone with the 15-pass limit, followed by the flow's fill, final and GDS steps. The clock
+and slack figures come from ``scripts/flow_clock_report.tcl``, which ``make clocks`` runs
+for each mode. The trunk height was 626 um in this run. The hook now takes the middle of
+the core (625 um), so that it follows the read gaps when the floorplan changes.
 
 Unchecked
 ---------

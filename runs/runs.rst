@@ -132,10 +132,10 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
    * - first clock tree and detailed route (:doc:`route_first`)
      - 2026-12-22
      - 006bc9d
-     - ROW_STAGE
-     - ROW_WNS
-     - ROW_TNS
-     - ROW_HOLD
+     - detailed route, 630 violations, GDS
+     - -6.02 / -2.61 / +0.04
+     - -5,640
+     - 0.092
      - 21,220
-     - ROW_DRC
-     - ROW_AREA
+     - 630
+     - 3,643,541
