@@ -139,3 +139,13 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 21,220
      - 630
      - 3,643,541
+   * - the whole flow on the current RTL and flow (:doc:`route_current`)
+     - 2026-12-22
+     - 6961d81
+     - GDS, router clean
+     - -2.93 / -1.21 / +2.90
+     - -475.2
+     - 0.000
+     - 2,696 after repair rounds
+     - 0
+     - not read
