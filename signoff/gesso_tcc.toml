@@ -2,10 +2,14 @@ include = "signoff/gesso_tcc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of the layout under judgement; make passes its own with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/gesso_tcc.v"
-def = "build/flow/orfs/results/sky130hd/gesso_tcc/base/3_place.def"
-gds = "build/flow/orfs/results/sky130hd/gesso_tcc/base/6_final.gds"
+synth = "$build/synth/gesso_tcc.v"
+def = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
+gds = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.gds"
 
 # MODES
 [[mode]]
