@@ -40,7 +40,7 @@ SCAN_OUTPUT = "Q"
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -636,16 +636,24 @@ def check_chains(design, masters, report):
                     mux_flops.add(source)
 
     # Scan enable tree
+    # Repairs may put inverter pairs in the tree: only nets of even polarity count.
     enable_nets = set()
-    stack = [design["port_net"].get("scan_en")]
+    seen = set()
+    stack = [(design["port_net"].get("scan_en"), False)]
     while stack:
-        net = stack.pop()
-        if net is None or net in enable_nets or net not in netlist.nets:
+        net, inverted = stack.pop()
+        if net is None or (net, inverted) in seen or net not in netlist.nets:
             continue
-        enable_nets.add(net)
+        seen.add((net, inverted))
+        if not inverted:
+            enable_nets.add(net)
         for inst, pin in netlist.nets[net]["members"]:
-            if BUFFER.match(netlist.master(inst)) and netlist.direction(inst, pin) == "INPUT":
-                stack.extend(netlist.pins(inst, "OUTPUT"))
+            if netlist.direction(inst, pin) != "INPUT":
+                continue
+            if BUFFER.match(netlist.master(inst)):
+                stack.extend((output, inverted) for output in netlist.pins(inst, "OUTPUT"))
+            elif INVERTER.match(netlist.master(inst)):
+                stack.extend((output, not inverted) for output in netlist.pins(inst, "OUTPUT"))
     if not enable_nets:
         report.fail("chains", "scan_en has no net")
 
@@ -660,6 +668,8 @@ def check_chains(design, masters, report):
             problems.append(f"{plain(flop)} {SCAN_DATA} is still tied to its own {SCAN_OUTPUT}")
         elif source == "PIN":
             following.setdefault(("PIN", pin), []).append(flop)
+        elif inverted:
+            problems.append(f"{plain(flop)} {SCAN_DATA} is the inverse of {plain(source)} {pin}")
         elif source in scan_flops and pin == SCAN_OUTPUT:
             following.setdefault(source, []).append(flop)
         else:
@@ -690,12 +700,13 @@ def check_chains(design, masters, report):
             visited.add(current)
             members.append(current)
         chains.append(members)
-        end, end_pin, _ = netlist.source(design["port_net"].get(scan_out))
+        end, end_pin, end_inverted = netlist.source(design["port_net"].get(scan_out))
         if not members:
             report.fail("chains", f"chain {chain}: no scan flip-flop follows {scan_in}")
             continue
-        if end != members[-1] or end_pin != SCAN_OUTPUT:
+        if end != members[-1] or end_pin != SCAN_OUTPUT or end_inverted:
             driver = f"{plain(end)} {end_pin}" if end else "no single driver"
+            driver += ", inverted" if end and end_inverted else ""
             report.fail("chains", f"chain {chain} runs from {scan_in} to {plain(members[-1])}, but {scan_out} "
                                   f"is driven by {driver}")
 
