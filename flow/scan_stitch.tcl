@@ -82,7 +82,19 @@ proc stitch {chain flops} {
   }
   $output connect $net
   puts "Scan chain $chain: [llength $flops] flip-flops"
+
+  set position 0
+  foreach flop $flops {
+    puts $::scan_record "$chain\t$position\t[string map {\\ {}} [$flop getName]]"
+    incr position
+  }
 }
+
+# CHAIN RECORD
+# One line per flip-flop from scan_in to scan_out, read by the shift simulation. The hook
+# runs inside a procedure, so the channel is kept in the global namespace.
+set ::scan_record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $::scan_record "chain\tposition\tflop"
 
 set bands 7
 set by_height [lsort -real -index 2 $dsp_flops]
@@ -92,3 +104,4 @@ for {set chain 0} {$chain < $bands} {incr chain} {
   stitch $chain [end_properly [serpentine $band]]
 }
 stitch 7 [end_properly [serpentine $ring_flops]]
+close $::scan_record
