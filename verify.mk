@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan
+.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan scan-shift
 
 test: test-model test-units test-checks test-function test-layout
 
@@ -18,10 +18,23 @@ test-units:
 	$(MAKE) -C tests/unit/ctl all BUILD=$(abspath $(BUILD))/unit/ctl
 	BUILD_DIR=$(abspath $(BUILD))/unit/est tests/unit/est/run.sh
 
-# Own checks, each also seen to fail on its fault patch.
-test-checks:
+# Own checks, each also seen to fail on its fault patch. The scan check needs the final
+# netlist, so it brings the layout through routing.
+test-checks: $(RESULTS)/6_final.gds
 	$(MAKE) -C tests/clock_switch check fault
 	$(MAKE) -C tests/xcheck check fault
+	$(MAKE) -C tests/scan fault $(SCAN_INPUTS)
+
+# Scan shift through every chain of the final netlist, in the order that the stitch step
+# recorded.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+SCAN_WORK ?= $(BUILD)/checks
+SCAN_INPUTS = SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) \
+  CHECKS_BUILD=$(abspath $(SCAN_WORK))
+
+scan-shift:
+	$(SCAN_INPUTS) tests/scan/run
 
 # Sign-off's function group: lock, design, bench, mutants and coverage.
 test-function:

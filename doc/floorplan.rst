@@ -244,7 +244,7 @@ Every flip-flop but the eight clock multiplexer enables is swapped for the scan 
 of the same kind and size right after the floorplan, under the same name. The chains are
 stitched after a first global placement:
 
-- chain 7 holds the 197 clk_ring flip-flops, and chains 0 to 6 the others, which run on
+- chain 7 holds the 200 clk_ring flip-flops, and chains 0 to 6 the others, which run on
   clk_dsp;
 - the clk_dsp flip-flops are split by height into seven bands of equal count, chain 0 at
   the south;
@@ -252,6 +252,10 @@ stitched after a first global placement:
   half, so that both its ends lie near the west edge;
 - a chain never ends on a flip-flop whose output feeds only the D input of another one
   (the first stage of a synchronizer), nor on one that drives a port.
+
+The stitch step writes the order of every chain, from scan_in to scan_out, to
+``scan_chains.tsv`` in the results folder. The shift simulation of the final netlist
+(``make scan-shift``) takes the chain lengths and the order from that record only.
 
 scan_en gets a tree of its own after global placement: one buf_8 for each 400 um of length
 and one buf_4 for each group of 32 loads, which repair then sizes.
