@@ -149,3 +149,6 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 2,696 after repair rounds
      - 0
      - not read
+
+The scan shift simulation of the last layout's final netlist, through all eight chains, is
+recorded in :doc:`scan_shift`.
