@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan
+.PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan
 
 test: test-model test-units test-checks test-function test-layout
 
@@ -26,6 +26,12 @@ test-checks:
 # Sign-off's function group: lock, design, bench, mutants and coverage.
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Line and branch coverage of every module, and the table's own check on its fault.
+# It stays out of the test command until the RTL is frozen.
+test-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	$(MAKE) -C tests/coverage_check check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
 
 # The flow at full size as far as it goes, then its checks.
 test-layout: place groute test-early test-floorplan equiv
