@@ -16,6 +16,7 @@ module gesso_tcc_tb;
   logic rst_n = 1'b1;             // falls at 1 ns, so every asynchronous reset sees an edge
   logic rst_ring_n = 1'b1;
   logic select_b = 1'b0;          // source the bench launches and checks on
+  logic scan_mode = 1'b0;
 
   // The offsets keep every clk_a edge apart from every clk_b edge.
   initial begin
@@ -23,9 +24,15 @@ module gesso_tcc_tb;
     forever #(period_a / 2) clk_a = ~clk_a;
   end
 
+  // hold_b stops clk_b low on its own grid, as a stopped source would.
+  bit hold_b = 0;
+
   initial begin
     #3.333;
-    forever #(period_b / 2) clk_b = ~clk_b;
+    forever begin
+      #(period_b / 2);
+      if (!hold_b || clk_b) clk_b = ~clk_b;
+    end
   end
 
   initial begin
@@ -78,7 +85,7 @@ module gesso_tcc_tb;
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -94,15 +101,17 @@ module gesso_tcc_tb;
   );
 
   plate_driver u_plates (
-    .clk_a    (clk_a),
-    .clk_b    (clk_b),
-    .select_b (select_b),
-    .a_i      (a_i),
-    .a_q      (a_q),
-    .a_valid  (a_valid),
-    .b_i      (b_i),
-    .b_q      (b_q),
-    .b_valid  (b_valid)
+    .clk_a       (clk_a),
+    .clk_b       (clk_b),
+    .clk_scan    (clk_scan),
+    .select_b    (select_b),
+    .select_scan (scan_mode),
+    .a_i         (a_i),
+    .a_q         (a_q),
+    .a_valid     (a_valid),
+    .b_i         (b_i),
+    .b_q         (b_q),
+    .b_valid     (b_valid)
   );
 
   scoreboard u_score (
@@ -168,6 +177,7 @@ module gesso_tcc_tb;
       "delays":     run_delays();
       "commit":     run_commit();
       "estimator":  run_estimator();
+      "est_control": run_est_control();
       default:      fail({"unknown run ", test_name});
     endcase
     finish_run();

@@ -6,7 +6,9 @@ module plate_driver
 (
   input  logic clk_a,
   input  logic clk_b,
+  input  logic clk_scan,
   input  logic select_b,
+  input  logic select_scan,              // launch on clk_scan alone, as in scan mode
   output logic [PICKUPS:0][9:0] a_i,      // index PICKUPS is the monitor
   output logic [PICKUPS:0][9:0] a_q,
   output logic [PICKUPS:0] a_valid,
@@ -20,12 +22,17 @@ module plate_driver
   int amplitude = 255;
   int gap_per_mille = 0;             // chance of one missing plate, per pickup and sample
   int tone_index = 0;
+  bit tone_opposed = 0;              // plate b of pickup 0 and the monitor carries ~a
 
   // one-shot sample on pickup 0, plate a, for the impulse run
   bit impulse_armed = 0;
   logic [9:0] impulse_i = 0;
   logic [9:0] impulse_q = 0;
   int impulse_launches = 0;
+
+  // one-shot missing plate a on pickup 0
+  bit gap_armed = 0;
+  int gap_launches = 0;
 
   // tone tables from the case file
   logic [9:0] tone_pickup_i [256];
@@ -90,6 +97,12 @@ module plate_driver
       a_q[0] = tone_pickup_q[tone_index];
       a_i[PICKUPS] = tone_monitor_i[tone_index];
       a_q[PICKUPS] = tone_monitor_q[tone_index];
+      if (tone_opposed) begin
+        b_i[0] = ~a_i[0];
+        b_q[0] = ~a_q[0];
+        b_i[PICKUPS] = ~a_i[PICKUPS];
+        b_q[PICKUPS] = ~a_q[PICKUPS];
+      end
       tone_index = (tone_index + 1) % 256;
     end
 
@@ -99,9 +112,16 @@ module plate_driver
       a_i[0] = impulse_i;
       a_q[0] = impulse_q;
     end
+
+    if (gap_armed) begin
+      gap_armed = 0;
+      gap_launches++;
+      a_valid[0] = 1'b0;
+    end
   endtask
 
-  always @(negedge clk_a) if (!select_b || both_clocks) launch();
-  always @(negedge clk_b) if (select_b || both_clocks) launch();
+  always @(negedge clk_a) if (!select_scan && (!select_b || both_clocks)) launch();
+  always @(negedge clk_b) if (!select_scan && (select_b || both_clocks)) launch();
+  always @(negedge clk_scan) if (select_scan) launch();
 
 endmodule
