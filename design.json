@@ -87,7 +87,8 @@
       "+test=ring",
       "+test=delays",
       "+test=commit",
-      "+test=estimator"
+      "+test=estimator",
+      "+test=est_control"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,6 +58,9 @@ task automatic run_latency();
       fail($sformatf("impulse arrived as (%0d, %0d, valid %0d), expected (300, -7, valid 1)",
                      u_score.seen_i[u_score.slot(first)], u_score.seen_q[u_score.slot(first)], u_score.seen_valid[u_score.slot(first)]));
   end
+
+  // the same path in scan mode, counted in clk_scan edges
+  scan_mode_latency();
 endtask
 
 // CLOCK SWITCH
@@ -250,6 +253,9 @@ task automatic run_ring();
   switch_clock(1'b0, 8);
   expect_reg(A_CONTROL, 32'h1, "CONTROL back in setting A");
   wait_cycles(200);
+
+  // data path accesses that meet a stopped clk_dsp
+  stopped_clock_accesses();
 endtask
 
 // DELAYS, SATURATION AND GAPS
@@ -725,4 +731,303 @@ task automatic reset_case(int kind, bit write, int edges);
   // is waited out by the node; whether it counts as dropped is left open.
   if (kind != 0 && edges >= 4) expect_reg(A_RING_STATUS, 32'h0, {name, ": RING_STATUS"});
   if (kind != 1) expect_reg(A_CLOCK_SELECT, 32'h0, {name, ": CLOCK_SELECT"});
+endtask
+
+// SCAN MODE WITH THE CHAINS IDLE
+// clk_dsp runs on clk_scan, and both resets reach their domains without the
+// synchronizers. The scoreboard follows clk_a and clk_b only, so this part
+// checks the kicker itself, edge by edge of clk_scan.
+localparam int SCAN_EDGES = 256;
+int scan_edges = 0;
+bit scan_watch = 0;
+bit scan_valid [SCAN_EDGES];
+bit scan_nonzero [SCAN_EDGES];
+
+always @(posedge clk_scan) if (scan_watch) scan_edges++;
+
+always @(negedge clk_scan) begin
+  if (scan_watch && scan_edges > 0 && scan_edges < SCAN_EDGES) begin
+    scan_valid[scan_edges] = kick_valid === 1'b1;
+    scan_nonzero[scan_edges] = {kick_i, kick_q} !== '0;
+  end
+end
+
+// One missing plate sample, taken at the edge after the call, must clear
+// kick_valid for exactly BANDS samples, the first launched ten edges later.
+task automatic scan_gap(string what);
+  int taken;
+  @(posedge clk_scan);
+  #1;
+  taken = scan_edges + 1;
+  u_plates.gap_armed = 1;
+  while (scan_edges < taken + 10 + BANDS + 4) @(posedge clk_scan);
+  @(negedge clk_scan);
+  #1;
+  for (int edge_index = taken + 4; edge_index < taken + 10 + BANDS + 4; edge_index++) begin
+    bit expected;
+    expected = edge_index < taken + 10 || edge_index >= taken + 10 + BANDS;
+    if (scan_valid[edge_index] != expected)
+      fail($sformatf("%s: kick_valid %0d at clk_scan edge %0d, %0d edges after the missing sample, expected %0d",
+                     what, scan_valid[edge_index], edge_index, edge_index - taken, expected));
+  end
+endtask
+
+task automatic scan_mode_latency();
+  int first_valid;
+  u_score.hold(u_score.cycle);
+  u_score.enable_record = 0;
+  u_plates.mode = PLATES_ZERO;
+  rst_n = 1'b0;
+  rst_ring_n = 1'b0;
+  reset_fall = $realtime;
+  checking_reset_outputs = 1;
+  scan_mode = 1'b1;
+  clear_shadow();
+  #200.0;
+
+  // release between clk_scan edges; edge 1 is the first one after it
+  @(negedge clk_scan);
+  #3;
+  scan_watch = 1;
+  rst_n = 1'b1;
+  rst_ring_n = 1'b1;
+  checking_reset_outputs = 0;
+  while (scan_edges < 40) @(posedge clk_scan);
+  @(negedge clk_scan);
+  #1;
+
+  // The multiplexer enables clk_scan at the second edge, which takes the
+  // first plate sample, because the data path reset is not synchronized.
+  first_valid = -1;
+  for (int edge_index = 1; edge_index < 40; edge_index++) begin
+    if (scan_nonzero[edge_index]) fail($sformatf("scan mode: kicker not zero at clk_scan edge %0d", edge_index));
+    if (first_valid < 0 && scan_valid[edge_index]) first_valid = edge_index;
+    if (first_valid >= 0 && !scan_valid[edge_index])
+      fail($sformatf("scan mode: kick_valid fell at clk_scan edge %0d", edge_index));
+  end
+  note($sformatf("scan mode: first valid kicker sample at clk_scan edge %0d after the release", first_valid));
+  if (first_valid < 0 || first_valid > 2 + 10 + BANDS - 1)
+    fail($sformatf("scan mode: first valid kicker sample at clk_scan edge %0d, expected by edge %0d",
+                   first_valid, 2 + 10 + BANDS - 1));
+  scan_gap("scan mode");
+
+  // The ring works on its own clock, and CLOCK_SELECT moves only the function leg.
+  expect_reg(A_ID, ID_VALUE, "ID in scan mode");
+  write_reg(A_CLOCK_SELECT, 32'h1);
+  expect_reg(A_CLOCK_SELECT, 32'h1, "CLOCK_SELECT in scan mode");
+  scan_gap("scan mode with clk_b selected");
+  for (int edge_index = first_valid; edge_index < SCAN_EDGES && edge_index < scan_edges; edge_index++)
+    if (scan_nonzero[edge_index]) fail($sformatf("scan mode: kicker not zero at clk_scan edge %0d", edge_index));
+
+  // rst_n clears the kicker at once
+  checking_reset_outputs = 1;
+  reset_fall = $realtime;
+  rst_n = 1'b0;
+  #1;
+  if ({kick_i, kick_q, kick_valid} !== '0) fail("scan mode: kicker not cleared by rst_n");
+  #200.0;
+  scan_watch = 0;
+endtask
+
+// A DATA PATH ACCESS WHILE CLK_DSP IS STOPPED
+// In setting B, clk_b stops at edge c + 1 of the frame, before the request
+// rises, and runs again half a cycle after edge c + restart.
+task automatic stopped_access(bit write, logic [31:0] value, int restart, output logic [31:0] data, output bit failed);
+  data = '0;
+  fork
+    begin
+      if (write) write_register(A_CONTROL, value, failed);
+      else read_register(A_CONTROL, data, failed);
+    end
+    begin
+      wait (ring_in_valid === 1'b1);
+      repeat (2) @(posedge clk_ring);
+      hold_b = 1;
+      repeat (restart - 1) @(posedge clk_ring);
+      #(period_ring / 2);
+      hold_b = 0;
+    end
+  join
+endtask
+
+// The request passes two clk_b flops after the restart, and the acknowledge
+// two clk_ring flops, so a read whose clock runs again after c + 11 cannot
+// be answered by its deadline c + 13, and a write stopped past c + 17 neither.
+task automatic stopped_clock_accesses();
+  logic [31:0] data;
+  bit failed;
+  switch_clock(1'b1, 8);
+  write_reg(A_CONTROL, 32'h1);
+  wait_cycles(100);
+  expect_failure = 1;
+  stopped_access(1'b0, 32'h0, 11, data, failed);
+  if (!failed) fail($sformatf("a read with clk_dsp stopped until c + 11 succeeded (0x%08h)", data));
+  if (data !== 32'h0) fail($sformatf("a failed read returned 0x%08h", data));
+  stopped_access(1'b1, 32'h0, 19, data, failed);
+  if (!failed) fail("a write with clk_dsp stopped until c + 19 succeeded");
+  expect_failure = 0;
+  expect_reg(A_CONTROL, 32'h1, "CONTROL after a write that met a stopped clock");
+  write_reg(A_CONTROL, 32'h0);
+  expect_reg(A_CONTROL, 32'h0, "CONTROL written after a stopped clock");
+  wait_cycles(200);
+endtask
+
+// ESTIMATOR CONTROL AND BAND SUMS AT THE EDGES OF THEIR RANGE
+task automatic wait_frame_cycle(int frame, int from_cycle);
+  logic [31:0] data;
+  int polls;
+  polls = 0;
+  do begin
+    read_reg(A_FRAME, data);
+    polls++;
+  end while ((data[31:16] < frame || (data[31:16] == frame && data[12:0] < from_cycle)) && polls < 2000);
+  if (polls >= 2000) fail($sformatf("frame %0d cycle %0d never came (FRAME 0x%08h)", frame, from_cycle, data));
+endtask
+
+task automatic wait_est_status(logic [31:0] mask, logic [31:0] value, string what);
+  logic [31:0] data;
+  int polls;
+  polls = 0;
+  do begin
+    read_reg(A_EST_STATUS, data);
+    polls++;
+  end while ((data & mask) != value && polls < 2000);
+  if ((data & mask) != value) fail($sformatf("%s: EST_STATUS 0x%08h", what, data));
+endtask
+
+task automatic commit_quiet();
+  int high;
+  write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+  wait_commit_done(high);
+  for (int index = 0; index < SLOTS; index++) active[index] = staged[index];
+endtask
+
+task automatic expect_band_phase(int band, logic [15:0] expected, int tolerance, string what);
+  logic [31:0] data;
+  int high;
+  int error;
+  wait_change(pickup_address(0, P_BAND_PHASE + band), active[slot(pickup_address(0, P_BAND_PHASE + band))], high, data);
+  active[slot(pickup_address(0, P_BAND_PHASE + band))] = data;
+  staged[slot(pickup_address(0, P_BAND_PHASE + band))] = data;
+  error = int'(data[15:0]) - int'(expected);
+  error = ((error + 32768) & 16'hFFFF) - 32768;
+  $display("est_control: %s: BAND_PHASE[0][%0d] 0x%04h, expected 0x%04h", what, band, data[15:0], expected);
+  if (error > tolerance || error < -tolerance)
+    fail($sformatf("%s: BAND_PHASE[0][%0d] is 0x%04h, expected 0x%04h", what, band, data[15:0], expected));
+endtask
+
+// Band 1 angle of the cross spectrum of one period of the tone tables, with
+// the pickup window one sample behind the monitor's.
+function automatic logic [15:0] band1_phase();
+  real total_i;
+  real total_q;
+  total_i = 0.0;
+  total_q = 0.0;
+  for (int bin = 0; bin < 256; bin++) begin
+    int signed_bin;
+    real pickup_i, pickup_q, monitor_i, monitor_q, lag, product_i, product_q;
+    signed_bin = bin < 128 ? bin : bin - 256;
+    if ((signed_bin + 128) * BANDS / 256 != 1) continue;
+    pickup_i = 0.0;
+    pickup_q = 0.0;
+    monitor_i = 0.0;
+    monitor_q = 0.0;
+    for (int sample = 0; sample < 256; sample++) begin
+      real angle, p_i, p_q, m_i, m_q;
+      angle = -2.0 * 3.141592653589793 * bin * sample / 256.0;
+      p_i = 2 * sign_extend(32'(u_plates.tone_pickup_i[sample]), 10) + 1;
+      p_q = 2 * sign_extend(32'(u_plates.tone_pickup_q[sample]), 10) + 1;
+      m_i = 2 * sign_extend(32'(u_plates.tone_monitor_i[sample]), 10) + 1;
+      m_q = 2 * sign_extend(32'(u_plates.tone_monitor_q[sample]), 10) + 1;
+      pickup_i += p_i * $cos(angle) - p_q * $sin(angle);
+      pickup_q += p_i * $sin(angle) + p_q * $cos(angle);
+      monitor_i += m_i * $cos(angle) - m_q * $sin(angle);
+      monitor_q += m_i * $sin(angle) + m_q * $cos(angle);
+    end
+    lag = -2.0 * 3.141592653589793 * bin / 256.0;
+    product_i = pickup_i * monitor_i + pickup_q * monitor_q;
+    product_q = pickup_q * monitor_i - pickup_i * monitor_q;
+    total_i += product_i * $cos(lag) - product_q * $sin(lag);
+    total_q += product_i * $sin(lag) + product_q * $cos(lag);
+  end
+  return 16'(longint'($atan2(total_q, total_i) / (2.0 * 3.141592653589793) * 65536.0 + 65536.5));
+endfunction
+
+task automatic run_est_control();
+  logic [31:0] data;
+  int frame;
+  logic [15:0] expected;
+
+  // Pickup 0 and the monitor carry a full-scale tone at half the sample rate,
+  // with plate b opposite to plate a. Every bin but 128 is then exactly zero,
+  // so bands 1 and 2 are skipped, and three frames take the band 0 sum past
+  // 2^22, where the updater must scale it down. The pickup window trails the
+  // monitor by one sample, which puts the band 0 angle at half a turn.
+  u_plates.mode = PLATES_TONES;
+  u_plates.tone_opposed = 1;
+  for (int sample = 0; sample < 256; sample++) begin
+    u_plates.tone_pickup_i[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_pickup_q[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_monitor_i[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_monitor_q[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+  end
+  start_up(200);
+
+  // Pickup weights and nulls stay zero, so every tap and the kicker stay
+  // zero whatever the updates do to the band phases.
+  write_reg(A_EST_FRAMES, 32'h2);
+  write_reg(pickup_address(0, P_BAND_PHASE + 1), 32'h1234);
+  write_reg(pickup_address(0, P_BAND_PHASE + 2), 32'h5678);
+  commit_set(0, "est_control set");
+  write_reg(A_CONTROL, 32'h1);
+  read_reg(A_FRAME, data);
+  frame = data[31:16] + 1;
+
+  // A second set is armed while the kind finishes its third frame, so the
+  // finished kind waits for the swap, and its update uses the new target.
+  wait_frame_cycle(frame + 2, 200);
+  write_reg(A_TARGET_PHASE, 32'h2000);
+  commit_quiet();
+  wait_est_status(32'hFFFF_FFFF, 32'h0001_0001, "kind 0 was not measured");
+
+  // CONTROL cleared while kind 1 waits for its first frame
+  write_reg(A_CONTROL, 32'h0);
+  expect_reg(A_EST_STATUS, 32'h0001_0000, "EST_STATUS after CONTROL was cleared before a kind began");
+  expect_band_phase(0, 16'hA000, 64, "full-scale tone");
+  expect_reg(pickup_address(0, P_BAND_PHASE + 1), 32'h1234, "BAND_PHASE[0][1] of a band with a zero sum");
+  expect_reg(pickup_address(0, P_BAND_PHASE + 2), 32'h5678, "BAND_PHASE[0][2] of a band with a zero sum");
+
+  // A tone in bin 255 and a constant, with the monitor's tone a quarter turn
+  // ahead, give band 1 two terms of different phase, the last bin read among them.
+  for (int sample = 0; sample < 256; sample++) begin
+    real angle;
+    angle = -2.0 * 3.141592653589793 * sample / 256.0;
+    u_plates.tone_pickup_i[sample] = 10'($rtoi(200.0 + $floor(240.0 * $cos(angle) + 0.5)));
+    u_plates.tone_pickup_q[sample] = 10'($rtoi(150.0 + $floor(240.0 * $sin(angle) + 0.5)));
+    u_plates.tone_monitor_i[sample] = 10'($rtoi(200.0 + $floor(-240.0 * $sin(angle) + 0.5)));
+    u_plates.tone_monitor_q[sample] = 10'($rtoi(150.0 + $floor(240.0 * $cos(angle) + 0.5)));
+  end
+  expected = -band1_phase();
+
+  // CONTROL cleared while the finished kind waits for the updater: the kind
+  // is still measured, and the estimator stays at kind 0
+  write_reg(A_CONTROL, 32'h1);
+  wait_est_status(32'hFFFF_FF07, 32'h0001_0300, "kind 0 did not finish its three frames again");
+  write_reg(A_CONTROL, 32'h0);
+  wait_est_status(32'hFFFF_0000, 32'h0002_0000, "the second update of kind 0 never came");
+  expect_reg(A_EST_STATUS, 32'h0002_0000, "EST_STATUS after CONTROL was cleared in a finished kind");
+  expect_band_phase(1, expected, 180, "constant and bin 255");
+  for (int band = 0; band < BANDS; band += 2) begin
+    read_reg(pickup_address(0, P_BAND_PHASE + band), data);
+    active[slot(pickup_address(0, P_BAND_PHASE + band))] = data;
+    staged[slot(pickup_address(0, P_BAND_PHASE + band))] = data;
+  end
+
+  // CONTROL cleared between two frames of a kind
+  write_reg(A_CONTROL, 32'h1);
+  wait_est_status(32'h0000_FF07, 32'h0000_0100, "kind 0 never accumulated its first frame again");
+  write_reg(A_CONTROL, 32'h0);
+  expect_reg(A_EST_STATUS, 32'h0002_0000, "EST_STATUS after CONTROL was cleared between frames");
+  check_active_readback("est_control end");
 endtask
