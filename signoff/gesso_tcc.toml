@@ -39,6 +39,27 @@ output_ns = [0.0, 18.0]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "coef_updater"
+text = ["default: begin"]
+reason = "state only ever holds the thirteen codes of its type, so the default arm that returns another code to IDLE is never taken"
+
+[[coverage.exclude]]
+module = "coef_updater"
+text = ["end else if (!swap_busy) begin"]
+reason = "only the updater's own taps_ready arms a swap, and it leaves IDLE only while swap_busy is low, so swap_busy stays low until its last tap write"
+
+[[coverage.exclude]]
+module = "cordic"
+text = ["default: arctan = 32'd0;"]
+reason = "arctan is only taken in a shift cycle, where step runs from 0 to 19, because the rotation ends when step reaches 20"
+
+[[coverage.exclude]]
+module = "spectrum_estimator"
+text = ["if (sum[32] != sum[31]) begin", "add_saturated = sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;"]
+reason = "snapshot words stay within 2^14 in each component and the transform does not grow them, so a bin adds at most 2^21 per frame, and 256 frames stay below 2^29"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
