@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -60,21 +62,36 @@ def read_points(folder):
 
 # POINTS THE RUN LEFT OUT
 # The run lists every counted point that was never reached. A point that was
-# never reached and is not listed was left out by the run itself, because it
-# is constant code or matches an exclusion, so it is left out here too.
-def drop_left_out(points, listing):
+# never reached and is not listed was left out by the run as constant code.
+# Excluded points are left out whether reached or not, as the run does.
+def drop_left_out(points, listing, exclusions):
     listed = set()
     for row in listing.read_text().splitlines():
         place, module, what = row.split("\t")[:3]
         path, _, line = place.rpartition(":")
         listed.add((path, int(line), module, what))
+    sources = {}
     kept = {}
     for point, entry in points.items():
         path, line, _, _, what, module = point
         if entry["hits"] == 0 and (path, line, module, what) not in listed:
             continue
+        if path not in sources:
+            sources[path] = (ROOT / path).read_text().splitlines()
+        text = "".join(sources[path][line - 1].split())
+        if any(fnmatch.fnmatchcase(module, entry_module) and any(words in text for words in texts)
+               for entry_module, texts in exclusions):
+            continue
         kept[point] = entry
     return kept
+
+
+def read_exclusions(config):
+    settings = tomllib.loads(config.read_text())
+    found = []
+    for entry in settings.get("coverage", {}).get("exclude", []):
+        found.append((entry["module"], ["".join(text.split()) for text in entry.get("text", [])]))
+    return found
 
 
 # LINES AND BRANCHES BY MODULE
@@ -106,6 +123,8 @@ def main():
     parser = argparse.ArgumentParser(description="line and branch coverage per module from a coverage run")
     parser.add_argument("folder", nargs="?", default=str(ROOT / "build/signoff/coverage/coverage"),
                         help="the coverage folder that the sign-off run leaves")
+    parser.add_argument("--config", default=str(ROOT / "signoff/gesso_tcc.toml"),
+                        help="the sign-off configuration whose coverage exclusions apply")
     parser.add_argument("--bar", type=float, default=BAR)
     args = parser.parse_args()
 
@@ -113,7 +132,7 @@ def main():
     listing = folder / "uncovered.txt"
     if not listing.is_file():
         sys.exit(f"coverage_table: no {listing}")
-    points = drop_left_out(read_points(folder), listing)
+    points = drop_left_out(read_points(folder), listing, read_exclusions(Path(args.config)))
     lines, branches = measure(points)
 
     print(f"{'module':<22}{'lines':>22}   {'branches':>22}")
