@@ -192,6 +192,30 @@ clocks:
 	  grep -E '^(SLACK|CLOCK|SRAM)' $(REPORTS)/clocks_$$mode.txt; \
 	done
 
+# ROUTE CHECK
+# The final layout in one session, each mode in a session of its own, and the router's
+# count of violations. Each session ends with a line of its own, so one that stops early
+# fails in the verdict.
+ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/5_2_route.log
+ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
+ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+  GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: route-check
+
+route-check: $(RESULTS)/6_final.gds
+	rm -rf $(REPORTS)/route
+	mkdir -p $(REPORTS)/route
+	$(ROUTE_CHECK_ENV) ROUTE_CHECK=layout \
+	$(OPENROAD_EXE) -exit -no_splash scripts/check_route.tcl > $(REPORTS)/route/layout.txt 2>&1 || true
+	for mode in $(MODES); do \
+	  $(ROUTE_CHECK_ENV) ROUTE_CHECK=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/check_route.tcl > $(REPORTS)/route/$$mode.txt 2>&1 || true; \
+	done
+	python3 scripts/check_route.py $(foreach part,layout $(MODES),--session $(REPORTS)/route/$(part).txt) \
+	  --route-log $(ROUTE_LOG) --drc-report $(ROUTE_DRC) --pending signoff/pending > $(REPORTS)/route/verdict.txt; \
+	status=$$?; cat $(REPORTS)/route/verdict.txt; exit $$status
+
 # PICTURES
 pictures: $(REPORTS)/placed.png
 

@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan
+.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan test-route
 
 test: test-model test-units test-checks test-function test-layout
 
@@ -36,3 +36,8 @@ test-early: $(RESULTS)/3_place.odb
 test-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
 	$(MAKE) -C tests/floorplan_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
+
+# Route check of the final layout, also seen to fail on its faults.
+test-route: route-check
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT) \
+	$(MAKE) -C tests/route_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
