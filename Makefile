@@ -201,7 +201,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check
+.PHONY: route-check views
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -215,6 +215,37 @@ route-check: $(RESULTS)/6_final.gds
 	python3 scripts/check_route.py $(foreach part,layout $(MODES),--session $(REPORTS)/route/$(part).txt) \
 	  --route-log $(ROUTE_LOG) --drc-report $(ROUTE_DRC) --pending signoff/pending > $(REPORTS)/route/verdict.txt; \
 	status=$$?; cat $(REPORTS)/route/verdict.txt; exit $$status
+
+# HAND-OFF VIEWS
+# The GDS, the netlist and the flow's extraction are copied from the final database. The
+# abstract, the flat constraints of each mode and a timing model for each mode and corner
+# are written from it, one mode and one corner a session.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+  GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) $(REPORTS)/views
+	mkdir -p $(VIEWS)/constraints $(REPORTS)/views
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SDC) $(VIEWS)/constraints/
+	$(VIEW_ENV) VIEW=abstract VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).lef \
+	$(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/abstract.log 2>&1
+	for mode in $(MODES); do \
+	  $(VIEW_ENV) VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=ss MODE_SDC=constraints/$$mode.sdc \
+	  VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$$mode.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/$$mode.log 2>&1 || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_ENV) VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	    VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$${mode}_$$corner.lib \
+	    $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_views.tcl \
+	      > $(REPORTS)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	ls -l $(VIEWS)
 
 # PICTURES
 pictures: $(REPORTS)/placed.png
