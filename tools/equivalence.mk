@@ -1,5 +1,5 @@
 # EQUIVALENCE CHECKS
-# Both checks prove a netlist against a reference written from the RTL. The checker
+# The checks prove a netlist against a reference written from the RTL. The checker
 # refuses paths through a symbolic link and inputs in its own folder, so each check runs
 # in the real path of its folder with the inputs in in/ below it.
 EQUIV_DIR ?= $(BUILD)/equiv
@@ -9,6 +9,7 @@ EQUIV_RTL ?= $(RTL)
 EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DB ?= $(RESULTS)/3_place.odb
+EQUIV_ROUTED ?= $(RESULTS)/6_final.v
 EQUIV_STAMP ?= $(STAMPS)/synth
 EQUIV_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SCAN_OUTPUT := scan_out
@@ -36,7 +37,7 @@ equiv_run = cd "$$(readlink -f $(1))" && start=$$(date +%s); \
   echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
   grep -h -E 'Verdict|diagnosis' run.log | cut -c1-400; exit $$status
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-route
 
 # SYNTHESIZED NETLIST
 equiv-synth: $(EQUIV_NETLIST) $(SRAM_LIB)
@@ -65,3 +66,22 @@ equiv-place: $(EQUIV_DB) $(SRAM_LIB)
 	$(call equiv_job,$(EQUIV_DIR)/place)
 	echo 'constants: {scan_en: 0, scan_mode: 0}' >> $(EQUIV_DIR)/place/job.yaml
 	$(call equiv_run,$(EQUIV_DIR)/place)
+
+# ROUTED NETLIST
+# The flow writes this netlist with the final database, without fill, tap and decap cells.
+# It is checked as the placed netlist is, but from a reset of both domains, because the tree
+# builder copies the two clock gates into 151 cells that have no partner in the reference,
+# and from power-up eqcheck gives no answer (exit 2).
+equiv-route: $(EQUIV_ROUTED) $(SRAM_LIB)
+	rm -rf $(EQUIV_DIR)/route
+	mkdir -p $(EQUIV_DIR)/route/in
+	$(call equiv_reference,$(EQUIV_DIR)/route,--remove-port $(SCAN_OUTPUT))
+	$(equiv_sources)
+	$(strip_scan_output) $(EQUIV_ROUTED) > $(EQUIV_DIR)/route/in/net.v
+	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_DIR)/route/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/route/in/stages
+	$(call equiv_job,$(EQUIV_DIR)/route)
+	echo 'constants: {scan_en: 0, scan_mode: 0}' >> $(EQUIV_DIR)/route/job.yaml
+	echo 'reset: {rst_n: 0, rst_ring_n: 0}' >> $(EQUIV_DIR)/route/job.yaml
+	echo 'reset_cycles: 8' >> $(EQUIV_DIR)/route/job.yaml
+	$(call equiv_run,$(EQUIV_DIR)/route)
