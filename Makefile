@@ -201,7 +201,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views
+.PHONY: route-check views signoff signoff-run signoff-floorplan
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -246,6 +246,25 @@ views: $(RESULTS)/6_final.gds
 	  done; \
 	done
 	ls -l $(VIEWS)
+
+# SIGN-OFF
+# Every stage again from the sources to the GDS, the whole sign-off of that build, then our
+# own checks of the layout. They run on when one of them fails, and the target fails at
+# the end. The scan shift simulation joins SIGNOFF_OWN_CHECKS once it exists.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check
+SIGNOFF_ARGS ?=
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	$(MAKE) -k signoff-run $(SIGNOFF_OWN_CHECKS)
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+
+signoff-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
 
 # PICTURES
 pictures: $(REPORTS)/placed.png
