@@ -4,9 +4,13 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-layout test-early test-floorplan test-route
+.PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan \
+  test-route
 
-test: test-model test-units test-checks test-function test-layout
+# Coverage joins the test command at RTL freeze: set TEST_COVERAGE to 1 here from then on.
+TEST_COVERAGE ?= 0
+
+test: test-model test-units test-checks test-function $(if $(filter 1,$(TEST_COVERAGE)),test-coverage) test-layout
 
 # Reference model properties.
 test-model:
@@ -23,12 +27,15 @@ test-checks:
 	$(MAKE) -C tests/clock_switch check fault
 	$(MAKE) -C tests/xcheck check fault
 
-# Sign-off's function group: lock, design, bench, mutants and coverage.
+# Sign-off's function group: lock, design, bench and mutants.
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
-# The flow at full size as far as it goes, then its checks.
-test-layout: place groute test-early test-floorplan equiv
+test-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# The flow at full size through detailed routing, then its checks.
+test-layout: final test-early test-floorplan equiv test-route equiv-route
 
 test-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
