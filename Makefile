@@ -217,9 +217,9 @@ route-check: $(RESULTS)/6_final.gds
 	status=$$?; cat $(REPORTS)/route/verdict.txt; exit $$status
 
 # HAND-OFF VIEWS
-# The GDS, the netlist and the flow's extraction are copied from the final database. The
-# abstract, the flat constraints of each mode and a timing model for each mode and corner
-# are written from it, one mode and one corner a session.
+# The netlist and the flow's extraction are copied from the final database, and the GDS with
+# its pins drawn. The abstract, the flat constraints of each mode and a timing model for
+# each mode and corner are written from the database, one mode and one corner a session.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff
 VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
@@ -228,7 +228,8 @@ VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef 
 views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(REPORTS)/views
 	mkdir -p $(VIEWS)/constraints $(REPORTS)/views
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(VIEWS)/$(DESIGN).gds \
+	  -r scripts/flow_gds_pins.py > $(REPORTS)/views/gds.log 2>&1
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(SDC) $(VIEWS)/constraints/
