@@ -192,6 +192,81 @@ clocks:
 	  grep -E '^(SLACK|CLOCK|SRAM)' $(REPORTS)/clocks_$$mode.txt; \
 	done
 
+# ROUTE CHECK
+# The final layout in one session, each mode in a session of its own, and the router's
+# count of violations. Each session ends with a line of its own, so one that stops early
+# fails in the verdict.
+ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/5_2_route.log
+ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
+ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+  GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: route-check views signoff signoff-run signoff-floorplan
+
+route-check: $(RESULTS)/6_final.gds
+	rm -rf $(REPORTS)/route
+	mkdir -p $(REPORTS)/route
+	$(ROUTE_CHECK_ENV) ROUTE_CHECK=layout \
+	$(OPENROAD_EXE) -exit -no_splash scripts/check_route.tcl > $(REPORTS)/route/layout.txt 2>&1 || true
+	for mode in $(MODES); do \
+	  $(ROUTE_CHECK_ENV) ROUTE_CHECK=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/check_route.tcl > $(REPORTS)/route/$$mode.txt 2>&1 || true; \
+	done
+	python3 scripts/check_route.py $(foreach part,layout $(MODES),--session $(REPORTS)/route/$(part).txt) \
+	  --route-log $(ROUTE_LOG) --drc-report $(ROUTE_DRC) --pending signoff/pending > $(REPORTS)/route/verdict.txt; \
+	status=$$?; cat $(REPORTS)/route/verdict.txt; exit $$status
+
+# HAND-OFF VIEWS
+# The netlist and the flow's extraction are copied from the final database, and the GDS with
+# its pins drawn. The abstract, the flat constraints of each mode and a timing model for
+# each mode and corner are written from the database, one mode and one corner a session.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
+  GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) $(REPORTS)/views
+	mkdir -p $(VIEWS)/constraints $(REPORTS)/views
+	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(VIEWS)/$(DESIGN).gds \
+	  -r scripts/flow_gds_pins.py > $(REPORTS)/views/gds.log 2>&1
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SDC) $(VIEWS)/constraints/
+	$(VIEW_ENV) VIEW=abstract VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).lef \
+	$(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/abstract.log 2>&1
+	for mode in $(MODES); do \
+	  $(VIEW_ENV) VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=ss MODE_SDC=constraints/$$mode.sdc \
+	  VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$$mode.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/$$mode.log 2>&1 || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_ENV) VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
+	    VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$${mode}_$$corner.lib \
+	    $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_views.tcl \
+	      > $(REPORTS)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# Every stage again from the sources to the GDS, the whole sign-off of that build, then our
+# own checks of the layout. They run on when one of them fails, and the target fails at
+# the end. The scan shift simulation joins SIGNOFF_OWN_CHECKS once it exists.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check
+SIGNOFF_ARGS ?=
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	$(MAKE) -k signoff-run $(SIGNOFF_OWN_CHECKS)
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+
+signoff-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
+
 # PICTURES
 pictures: $(REPORTS)/placed.png
 

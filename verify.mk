@@ -4,9 +4,11 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan scan-shift
+.PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan \
+  test-route scan-shift
 
-test: test-model test-units test-checks test-function test-layout
+# Coverage is judged from the RTL freeze on.
+test: test-model test-units test-checks test-function test-coverage test-layout
 
 # Reference model properties.
 test-model:
@@ -36,7 +38,7 @@ SCAN_INPUTS = SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) SCAN_CHAINS=$(abspath $(SC
 scan-shift:
 	$(SCAN_INPUTS) tests/scan/run
 
-# Sign-off's function group: lock, design, bench, mutants and coverage.
+# Sign-off's function group: lock, design, bench and mutants.
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
@@ -46,8 +48,8 @@ test-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 	$(MAKE) -C tests/coverage_check check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
 
-# The flow at full size as far as it goes, then its checks.
-test-layout: place groute test-early test-floorplan equiv
+# The flow at full size through detailed routing, then its checks.
+test-layout: final test-early test-floorplan equiv test-route equiv-route
 
 test-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
@@ -55,3 +57,8 @@ test-early: $(RESULTS)/3_place.odb
 test-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
 	$(MAKE) -C tests/floorplan_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
+
+# Route check of the final layout, also seen to fail on its faults.
+test-route: route-check
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT) \
+	$(MAKE) -C tests/route_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
