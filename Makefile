@@ -27,7 +27,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
 SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
 FLOORPLAN_HOOKS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl \
+PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/sram_read.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl \
   tools/place_repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -146,7 +146,7 @@ equiv: equiv-synth equiv-place
 
 # CLOCK TREE
 # Includes timing repair against the constraints of the built tree.
-CTS_HOOKS := flow/config.mk tools/layout.mk flow/slices.tcl flow/legalize.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
+CTS_HOOKS := flow/config.mk tools/layout.mk flow/slices.tcl flow/legalize.tcl flow/clock_tree.tcl flow/cts_repair.tcl
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(STAMPS)/place $(SDC) $(CTS_HOOKS),$(OPENROAD_EXE))
@@ -183,14 +183,19 @@ final: $(RESULTS)/6_final.gds
 # Insertion and skew of clk_dsp in each mode, from each clock pin to every register and SRAM
 # clock pin, with slack, on the last layout that exists.
 CLOCK_STAGE = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+# It fails when a mode misses a limit at ss, or when its report lacks the checks.
 clocks:
 	@mkdir -p $(REPORTS)
+	@test -n "$(CLOCK_STAGE)" || { echo "clocks: no clock tree database in $(RESULTS)"; exit 1; }
+	status=0; \
 	for mode in $(MODES); do \
 	  MODE=$$mode DESIGN_DB=$(CLOCK_STAGE) DESIGN_SPEF=$(wildcard $(RESULTS)/6_final.spef) \
 	  GESSO_BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_clock_report.tcl > $(REPORTS)/clocks_$$mode.txt 2>&1; \
-	  grep -E '^(SLACK|CLOCK|SRAM)' $(REPORTS)/clocks_$$mode.txt; \
-	done
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_clock_report.tcl > $(REPORTS)/clocks_$$mode.txt 2>&1 || status=1; \
+	  grep -E '^(SLACK|CLOCK|SRAM|CHECK)' $(REPORTS)/clocks_$$mode.txt; \
+	  test "$$(grep -c '^CHECK .*: PASS$$' $(REPORTS)/clocks_$$mode.txt)" = 2 || status=1; \
+	done; \
+	exit $$status
 
 # ROUTE CHECK
 # The final layout in one session, each mode in a session of its own, and the router's

@@ -22,10 +22,12 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDI
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 5000 1250
-export CORE_AREA = 25 25 4975 1225
+# The outline is fixed at RTL freeze: 56% utilization at placement with the RTL of 613f9a0
+# (3.59 mm2 of cells, taps and SRAMs) gives 6.40 mm2 of core, so 5,200 x 1,300 um at 4:1.
+export DIE_AREA = 0 0 5200 1300
+export CORE_AREA = 25 25 5175 1275
 # Slice widths in um, west to east: west strip, pickups 0 and 1, centre, pickups 2 and 3, east strip.
-export FLOOR_SLICES = 150 730 730 1780 730 730 100
+export FLOOR_SLICES = 150 755 755 1880 755 755 100
 export FLOOR_SRAM_CHANNEL = 30
 # The read gap is the widest way across a column for the horizontal layers, met1 and met3.
 # At 65 um the gaps overflowed in global route, at 134 um the west estimator column still did.
@@ -51,7 +53,7 @@ export PLACE_DENSITY = 0.55
 # adds its own list to this one.
 export DONT_USE_CELLS = sky130_fd_sc_hd__bufbuf_*
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/slices.tcl
-export PRE_DETAIL_PLACE_TCL = $(GESSO_ROOT)/flow/slices.tcl
+export PRE_DETAIL_PLACE_TCL = $(GESSO_ROOT)/flow/sram_read.tcl
 # Every input and output has its register at the pin. A port buffer joins no slice, so the
 # placer pushed it out of the pickup slices, up to 1 mm from its pin and its register.
 export DONT_BUFFER_PORTS = 1
@@ -64,16 +66,31 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GESSO_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
 
 # CLOCK TREE
-# The builder's own tree of clk_dsp missed both insertion and skew, so a placed trunk of
-# clock inverters feeds eight taps, and the builder makes only the levels below them. Its
-# options stand in the tool's make include.
+# The builder's own tree of clk_dsp missed both insertion and skew, and so did its levels
+# below a placed trunk, so clk_dsp is built whole by our own script; the builder makes only
+# the ring clock's tree. Its options stand in the tool's make include.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
-export PRE_CTS_TCL = $(GESSO_ROOT)/flow/clock_trunk.tcl
+export PRE_CTS_TCL = $(GESSO_ROOT)/flow/clock_tree.tcl
+# Leaves: clkbuf_16 for up to 24 flip-flop loads within 150 um, clock gate copies for up to
+# 12 within 100 um. 64 taps with an equal count of leaves, under 16 column drivers.
+export CLOCK_LEAF_MASTER = clkbuf_16
+export CLOCK_LEAF_LIMIT = 24
+export CLOCK_LEAF_SPAN = 150
+export CLOCK_GATE_LIMIT = 12
+export CLOCK_GATE_SPAN = 100
+export CLOCK_TAP_DEPTH = 6
+export CLOCK_COLUMN_DEPTH = 4
 # Port budgets follow the built tree, so repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GESSO_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE = $(GESSO_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# The flow's extraction and sign-off's differ by about 0.2 ns at ss with the 5% derates, and
+# the first route of this tree missed setup at sign-off by 0.22 ns on nine endpoints and
+# recovery by 0.15 ns on seven. Repair aims 0.3 ns beyond zero, and slews 20% inside the
+# SDC's limit.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 20
 
 # GLOBAL ROUTE
 # The floorplan's adjustment of 0.2 on every layer stays for the placer, which would
@@ -90,4 +107,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL
-export USE_FILL = 1
+# The GDS merge leaves out the fill shapes that the flow adds to the database, so the GDS
+# and the database disagree (sign-off's gds/wires on 6961d81). The DRC deck passed that GDS
+# without fill, so no fill is added.
+export USE_FILL = 0

@@ -4,14 +4,11 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # SLICES
-# The tree and the repairs add cells that belong to no slice, and the legalizer would push
-# every one of them out of the slice that it stands in. Each legalization of the stage
-# therefore takes the slice members anew first.
-set ::slices_script [file join [file dirname [file normalize [info script]]] slices.tcl]
-if {[info commands detailed_placement_unheld] eq ""} {
-  rename detailed_placement detailed_placement_unheld
-  proc detailed_placement {args} {
-    source $::slices_script
-    detailed_placement_unheld {*}$args
-  }
+# The slices have done their work once the design is placed. Their regions are removed
+# before the tree and the repairs add cells, since the legalizer keeps every cell that is
+# not a member out of a region: new buffers were pushed out of all slices to the edge of
+# the centre, up to 1.5 mm from the nets that they serve.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+  odb::dbRegion_destroy $region
 }

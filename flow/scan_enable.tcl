@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc place_buffer {master name input_net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $output_net
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]

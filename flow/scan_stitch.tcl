@@ -60,6 +60,17 @@ proc stitch {chain flops} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
+
+  # Each scan input reaches its chain through a buffer beside the pin, as every port that
+  # switches must; repair had left one of eight unbuffered.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$chain]
+  set buffered [odb::dbNet_create $block scan_in_buffer_${chain}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [$input getBBox]
+  $buffer setLocation [expr {[$pin xMax] + 5000}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  set net $buffered
   foreach flop $flops {
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect

@@ -1,9 +1,11 @@
 # LIBRARIES AND LAYOUT
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lib $::env(GESSO_BUILD)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-define_corners ss ff
+define_corners ss tt ff
 read_liberty -corner ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner ss $sram_lib
+read_liberty -corner tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty -corner tt $sram_lib
 read_liberty -corner ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner ff $sram_lib
 read_db $::env(DESIGN_DB)
@@ -11,7 +13,7 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 proc parasitics {} {
   if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
-    foreach corner {ss ff} { read_spef -corner $corner $::env(DESIGN_SPEF) }
+    foreach corner {ss tt ff} { read_spef -corner $corner $::env(DESIGN_SPEF) }
   } else {
     estimate_parasitics -placement
   }
@@ -51,6 +53,7 @@ proc dsp_sinks {clock} {
 set mode $::env(MODE)
 set clock [dict get {func_a clk_a func_b clk_b shift clk_scan} $mode]
 set ::clock_tree_built 1
+set ::sta_recovery_removal_checks_enabled 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 parasitics
@@ -67,7 +70,17 @@ set_timing_derate -late 1.0
 
 # INSERTION AND SKEW
 set sinks [dsp_sinks $clock]
-foreach corner {ss ff} {
+# LIMITS
+# The specification holds clk_dsp to 4.0 ns of insertion from the pin and 0.6 ns of skew at
+# the slow corner in each mode.
+set insertion_limit 4.0
+set skew_limit 0.6
+set failed 0
+if {[llength $sinks] == 0} {
+  puts "CHECK $mode no clock sinks found: FAIL"
+  exit 1
+}
+foreach corner {ss tt ff} {
   set values {}
   set macro_values {}
   set latest ""
@@ -91,4 +104,12 @@ foreach corner {ss ff} {
   }
   puts "  latest   [lindex $latest 1]"
   puts "  earliest [lindex $earliest 1]"
+  if {$corner eq "ss"} {
+    foreach {figure value limit} [list insertion $high $insertion_limit skew [expr {$high - $low}] $skew_limit] {
+      set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} { set failed 1 }
+      puts [format "CHECK %-6s ss %-9s %.3f ns, at most %.1f: %s" $mode $figure $value $limit $verdict]
+    }
+  }
 }
+exit $failed

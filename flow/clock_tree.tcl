@@ -1,0 +1,303 @@
+source [file join [file dirname [file normalize [info script]]] legalize.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+# The flow sources this file inside a procedure, and the procedures below share these.
+global tree_count tree_cells tree_nets keep_out core_box tap_depth column_depth tap_master
+
+# CLOCK ROOT
+# clk_dsp leaves the scan multiplexer. Every sink of it (registers, SRAM clock pins and the
+# clock gates) is taken off the net and hung on the tree below.
+set root_inst [$block findInst u_clkmux_scan/u_join]
+set root_net [[$root_inst findITerm X] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} { lappend sinks $iterm }
+}
+foreach iterm $sinks { $iterm disconnect }
+
+# MULTIPLEXERS AT THE PINS
+# Both multiplexers and their enable flip-flops move beside the clock pins, so that the
+# pin nets stay short and the ports' drivers see a light load.
+set pin_box [[lindex [[$block findBTerm clk_a] getBPins] 0] getBBox]
+set mux_x [expr {[$core xMin] + 2 * $dbu}]
+set mux_y [expr {[$pin_box yMin] - 10 * $dbu}]
+set offset 0
+foreach inst [$block getInsts] {
+  if {![string match u_clkmux_* [$inst getName]]} continue
+  $inst setLocation [expr {$mux_x + $offset}] $mux_y
+  $inst setPlacementStatus PLACED
+  incr offset [[$inst getMaster] getWidth]
+}
+
+# PIN CLOCKS
+# Each clock pin drives its multiplexer's join cell directly and the two enable flip-flops
+# of its leg through a buffer of its own, so that no register hangs on the pin net.
+foreach port {clk_a clk_b clk_scan} {
+  set net [[$block findBTerm $port] getNet]
+  set flop_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} { lappend flop_pins $iterm }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] ${port}_leg_buffer]
+  set leg_net [odb::dbNet_create $block ${port}_leg]
+  $leg_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leg_net
+  foreach iterm $flop_pins {
+    $iterm disconnect
+    $iterm connect $leg_net
+  }
+  set box [[[lindex $flop_pins 0] getInst] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2720}]
+  $buffer setPlacementStatus PLACED
+}
+
+# KEEP-OUTS
+# Tree cells never stand on an SRAM or in its halo; a point inside one moves to the nearest
+# edge.
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {12 * $dbu}]
+  lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc legal_point {x y} {
+  lassign $::core_box x_low y_low x_high y_high
+  set x [expr {min(max($x, $x_low + 2000), $x_high - 12000)}]
+  set y [expr {min(max($y, $y_low + 2000), $y_high - 4000)}]
+  foreach box $::keep_out {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] [expr {$left - 12000}] $y] \
+      [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x [expr {$bottom - 4000}]] \
+      [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# TREE CELLS
+# A cell is named clk_dsp_<role>_<n> and its output net clk_dsp_<role>_<n>_out, so that no
+# cell and net share a name in the written netlist.
+set tree_count 0
+set tree_cells {}
+set tree_nets {}
+proc tree_cell {master role input_net x y} {
+  set block [ord::get_db_block]
+  set name clk_dsp_${role}_$::tree_count
+  incr ::tree_count
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  if {$input_net ne ""} { [$cell findITerm A] connect $input_net }
+  [$cell findITerm [expr {[string match clkinv* $master] ? "Y" : "X"}]] connect $output_net
+  $cell setLocation {*}[legal_point $x $y]
+  $cell setPlacementStatus PLACED
+  lappend ::tree_cells $cell
+  lappend ::tree_nets $output_net
+  return $cell
+}
+
+# SINK POSITIONS
+# An SRAM clock pin loads its net like four flip-flops.
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc sink_weight {iterm} {
+  expr {[[[$iterm getInst] getMaster] isBlock] ? 4 : 1}
+}
+
+# BISECTION
+# Items are {x y weight payload}. A group is cut across its longer side at the weighted
+# median until no part weighs more than the limit, or into 2^depth parts of equal weight.
+proc bisect_to_limit {items limit span} {
+  set total [tcl::mathop::+ 0 {*}[lmap item $items { lindex $item 2 }]]
+  if {($total <= $limit && [extent $items] <= $span) || [llength $items] < 2} { return [list $items] }
+  lassign [halves $items] low high
+  concat [bisect_to_limit $low $limit $span] [bisect_to_limit $high $limit $span]
+}
+proc extent {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc bisect_to_depth {items depth} {
+  if {$depth == 0} { return $items }
+  lassign [halves $items] low high
+  list [bisect_to_depth $low [expr {$depth - 1}]] [bisect_to_depth $high [expr {$depth - 1}]]
+}
+proc halves {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set total [tcl::mathop::+ 0 {*}[lmap item $sorted { lindex $item 2 }]]
+  set sum 0
+  set cut 0
+  foreach item $sorted {
+    incr cut
+    set sum [expr {$sum + [lindex $item 2]}]
+    if {2 * $sum >= $total} break
+  }
+  set cut [expr {min($cut, [llength $sorted] - 1)}]
+  list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+}
+proc centroid {items} {
+  set total [tcl::mathop::+ 0 {*}[lmap item $items { lindex $item 2 }]]
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0] * [lindex $item 2]}]
+    set y [expr {$y + [lindex $item 1] * [lindex $item 2]}]
+  }
+  list [expr {$x / $total}] [expr {$y / $total}]
+}
+
+# LEAVES
+# Free sinks are cut into compact groups (CLOCK_LEAF_LIMIT flip-flop loads within
+# CLOCK_LEAF_SPAN um of half-perimeter), each driven by a leaf buffer at its centre. Each
+# clock gate is copied once for every smaller group of its own sinks, and the copy stands in
+# place of the leaf buffer, so that gated and free branches see the same levels and no gated
+# branch needs padding. The gate drives less than the buffer, for its weaker output.
+set leaf_limit $::env(CLOCK_LEAF_LIMIT)
+set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+set gate_limit $::env(CLOCK_GATE_LIMIT)
+set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set gated {}
+foreach gate_name {u_cg_est/u_cell u_cg_upd/u_cell} {
+  set gate [$block findInst $gate_name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lappend items [list {*}[iterm_point $iterm] [sink_weight $iterm] $iterm]
+  }
+  dict set gated $gate_name $items
+}
+
+set leaves {}
+set free {}
+foreach iterm $sinks {
+  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+  lappend free [list {*}[iterm_point $iterm] [sink_weight $iterm] $iterm]
+}
+foreach group [bisect_to_limit $free $leaf_limit $leaf_span] {
+  set cell [tree_cell $::env(CLOCK_LEAF_MASTER) leaf "" {*}[centroid $group]]
+  set net [[$cell findITerm X] getNet]
+  foreach item $group { [lindex $item 3] connect $net }
+  lappend leaves [list {*}[centroid $group] 1 [$cell findITerm A]]
+}
+
+dict for {gate_name items} $gated {
+  set gate [$block findInst $gate_name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set enable_net [[$gate findITerm GATE] getNet]
+  set test_net [[$gate findITerm SCE] getNet]
+  [$gate findITerm CLK] disconnect
+  set copy 0
+  foreach group [bisect_to_limit $items $gate_limit $gate_span] {
+    if {$copy == 0} {
+      set cell $gate
+      set net $gated_net
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] ${gate_name}_$copy]
+      set net [odb::dbNet_create $block ${gate_name}_gclk_$copy]
+      [$cell findITerm GATE] connect $enable_net
+      [$cell findITerm SCE] connect $test_net
+      [$cell findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 3] disconnect
+        [lindex $item 3] connect $net
+      }
+    }
+    $net setSigType CLOCK
+    $cell setLocation {*}[legal_point {*}[centroid $group]]
+    $cell setPlacementStatus PLACED
+    lappend tree_nets $net
+    lappend leaves [list {*}[centroid $group] 1 [$cell findITerm CLK]]
+    incr copy
+  }
+  puts "Clock gate $gate_name: [llength $items] sinks, $copy copies"
+}
+
+# BRANCHES
+# The leaves are cut into 64 groups of equal count. Each group gets a sub-tap at its centre,
+# every eight sub-taps a column driver at the centre of its eighth, and the three levels
+# above are branches that each start with an inverter at the branch point. Every sub-tree
+# of one level therefore drives the same number of leaves, wherever the sinks crowd.
+set tap_depth $::env(CLOCK_TAP_DEPTH)
+set column_depth $::env(CLOCK_COLUMN_DEPTH)
+set tree [bisect_to_depth $leaves $tap_depth]
+proc flatten {node depth} {
+  if {$depth == 0} { return [list $node] }
+  concat [flatten [lindex $node 0] [expr {$depth - 1}]] [flatten [lindex $node 1] [expr {$depth - 1}]]
+}
+proc node_items {node depth} {
+  concat {*}[flatten $node $depth]
+}
+
+proc build_column {net node} {
+  set below [expr {$::tap_depth - $::column_depth}]
+  set column [tree_cell clkinv_16 column $net {*}[centroid [node_items $node $below]]]
+  set column_net [[$column findITerm Y] getNet]
+  foreach group [flatten $node $below] {
+    set tap [tree_cell $::tap_master tap $column_net {*}[centroid $group]]
+    set tap_net [[$tap getFirstOutput] getNet]
+    foreach item $group { [lindex $item 3] connect $tap_net }
+  }
+}
+proc build_branch {net node depth x y} {
+  if {$depth == $::column_depth} {
+    build_column $net $node
+    return
+  }
+  foreach child $node {
+    set cell [tree_cell clkinv_16 branch $net $x $y]
+    lassign [centroid [node_items $child [expr {$::tap_depth - $depth - 1}]]] child_x child_y
+    build_branch [[$cell findITerm Y] getNet] $child [expr {$depth + 1}] $child_x $child_y
+  }
+}
+
+# Polarity: the root run, the branch levels and the column driver are inverters, and the
+# leaves are buffers, so the taps are buffers for an even count and inverters for an odd one.
+set tap_master [expr {(2 + $column_depth + 1) % 2 ? "clkinv_16" : "clkbuf_16"}]
+
+# ROOT RUN
+# Two inverters carry the clock from the multiplexer along mid-height to the centre of all
+# leaves, one beside the multiplexer and one halfway.
+lassign [centroid $leaves] centre_x centre_y
+set start_x [expr {[[$root_inst getBBox] xMax] + 5 * $dbu}]
+set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set first [tree_cell clkinv_16 root $root_net $start_x $trunk_y]
+set second [tree_cell clkinv_16 root [[$first findITerm Y] getNet] [expr {($start_x + $centre_x) / 2}] $trunk_y]
+build_branch [[$second findITerm Y] getNet] $tree 0 $centre_x $trunk_y
+global_connect
+
+# WIDE RULE
+# The nets above the sub-taps get twice the width and spacing of met3 and met4.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set_dont_touch [$root_net getName]
+foreach cell $tree_cells {
+  set_dont_touch [$cell getName]
+  set net [[$cell getFirstOutput] getNet]
+  if {![string match clk_dsp_leaf_* [$cell getName]] && ![string match clk_dsp_tap_* [$cell getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+foreach net $tree_nets {
+  if {[string match clk_dsp_* [$net getName]]} { set_dont_touch [$net getName] }
+}
+
+# BUILDER NETS
+# The builder makes only the ring clock's tree. The flow reads CTS_ARGS after this hook, so
+# the list is added to it here.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [[[$block findBTerm clk_ring] getNet] getName]]]
+puts "Clock tree: [llength $sinks] sinks, [llength $leaves] leaves, $tree_count tree cells"
