@@ -39,6 +39,14 @@ output_ns = [0.0, 18.0]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# The SRAM's Liberty view limits every input to 0.04 ns of transition, which no cell of the
+# kit gives over the pin's own capacitance at any corner. The flow repairs these pins to the
+# SDC's 0.5 ns from a run-time copy of the view without that limit.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/din0*", "*/u_macro/wmask0*",
+        "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0", "*/u_macro/clk0", "*/u_macro/clk1"]
+reason = "the SRAM view's 0.04 ns input transition limit is below what any driver gives; held to the SDC's 0.5 ns"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "coef_updater"
