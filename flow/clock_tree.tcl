@@ -281,9 +281,11 @@ set second [tree_cell clkinv_16 root [[$first findITerm Y] getNet] [expr {($star
 build_branch [[$second findITerm Y] getNet] $tree 0 $centre_x $trunk_y
 global_connect
 
-# WIDE RULE
-# The nets above the sub-taps get twice the width and spacing of met3 and met4.
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# SPACING RULE
+# The nets above the taps get twice the spacing of met3 and met4. They keep the plain width,
+# since their stages are set by capacitance: at twice the width the branches into the second
+# level reached 0.54 ns at ss, over the SDC's 0.5.
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
 set_dont_touch [$root_net getName]
 foreach cell $tree_cells {
   set_dont_touch [$cell getName]

@@ -70,7 +70,7 @@ export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
 # below a placed trunk, so clk_dsp is built whole by our own script; the builder makes only
 # the ring clock's tree. Its options stand in the tool's make include.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
-export PRE_CTS_TCL = $(GESSO_ROOT)/flow/clock_tree.tcl
+export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
 # Leaves: clkbuf_16 for up to 24 flip-flop loads within 150 um, clock gate copies for up to
 # 12 within 100 um. 64 taps with an equal count of leaves, under 16 column drivers.
 export CLOCK_LEAF_MASTER = clkbuf_16

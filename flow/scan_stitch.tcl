@@ -62,7 +62,8 @@ proc stitch {chain flops} {
   }
 
   # Each scan input reaches its chain through a buffer beside the pin, as every port that
-  # switches must; repair had left one of eight unbuffered.
+  # switches must; repair had left one of eight unbuffered. Timing-driven placement removes
+  # every buffer that it may touch, so this one is kept from it.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$chain]
   set buffered [odb::dbNet_create $block scan_in_buffer_${chain}_out]
   [$buffer findITerm A] connect $net
@@ -70,6 +71,7 @@ proc stitch {chain flops} {
   set pin [$input getBBox]
   $buffer setLocation [expr {[$pin xMax] + 5000}] [$pin yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   set net $buffered
   foreach flop $flops {
     set scan_data [$flop findITerm SCD]
