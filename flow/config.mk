@@ -72,14 +72,16 @@ export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
 # Leaves: clkbuf_16 for up to 24 flip-flop loads within 150 um, clock gate copies for up to
-# 12 within 100 um. 64 taps with an equal count of leaves, under 16 column drivers.
+# 8 within 70 um (at 12 within 100 um the weaker gate gave 189 ps edges at tt, against 150).
+# 128 taps with an equal count of leaves, four to each of 32 column drivers (64 taps drove up
+# to 0.55 ns edges into the leaves at ss, over the SDC's 0.5 ns).
 export CLOCK_LEAF_MASTER = clkbuf_16
 export CLOCK_LEAF_LIMIT = 24
 export CLOCK_LEAF_SPAN = 150
-export CLOCK_GATE_LIMIT = 12
-export CLOCK_GATE_SPAN = 100
-export CLOCK_TAP_DEPTH = 6
-export CLOCK_COLUMN_DEPTH = 4
+export CLOCK_GATE_LIMIT = 8
+export CLOCK_GATE_SPAN = 70
+export CLOCK_TAP_DEPTH = 7
+export CLOCK_COLUMN_DEPTH = 5
 # Port budgets follow the built tree, so repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GESSO_ROOT)/flow/cts_repair.tcl

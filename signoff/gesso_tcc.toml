@@ -34,6 +34,36 @@ modes = ["shift"]
 input_ns = [0.5, 18.0]
 output_ns = [0.0, 18.0]
 
+# CROSSINGS
+# The ring and the data path meet through a four-phase handshake (see the specification's
+# Crossings section). Each request and acknowledge passes a two-stage synchronizer, and
+# the words that go with it are held stable while it is high.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_set.ack", "u_ring_regs.clock_select"]
+reason = "handshake request and acknowledge, and CLOCK_SELECT into the switch detector, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_wdata", "u_ring.req_tag", "u_ring.req_addr"]
+reason = "held by the ring node while its request is high; the data path takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_set.ack_unknown", "u_set.ack_rdata", "u_set.ack_tag"]
+reason = "held by the data path while its acknowledge is high; the ring node takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_node.stages"]
+reason = "the ring reset is released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the block reset is released through two-stage reset synchronizers in each domain; it clears the clock multiplexer enables directly, which stops clk_dsp while it is asserted"
+
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
