@@ -257,9 +257,9 @@ views: $(RESULTS)/6_final.gds
 # SIGN-OFF
 # Every stage again from the sources to the GDS, the whole sign-off of that build, then our
 # own checks of the layout. They run on when one of them fails, and the target fails at
-# the end. The scan shift simulation joins SIGNOFF_OWN_CHECKS once it exists.
+# the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check
+SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift
 SIGNOFF_ARGS ?=
 
 signoff:

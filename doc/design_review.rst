@@ -65,8 +65,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R11
      - The clk_dsp insertion estimate of 1 ns for 5 mm was too low.
      - serious
-     - A placed trunk of large clock buffers with a wide rule, and the clock gates at leaf level. See R25 for the layer.
-     - open: the first clock tree, measured per mode and corner by our own script
+     - The first trunk (eight taps, builder levels below) measured 5.7 ns. clk_dsp is now built whole by our own script: root run and branch inverters at the centres of the leaves below them, 128 taps, leaves of compact groups, clock gates copied at leaf level. See R25 for the layer.
+     - open: 4.33 ns insertion and 0.80 ns skew at ss in func_a on the layout of record (make clocks, runs/clock_tree.rst and runs/route_tree.rst)
    * - R12
      - The 1,100 um centre slice would sit at 74 to 81% before the tree.
      - serious
@@ -115,8 +115,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R25
      - A met4 trunk running east-west would cross every vertical met4 power strap.
      - serious
-     - The trunk runs on met3, whose preferred direction is horizontal and whose sheet resistance equals met4's in sky130, with a wide, spaced rule. The insertion estimate is recomputed with met3.
-     - open: the first clock tree
+     - The branch nets route on met3 and met4 at double spacing and plain width; the stages are set by capacitance, and the wide rule gave 0.23 ns more insertion and 0.54 ns edges.
+     - closed: routed clean, sign-off clock checks pass (runs/route_tree.rst)
 
 Not adopted
 -----------

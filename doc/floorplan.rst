@@ -14,38 +14,24 @@ registers) and from the placement made from it.
 Outline
 -------
 
-We size the core so that cells, taps and macros fill 56% of it after placement. The area
-at placement is the synthesized cell area plus what the layout adds before routing:
+The outline was fixed at RTL freeze (RTL of 613f9a0) from the placement of that RTL: cells,
+taps and SRAMs take 56% of the core after placement and setup repair.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Part at placement
      - Area (um2)
-     - Source
-   * - synthesized cells
-     - 813,513
-     - synthesis at ss, 80,709 cells
-   * - synthesis buffers dropped
-     - -5,921
-     - placement buffers again by real wires
-   * - scan flip-flops
-     - 78,539
-     - 12,554 flip-flops at 6.26 um2 more each
+   * - cells, with scan, repair and port buffers
+     - 1,240,551
    * - taps
-     - 57,029
-     - 45,580 tap cells, every 14 um in every row
-   * - placement repair and port buffers
-     - 116,568
-     - 14,972 buffers, 2,466 resized cells, the scan_en tree
-   * - SRAMs
+     - 57,166
+   * - SRAMs, 12 macros of 479.78 x 397.5 um
      - 2,288,551
-     - 12 macros of 479.78 x 397.5 um
    * - total
-     - 3,348,279
-     -
+     - 3,586,268
 
-At 56% that needs a core of 5.98 mm2. The outline is 4:1 with 25 um between die and core
+At 56% that needs a core of 6.40 mm2. The outline is 4:1 with 25 um between die and core
 on every side:
 
 .. list-table::
@@ -54,23 +40,24 @@ on every side:
    * - Item
      - Value
    * - die
-     - 5,000 x 1,250 um (6.25 mm2, within the 7 mm2 limit)
+     - 5,200 x 1,300 um (6.76 mm2, within the 7 mm2 limit)
    * - core, after snapping to rows
-     - (25.3, 27.2) to (4,974.9, 1,224.0) um, 5.92 mm2, 440 rows
+     - (25.3, 27.2) to (5,175.0, 1,273.0) um, 6.42 mm2
    * - utilization at placement
-     - 56.5%
+     - 55.9% at the freeze, 56.1% with the port and scan input buffers of db72eb8
+       (``scripts/check_floorplan.py`` on the placed DEF)
 
-The first placement of this outline kept 38,000 buffers from timing-driven placement on
-paths that miss the clock by up to 3.7 ns, and reached 60%. The flow now keeps none of
-those trial repairs (see Placement). Setup repair at placement then brings the placed
-utilization to 61% (commit 613f9a0), and the clock tree and hold repair come on top of
-that.
+The first outline (5,000 x 1,250 um) was sized from the synthesized area with estimates for
+scan, taps and repair, and came out at 61% once placed. The clock tree and hold repair come
+on top of the 56%.
 
 Slices
 ------
 
 The slice widths follow the cell area of the units in each slice, with the SRAM columns
-set first.
+set first. The widths below are those of the frozen outline; the cell areas and densities
+were taken on the first outline, 200 um shorter, whose extra width went 25 um to each
+pickup slice and 100 um to the centre.
 
 .. list-table::
    :header-rows: 1
@@ -86,32 +73,32 @@ set first.
      - 8,556
      - 5%
    * - pickup 0
-     - 175 to 905
+     - 175 to 930
      - u_cap_p0, u_dly_d0, u_dly_s0, u_fir_d0
      - 98,859
      - 22%
    * - pickup 1
-     - 905 to 1,635
+     - 930 to 1,685
      - the same for pickup 1
      - 98,771
      - 22%
    * - centre
-     - 1,635 to 3,415
+     - 1,685 to 3,565
      - u_est, u_upd, u_fir_s, u_comb, u_set, both clock gates, u_sumw
      - 402,553
      - 32%
    * - pickup 2
-     - 3,415 to 4,145
+     - 3,565 to 4,320
      - the same for pickup 2, mirrored
      - 98,826
      - 22%
    * - pickup 3
-     - 4,145 to 4,875
+     - 4,320 to 5,075
      - the same for pickup 3, mirrored
      - 98,788
      - 22%
    * - east strip
-     - 4,875 to 4,975
+     - 5,075 to 5,175
      - u_cap_mon
      - 2,252
      - 2%
@@ -135,37 +122,37 @@ estimator column) are also mirrored in x, so that those pins face west.
 
    * - Column
      - x (um)
-     - Lower macro, y = 127.7 um
-     - Upper macro, y = 728.0 um
+     - Lower macro, y = 155.3 um
+     - Upper macro, y = 755.6 um
    * - pickup 0
      - 205.0
      - u_dly_s0/u_sram/u_macro, R0
      - u_dly_d0/u_sram/u_macro, MX
    * - pickup 1
-     - 935.0
+     - 960.0
      - u_dly_s1/u_sram/u_macro, R0
      - u_dly_d1/u_sram/u_macro, MX
    * - estimator, west
-     - 1,665.0
+     - 1,715.0
      - u_est/u_snap0/u_macro, R0
      - u_est/u_snap1/u_macro, MX
    * - estimator, east
-     - 2,905.22
+     - 3,055.22
      - u_est/u_acc_re/u_macro, MY
      - u_est/u_acc_im/u_macro, R180
    * - pickup 2
-     - 3,635.22
+     - 3,810.22
      - u_dly_s2/u_sram/u_macro, MY
      - u_dly_d2/u_sram/u_macro, R180
    * - pickup 3
-     - 4,365.22
+     - 4,565.22
      - u_dly_s3/u_sram/u_macro, MY
      - u_dly_d3/u_sram/u_macro, R180
 
 The column is centred in the core height. The lower top edge is then moved to the nearest
-point 0.8 um above a multiple of 6.9 um (525.2 um), where SRAM columns were seen to route,
+point 0.8 um above a multiple of 6.9 um (552.8 um), where SRAM columns were seen to route,
 and the upper top edge to the next such point that keeps the gap at 200 um or more
-(1,125.5 um). The gap is 202.8 um. All positions lie on the 5 nm manufacturing grid.
+(1,153.1 um). The gap is 202.8 um. All positions lie on the 5 nm manufacturing grid.
 
 The macros block met1 to met3, so the wires between the slices cross a column only in its
 read gap and in the strips, and the horizontal ones only on met1 and met3. With a gap of
@@ -279,10 +266,21 @@ multipliers of each pickup in u_sumw (``u_sumw/g_pickup[K]``), which are held in
 of pickup K beside the delay line that feeds them.
 
 The placers keep every cell that is not a member out of a region, and repair puts each new
-buffer into the region of the cell that drives it. So before every legalization each
-placed cell outside the held units becomes a member of the slice that it stands in, and
-legalization leaves repair buffers where repair put them. Ports get no buffer of their own,
-because a port buffer joins no slice and was pushed out of its pickup slice.
+buffer into the region of the cell that drives it. So before every legalization of the
+placement each placed cell outside the held units becomes a member of the slice that it
+stands in, and legalization leaves repair buffers where repair put them. Ports get no
+buffer of their own from the flow, because a port buffer joins no slice and was pushed out
+of its pickup slice. The scan inputs get one each at the stitch.
+
+The regions end with placement (``flow/legalize.tcl``, at the start of the clock tree and
+of the global route). Later stages found no slice to join for their new cells: the ring
+clock's root buffer and the buffers on the SRAM output nets were pushed out of every slice
+to the west edge of the centre, up to 1.5 mm from their nets (runs/signoff_first.rst).
+
+Before detailed placement, each SRAM read register and the gates between it and its dout1
+pin move into the read gap in front of that pin (``flow/sram_read.tcl``), since the word
+has half a cycle from the falling edge to the register. Placement had put them on the far
+side of their macro, 400 um of wire away.
 
 After placement and setup repair (commit 613f9a0) every held unit lies in its slice:
 
@@ -324,6 +322,34 @@ After placement and setup repair (commit 613f9a0) every held unit lies in its sl
 
 The cell area counts taps and repair buffers. ``make slices`` gives these figures and the
 mean place of each unit.
+
+Clock tree
+----------
+
+clk_dsp is built whole by ``flow/clock_tree.tcl`` before the flow's clock tree step, which
+then builds only the ring clock's tree. Both clock multiplexers and their enables stand
+beside the clock pins at mid-height on the west edge.
+
+- Leaves: the free sinks are cut by bisection into compact groups of at most 24 loads
+  within 150 um (half-perimeter), each driven by a clkbuf_16 at its centre. An SRAM clock
+  pin counts as four loads. Each clock gate is copied for every group of at most 8 of its
+  own sinks within 70 um and stands in place of the leaf buffer.
+- Taps: the leaves are cut at the median into 128 groups of equal count, each driven by a
+  clkbuf_16 at its centre. Every four taps share a column driver (clkinv_16).
+- Branches: five levels above the 32 column drivers, each branch starting with a
+  clkinv_16 at its branch point; two clkinv_16 carry the clock from the multiplexer along
+  mid-height to the centre of all leaves.
+- Every port that switches gets a buf_4 beside its pin at this step (``flow/port_buffers.tcl``),
+  and the scan inputs get theirs at the stitch.
+- The nets above the taps are routed at twice the spacing on met3 and met4, at the plain
+  width, since their stages are set by capacitance.
+
+Every node stands at the centre of the leaves below it, so each sub-tree of one level
+drives the same number of leaves wherever the registers crowd. The tree misses its
+targets (4.33 ns of insertion and 0.80 ns of skew at ss in func_a, against 4.0 and 0.6),
+see runs/clock_tree.rst and runs/route_tree.rst. Trees with 64 taps came closer (4.12 and
+0.66 ns) but broke the 0.5 ns slew limit at the tap outputs or, with larger gate copies,
+sign-off's 150 ps clock slew at the registers.
 
 Global route
 ------------

@@ -225,3 +225,11 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - band sums, CORDIC, phase and null updates, tap synthesis; writes the staged phases and nulls (upd_we, upd_sel, upd_data) and the shadow taps (tap_we, tap_filter, tap_index, tap_data)
 
 upd_sel 0 to 15 addresses BAND_PHASE[upd_sel / 4][upd_sel mod 4] and 16 to 19 addresses NULL[upd_sel - 16]; tap_data holds the real part in bits 15:0. The accumulator read port returns both words two cycles after acc_rd_en.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 613f9a0 (rtl/ unchanged since), with BANDS = 3. The outline
+was fixed with it: 5,200 x 1,300 um (6.76 mm2, 4:1), which the placement of this RTL fills
+to 56% (55.9% measured, see the floorplan document). A later change to rtl/ needs a reason
+from a report, a review or a failing test, and is made with the outline unchanged.

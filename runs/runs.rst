@@ -149,6 +149,66 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 2,696 after repair rounds
      - 0
      - not read
+   * - first whole sign-off, on the layout above (:doc:`signoff_first`)
+     - 2026-12-22
+     - 6961d81
+     - sign-off, FAIL
+     - -3.11 / -1.39 / +2.78 (sign-off)
+     - not read
+     - 0.039
+     - as above
+     - 0 (deck, 236 rules)
+     - as above
+   * - own clk_dsp tree, outline 5,200 x 1,300 um, build ct2 (:doc:`clock_tree`, :doc:`route_tree`)
+     - 2026-12-23
+     - steps toward bd08e79 (RTL 613f9a0)
+     - GDS, router clean
+     - -1.85 / -0.13 / +2.97
+     - -5.8
+     - 0.041
+     - 495 after repair
+     - 0
+     - 3,584,601
+   * - slice regions end at placement, read registers at their pins, build ct4 (:doc:`route_tree`)
+     - 2026-12-23
+     - steps toward bd08e79 (RTL 613f9a0)
+     - GDS, router clean
+     - -0.20 / +2.56 / +2.97
+     - -1.3
+     - 0.106
+     - 2,437 after repair
+     - 0
+     - 3,584,601
+   * - repair margins, build ct5 (:doc:`route_tree`)
+     - 2026-12-23
+     - bd08e79 (RTL 613f9a0)
+     - GDS, router clean
+     - +0.05 / +2.53 / +2.97
+     - 0
+     - 0.107
+     - 1,180 after repair
+     - 0
+     - 3,587,771
+   * - port buffers, plain-width clock wires, build ct7 (:doc:`route_tree`)
+     - 2026-12-23
+     - db72eb8 (RTL 613f9a0)
+     - GDS, router clean
+     - +0.26 / +2.91 / +2.97
+     - 0
+     - 0.100
+     - 1,124 after repair
+     - 0
+     - 3,600,178
+   * - gate copies of 8 loads, 128 taps, build ct10, the layout of record (:doc:`route_tree`)
+     - 2026-12-23
+     - 9c0a103 (RTL 613f9a0)
+     - GDS, router clean
+     - +0.31 / +2.89 / +2.97
+     - 0
+     - 0.101
+     - 1,586 after repair
+     - 0
+     - 3,600,178
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
