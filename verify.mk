@@ -43,10 +43,11 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 # Line and branch coverage of every module, and the table's own check on its fault.
-# It stays out of the test command until the RTL is frozen.
+# Part of the test command from the RTL freeze on.
 test-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
-	$(MAKE) -C tests/coverage_check check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
+	$(MAKE) -C tests/coverage_check check fault CHECKS_BUILD=$(abspath $(BUILD))/checks \
+	  COVERAGE=$(abspath $(BUILD))/signoff/coverage/coverage
 
 # The flow at full size through detailed routing, then its checks.
 test-layout: final test-early test-floorplan equiv test-route equiv-route

@@ -148,6 +148,8 @@ def main():
         all_lines.update({(module, *place): reached for place, reached in lines[module].items()})
         all_branches.update({(module, *place): reached for place, reached in branches[module].items()})
     print(f"{'total':<22}{cell(all_lines)}   {cell(all_branches)}")
+    if not all_lines or not all_branches:
+        sys.exit(f"coverage_table: no coverage points of this checkout's RTL in {folder}")
     for name, units in (("lines", all_lines), ("branches", all_branches)):
         if percent(units) < args.bar:
             short.append(f"total {name} {percent(units):.2f} %")
