@@ -209,6 +209,26 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 1,586 after repair
      - 0
      - 3,600,178
+   * - whole sign-off on ct7 (:doc:`signoff_whole`)
+     - 2026-12-23
+     - db72eb8 (RTL 613f9a0)
+     - sign-off, FAIL (crossings, clock slew at tt)
+     - met at every corner (sign-off)
+     - 0
+     - 0.096
+     - as ct7
+     - 0 (deck, 236 rules)
+     - as ct7
+   * - whole sign-off on ct10 (:doc:`signoff_whole`)
+     - 2026-12-23
+     - 9c0a103 (RTL 613f9a0)
+     - sign-off, PASS
+     - +0.38 / +2.85 / +2.98 (sign-off, ss)
+     - 0
+     - 0.096
+     - as ct10
+     - 0 (deck, 236 rules)
+     - as ct10
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
