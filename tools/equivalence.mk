@@ -29,7 +29,7 @@ equiv_job = sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's
 
 # The copy of the placed netlist loses the port from its header, its declaration and the
 # assigns that join it to the chains.
-strip_scan_output = perl -ne 'if (!$$header) { $$text .= $$_; if (/;/) { $$text =~ s/,\s*$(SCAN_OUTPUT)(?=\s*[,)])//; print $$text; $$header = 1 } next } print unless /^\s*(output \[\d+:0\] $(SCAN_OUTPUT);|assign $(SCAN_OUTPUT)\[\d+\] = )/'
+strip_scan_output = perl -ne 'if (!$$header) { $$text .= $$_; if (/;/) { $$text =~ s/,\s*$(SCAN_OUTPUT)(?=\s*[,)])//; print $$text; $$header = 1 } next } next if /^\s*(output \[\d+:0\] $(SCAN_OUTPUT);|assign $(SCAN_OUTPUT)\[\d+\] = )/; s/\(\s*$(SCAN_OUTPUT)\[\d+\]\s*\)/()/g; print'
 
 # Only exit 0 passes. Exit 2 (no answer) fails as well.
 equiv_run = cd "$$(readlink -f $(1))" && start=$$(date +%s); \
@@ -69,9 +69,10 @@ equiv-place: $(EQUIV_DB) $(SRAM_LIB)
 
 # ROUTED NETLIST
 # The flow writes this netlist with the final database, without fill, tap and decap cells.
-# It is checked as the placed netlist is, but from a reset of both domains, because the tree
-# builder copies the two clock gates into 151 cells that have no partner in the reference,
-# and from power-up eqcheck gives no answer (exit 2).
+# It is checked as the placed netlist is, but from a reset of both domains, because the clock
+# tree copies the two clock gates into cells that have no partner in the reference, and from
+# power-up eqcheck gives no answer (exit 2). The port buffers of the scan outputs are left
+# driving nothing.
 equiv-route: $(EQUIV_ROUTED) $(SRAM_LIB)
 	rm -rf $(EQUIV_DIR)/route
 	mkdir -p $(EQUIV_DIR)/route/in
