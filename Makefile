@@ -147,7 +147,7 @@ equiv: equiv-synth equiv-place
 # CLOCK TREE
 # Includes timing repair against the constraints of the built tree.
 CTS_HOOKS := flow/config.mk tools/layout.mk flow/legalize.tcl flow/cts_prepare.tcl flow/port_buffers.tcl \
-  flow/clock_tree.tcl flow/cts_repair.tcl
+  flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_balance_run.tcl flow/cts_repair.tcl
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(STAMPS)/place $(SDC) $(CTS_HOOKS),$(OPENROAD_EXE))

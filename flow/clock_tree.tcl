@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 # The flow sources this file inside a procedure, and the procedures below share these.
-global tree_count tree_cells tree_nets keep_out core_box tap_depth column_depth tap_master
+global tree_count tree_cells tree_nets keep_out core_box tap_depth column_depth tap_master leaf_inverting
 
 # CLOCK ROOT
 # clk_dsp leaves the scan multiplexer. Every sink of it (registers, SRAM clock pins and the
@@ -163,10 +163,9 @@ proc centroid {items} {
 
 # LEAVES
 # Free sinks are cut into compact groups (CLOCK_LEAF_LIMIT flip-flop loads within
-# CLOCK_LEAF_SPAN um of half-perimeter), each driven by a leaf buffer at its centre. Each
-# clock gate is copied once for every smaller group of its own sinks, and the copy stands in
-# place of the leaf buffer, so that gated and free branches see the same levels and no gated
-# branch needs padding. The gate drives less than the buffer, for its weaker output.
+# CLOCK_LEAF_SPAN um of half-perimeter), each driven by a leaf cell (CLOCK_LEAF_MASTER) at its
+# centre. Each clock gate is copied once for every smaller group of its own sinks
+# (CLOCK_GATE_LIMIT within CLOCK_GATE_SPAN um), for its weaker output.
 set leaf_limit $::env(CLOCK_LEAF_LIMIT)
 set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
 set gate_limit $::env(CLOCK_GATE_LIMIT)
@@ -191,11 +190,12 @@ foreach iterm $sinks {
 }
 foreach group [bisect_to_limit $free $leaf_limit $leaf_span] {
   set cell [tree_cell $::env(CLOCK_LEAF_MASTER) leaf "" {*}[centroid $group]]
-  set net [[$cell findITerm X] getNet]
+  set net [[$cell getFirstOutput] getNet]
   foreach item $group { [lindex $item 3] connect $net }
   lappend leaves [list {*}[centroid $group] 1 [$cell findITerm A]]
 }
 
+set gate_leaves {}
 dict for {gate_name items} $gated {
   set gate [$block findInst $gate_name]
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -222,17 +222,30 @@ dict for {gate_name items} $gated {
     $cell setLocation {*}[legal_point {*}[centroid $group]]
     $cell setPlacementStatus PLACED
     lappend tree_nets $net
-    lappend leaves [list {*}[centroid $group] 1 [$cell findITerm CLK]]
+    lappend gate_leaves [list {*}[centroid $group] 1 [$cell findITerm CLK]]
     incr copy
   }
   puts "Clock gate $gate_name: [llength $items] sinks, $copy copies"
 }
 
+# GATE COPIES AMONG THE LEAVES
+# The copies are cut into groups with the leaves. Where the leaves are inverters, a clock
+# gate, which does not invert, needs a clock one inversion earlier: its copy then hangs on
+# the net into its column beside the column driver (see build_column), and the balance
+# step pads it to the leaves' time.
+set leaf_inverting [string match clkinv* $::env(CLOCK_LEAF_MASTER)]
+if {$leaf_inverting && $::env(CLOCK_COLUMN_DEPTH) != $::env(CLOCK_TAP_DEPTH)} {
+  error "inverting leaves need columns at the depth of the taps"
+}
+lappend leaves {*}$gate_leaves
+
 # BRANCHES
-# The leaves are cut into 64 groups of equal count. Each group gets a sub-tap at its centre,
-# every eight sub-taps a column driver at the centre of its eighth, and the three levels
-# above are branches that each start with an inverter at the branch point. Every sub-tree
-# of one level therefore drives the same number of leaves, wherever the sinks crowd.
+# The leaves are cut at the median into 2^CLOCK_TAP_DEPTH groups of equal count. Above them,
+# CLOCK_COLUMN_DEPTH levels of the cut are branches that each start with an inverter at the
+# branch point, and each node at that depth gets a column driver at the centre of its
+# leaves, which drives the taps below it, or the leaves themselves where the column depth is
+# the tap depth. Every sub-tree of one level therefore drives the same number of leaves,
+# wherever the sinks crowd.
 set tap_depth $::env(CLOCK_TAP_DEPTH)
 set column_depth $::env(CLOCK_COLUMN_DEPTH)
 set tree [bisect_to_depth $leaves $tap_depth]
@@ -248,37 +261,80 @@ proc build_column {net node} {
   set below [expr {$::tap_depth - $::column_depth}]
   set column [tree_cell clkinv_16 column $net {*}[centroid [node_items $node $below]]]
   set column_net [[$column findITerm Y] getNet]
+  # A column at the depth of the taps drives its leaves itself.
+  # With inverting leaves the net into the column has the polarity of the sinks, and the
+  # clock gate copies hang on it beside the column.
+  if {$below == 0} {
+    foreach item $node {
+      set iterm [lindex $item 3]
+      if {$::leaf_inverting && [[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $net
+      } else {
+        $iterm connect $column_net
+      }
+    }
+    return
+  }
   foreach group [flatten $node $below] {
     set tap [tree_cell $::tap_master tap $column_net {*}[centroid $group]]
     set tap_net [[$tap getFirstOutput] getNet]
     foreach item $group { [lindex $item 3] connect $tap_net }
   }
 }
-proc build_branch {net node depth x y} {
+# Each branch stage descends CLOCK_BRANCH_STEPS bisection levels at once: a stage of one step
+# puts an inverter for each of two children at the branch point, a stage of two steps one
+# for each of four grandchildren, which saves a stage for a heavier load.
+# The point of a node: a column group stands at the centre of its leaves, and a node above
+# at the centre of the box around its two children's points, so that the way from a branch
+# point to its farthest column is as short as the way to its nearest.
+proc node_point {node depth} {
+  if {$depth >= $::column_depth} {
+    return [centroid [node_items $node [expr {$::tap_depth - $depth}]]]
+  }
+  lassign [node_point [lindex $node 0] [expr {$depth + 1}]] x0 y0
+  lassign [node_point [lindex $node 1] [expr {$depth + 1}]] x1 y1
+  list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+
+proc build_branch {net node depth x y stages} {
   if {$depth == $::column_depth} {
     build_column $net $node
     return
   }
-  foreach child $node {
+  set steps [lindex $stages 0]
+  foreach child [flatten $node $steps] {
     set cell [tree_cell clkinv_16 branch $net $x $y]
-    lassign [centroid [node_items $child [expr {$::tap_depth - $depth - 1}]]] child_x child_y
-    build_branch [[$cell findITerm Y] getNet] $child [expr {$depth + 1}] $child_x $child_y
+    lassign [node_point $child [expr {$depth + $steps}]] child_x child_y
+    build_branch [[$cell findITerm Y] getNet] $child [expr {$depth + $steps}] $child_x $child_y \
+      [lrange $stages 1 end]
   }
 }
+if {[info exists ::env(CLOCK_BRANCH_STEPS)] && $::env(CLOCK_BRANCH_STEPS) ne ""} {
+  set branch_stages $::env(CLOCK_BRANCH_STEPS)
+} else {
+  set branch_stages [lrepeat $column_depth 1]
+}
+if {[tcl::mathop::+ {*}$branch_stages] != $column_depth} {
+  error "CLOCK_BRANCH_STEPS ($branch_stages) does not add up to CLOCK_COLUMN_DEPTH ($column_depth)"
+}
 
-# Polarity: the root run, the branch levels and the column driver are inverters, and the
-# leaves are buffers, so the taps are buffers for an even count and inverters for an odd one.
-set tap_master [expr {(2 + $column_depth + 1) % 2 ? "clkinv_16" : "clkbuf_16"}]
+# Polarity: the root run, the branch levels and the column driver are inverters, and so are
+# the leaves where CLOCK_LEAF_MASTER is an inverter; the taps are buffers for an even count
+# of these and inverters for an odd one.
+set tap_master [expr {(2 + [llength $branch_stages] + 1 + $leaf_inverting) % 2 ? "clkinv_16" : "clkbuf_16"}]
+if {$column_depth == $tap_depth && (2 + [llength $branch_stages] + 1 + $leaf_inverting) % 2} {
+  error "a tree without taps needs an even count of inversions above the sinks"
+}
 
 # ROOT RUN
 # Two inverters carry the clock from the multiplexer along mid-height to the centre of all
 # leaves, one beside the multiplexer and one halfway.
-lassign [centroid $leaves] centre_x centre_y
+lassign [node_point $tree 0] centre_x centre_y
 set start_x [expr {[[$root_inst getBBox] xMax] + 5 * $dbu}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set first [tree_cell clkinv_16 root $root_net $start_x $trunk_y]
 set second [tree_cell clkinv_16 root [[$first findITerm Y] getNet] [expr {($start_x + $centre_x) / 2}] $trunk_y]
-build_branch [[$second findITerm Y] getNet] $tree 0 $centre_x $trunk_y
+build_branch [[$second findITerm Y] getNet] $tree 0 $centre_x $trunk_y $branch_stages
 global_connect
 
 # SPACING RULE
@@ -290,7 +346,8 @@ set_dont_touch [$root_net getName]
 foreach cell $tree_cells {
   set_dont_touch [$cell getName]
   set net [[$cell getFirstOutput] getNet]
-  if {![string match clk_dsp_leaf_* [$cell getName]] && ![string match clk_dsp_tap_* [$cell getName]]} {
+  if {![string match clk_dsp_leaf_* [$cell getName]] && ![string match clk_dsp_tap_* [$cell getName]] \
+    && ![string match clk_dsp_gate_* [$cell getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

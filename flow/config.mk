@@ -71,17 +71,24 @@ export POST_GLOBAL_PLACE_TCL = $(GESSO_ROOT)/flow/scan_enable.tcl
 # the ring clock's tree. Its options stand in the tool's make include.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
-# Leaves: clkbuf_16 for up to 24 flip-flop loads within 150 um, clock gate copies for up to
+# Leaves: clkinv_8 for up to 20 flip-flop loads within 150 um, clock gate copies for up to
 # 8 within 70 um (at 12 within 100 um the weaker gate gave 189 ps edges at tt, against 150).
-# 128 taps with an equal count of leaves, four to each of 32 column drivers (64 taps drove up
-# to 0.55 ns edges into the leaves at ss, over the SDC's 0.5 ns).
-export CLOCK_LEAF_MASTER = clkbuf_16
-export CLOCK_LEAF_LIMIT = 24
+# 256 column drivers with an equal count of leaves each and no taps, reached by four branch
+# stages of four children each: a tap level and leaf buffers cost two stages of buffer
+# delay, and binary branches one stage a level (runs/clock_tree.rst). The gate copies hang
+# beside the column drivers, one inversion earlier than the leaves.
+export CLOCK_LEAF_MASTER = clkinv_8
+export CLOCK_LEAF_LIMIT = 20
 export CLOCK_LEAF_SPAN = 150
 export CLOCK_GATE_LIMIT = 8
 export CLOCK_GATE_SPAN = 70
-export CLOCK_TAP_DEPTH = 7
-export CLOCK_COLUMN_DEPTH = 5
+export CLOCK_TAP_DEPTH = 8
+export CLOCK_COLUMN_DEPTH = 8
+export CLOCK_BRANCH_STEPS = 2 2 2 2
+# Balance: early sub-trees are padded until every sink is within 0.4 ns of the latest at
+# ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it.
+export CLOCK_BALANCE_WINDOW = 0.40
+export CLOCK_BALANCE_GUARD = 0.1
 # Port budgets follow the built tree, so repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GESSO_ROOT)/flow/cts_repair.tcl

@@ -8,6 +8,25 @@ source $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK BALANCE
+# Early sub-trees of clk_dsp get slower head cells or a delay cell in front, before repair
+# times the data paths. The changes are found in a session of their own with the slow corner
+# alone, then made here on the flow's database.
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir clock_balance.tcl]
+set balance_dir [file join $::env(RESULTS_DIR) clock_balance]
+file mkdir $balance_dir
+set ::env(BALANCE_DB) [file join $balance_dir tree.odb]
+set ::env(BALANCE_CHANGES) [file join $balance_dir changes.txt]
+file delete -force $::env(BALANCE_CHANGES)
+write_db $::env(BALANCE_DB)
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+exec $openroad -exit -no_splash -threads $::env(NUM_CORES) \
+  [file join $flow_dir clock_balance_run.tcl] >& [file join $::env(LOG_DIR) 4_1_clock_balance.log]
+puts "Clock balance: [balance_read_changes $::env(BALANCE_CHANGES)] changes made"
+file delete -force $::env(BALANCE_DB)
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement
