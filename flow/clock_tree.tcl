@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 # The flow sources this file inside a procedure, and the procedures below share these.
-global tree_count tree_cells tree_nets keep_out core_box tap_depth column_depth tap_master leaf_inverting
+global tree_count tree_cells tree_nets keep_out core_box tap_depth column_depth tap_master leaf_inverting \
+  branch_stages branch_masters
 
 # CLOCK ROOT
 # clk_dsp leaves the scan multiplexer. Every sink of it (registers, SRAM clock pins and the
@@ -302,8 +303,9 @@ proc build_branch {net node depth x y stages} {
     return
   }
   set steps [lindex $stages 0]
+  set stage [expr {[llength $::branch_stages] - [llength $stages]}]
   foreach child [flatten $node $steps] {
-    set cell [tree_cell clkinv_16 branch $net $x $y]
+    set cell [tree_cell [lindex $::branch_masters $stage] branch $net $x $y]
     lassign [node_point $child [expr {$depth + $steps}]] child_x child_y
     build_branch [[$cell findITerm Y] getNet] $child [expr {$depth + $steps}] $child_x $child_y \
       [lrange $stages 1 end]
@@ -313,6 +315,16 @@ if {[info exists ::env(CLOCK_BRANCH_STEPS)] && $::env(CLOCK_BRANCH_STEPS) ne ""}
   set branch_stages $::env(CLOCK_BRANCH_STEPS)
 } else {
   set branch_stages [lrepeat $column_depth 1]
+}
+# The inverter of each branch stage, clkinv_16 unless CLOCK_BRANCH_MASTERS names them: a
+# stage whose children are many gives its net a heavy load of inputs.
+if {[info exists ::env(CLOCK_BRANCH_MASTERS)] && $::env(CLOCK_BRANCH_MASTERS) ne ""} {
+  set branch_masters $::env(CLOCK_BRANCH_MASTERS)
+} else {
+  set branch_masters [lrepeat [llength $branch_stages] clkinv_16]
+}
+if {[llength $branch_masters] != [llength $branch_stages]} {
+  error "CLOCK_BRANCH_MASTERS ($branch_masters) needs one master for each of the stages ($branch_stages)"
 }
 if {[tcl::mathop::+ {*}$branch_stages] != $column_depth} {
   error "CLOCK_BRANCH_STEPS ($branch_stages) does not add up to CLOCK_COLUMN_DEPTH ($column_depth)"
@@ -341,7 +353,12 @@ global_connect
 # The nets above the taps get twice the spacing of met3 and met4. They keep the plain width,
 # since their stages are set by capacitance: at twice the width the branches into the second
 # level reached 0.54 ns at ss, over the SDC's 0.5.
-create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
+set ndr_width [expr {[info exists ::env(CLOCK_NDR_WIDTH)] ? $::env(CLOCK_NDR_WIDTH) : 1}]
+if {$ndr_width == 1} {
+  create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
+} else {
+  create_ndr -name clock_trunk -spacing {met3 *2 met4 *2} -width [list met3 *$ndr_width met4 *$ndr_width]
+}
 set_dont_touch [$root_net getName]
 foreach cell $tree_cells {
   set_dont_touch [$cell getName]

@@ -74,9 +74,10 @@ export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
 # Leaves: clkinv_8 for up to 20 flip-flop loads within 150 um, clock gate copies for up to
 # 8 within 70 um (at 12 within 100 um the weaker gate gave 189 ps edges at tt, against 150).
 # 256 column drivers with an equal count of leaves each and no taps, reached by four branch
-# stages of four children each: a tap level and leaf buffers cost two stages of buffer
-# delay, and binary branches one stage a level (runs/clock_tree.rst). The gate copies hang
-# beside the column drivers, one inversion earlier than the leaves.
+# stages of 4, 2, 4 and 8 children: a tap level and leaf buffers cost two stages of buffer
+# delay, and binary branches one stage a level; four children in the second stage drove
+# 0.57 ns edges over the 1.5 mm from the centre at sign-off (runs/clock_tree.rst). The gate
+# copies hang beside the column drivers, one inversion earlier than the leaves.
 export CLOCK_LEAF_MASTER = clkinv_8
 export CLOCK_LEAF_LIMIT = 20
 export CLOCK_LEAF_SPAN = 150
@@ -84,7 +85,7 @@ export CLOCK_GATE_LIMIT = 8
 export CLOCK_GATE_SPAN = 70
 export CLOCK_TAP_DEPTH = 8
 export CLOCK_COLUMN_DEPTH = 8
-export CLOCK_BRANCH_STEPS = 2 2 2 2
+export CLOCK_BRANCH_STEPS = 2 1 2 3
 # Balance: early sub-trees are padded until every sink is within 0.4 ns of the latest at
 # ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it.
 export CLOCK_BALANCE_WINDOW = 0.40
