@@ -330,26 +330,33 @@ clk_dsp is built whole by ``flow/clock_tree.tcl`` before the flow's clock tree s
 then builds only the ring clock's tree. Both clock multiplexers and their enables stand
 beside the clock pins at mid-height on the west edge.
 
-- Leaves: the free sinks are cut by bisection into compact groups of at most 24 loads
-  within 150 um (half-perimeter), each driven by a clkbuf_16 at its centre. An SRAM clock
+- Leaves: the free sinks are cut by bisection into compact groups of at most 20 loads
+  within 150 um (half-perimeter), each driven by a clkinv_8 at its centre. An SRAM clock
   pin counts as four loads. Each clock gate is copied for every group of at most 8 of its
-  own sinks within 70 um and stands in place of the leaf buffer.
-- Taps: the leaves are cut at the median into 128 groups of equal count, each driven by a
-  clkbuf_16 at its centre. Every four taps share a column driver (clkinv_16).
-- Branches: five levels above the 32 column drivers, each branch starting with a
-  clkinv_16 at its branch point; two clkinv_16 carry the clock from the multiplexer along
-  mid-height to the centre of all leaves.
+  own sinks within 70 um.
+- Columns: the leaves and gate copies are cut at the median into 256 groups of equal
+  count, each with a column driver (clkinv_16) at its centre, which drives the leaves of its
+  group directly. A clock gate does not invert, so the gate copies hang on the net into
+  their column, beside the column driver.
+- Branches: four stages above the column drivers, of 4, 2, 4 and 8 children, each child
+  starting with a clkinv_16 at its branch point, which stands at the centre of the box
+  around its children's points; two clkinv_16 carry the clock from the multiplexer along
+  mid-height to the centre.
+- Balance (``flow/clock_balance.tcl``): early sub-trees get a slower sink driver or a delay
+  cell (clkbuf_2, clkdlybuf4s*) in front of their head until every sink is within 0.4 ns of
+  the latest at ss with the placement parasitics, while no padded sub-tree comes within
+  0.1 ns of the latest. On ct22 this made 60 swaps and 34 delay cells.
 - Every port that switches gets a buf_4 beside its pin at this step (``flow/port_buffers.tcl``),
   and the scan inputs get theirs at the stitch.
-- The nets above the taps are routed at twice the spacing on met3 and met4, at the plain
+- The nets above the leaves are routed at twice the spacing on met3 and met4, at the plain
   width, since their stages are set by capacitance.
 
-Every node stands at the centre of the leaves below it, so each sub-tree of one level
-drives the same number of leaves wherever the registers crowd. The tree misses its
-targets (4.33 ns of insertion and 0.80 ns of skew at ss in func_a, against 4.0 and 0.6),
-see runs/clock_tree.rst and runs/route_tree.rst. Trees with 64 taps came closer (4.12 and
-0.66 ns) but broke the 0.5 ns slew limit at the tap outputs or, with larger gate copies,
-sign-off's 150 ps clock slew at the registers.
+From the multiplexer a free register sees eight stages: two root inverters, four branch
+stages, a column driver and a leaf. A gated register sees seven: the same root and branch
+stages, then its gate copy; the balance step pads the copies where they would come early.
+On the layout of 0fb9c50 (build ct22) ``make clocks`` gives 3.81 / 3.78 / 3.53 ns of
+insertion and 0.38 ns of skew at ss in func_a / func_b / shift, against 4.0 and 0.6;
+runs/clock_tree.rst gives the trials and runs/route_tree.rst the routed builds.
 
 Global route
 ------------

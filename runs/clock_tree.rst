@@ -74,47 +74,22 @@ edges that miss sign-off's 150 ps clock slew at tt, so they keep 12.
 Result
 ------
 
-The routed build of this tree before the margin settings of bd08e79 (``make clocks``,
-6_final.spef, build ct4 in runs/runs.rst):
+The routed build ct22 of commit 0fb9c50 (``make clocks``, the flow's extraction, func_a):
 
 .. code-block:: text
 
-   CLOCK func_a ss clk_a    sinks 14122  insertion 4.485 ns  earliest 3.767  mean 4.190  skew 0.718 ns
-   SRAM  func_a ss pins 24  3.932 to 4.390 ns
-   CLOCK func_a tt clk_a    sinks 14122  insertion 2.658 ns  earliest 2.208  mean 2.464  skew 0.450 ns
-   CLOCK func_a ff clk_a    sinks 14122  insertion 1.886 ns  earliest 1.550  mean 1.741  skew 0.336 ns
-   CHECK func_a ss insertion 4.485 ns, at most 4.0: FAIL
-   CHECK func_a ss skew      0.718 ns, at most 0.6: FAIL
+   CLOCK func_a ss clk_a    sinks 14122  insertion 3.809 ns  earliest 3.430  mean 3.667  skew 0.379 ns
+   SRAM  func_a ss pins 24  3.497 to 3.738 ns
+   CHECK func_a ss insertion 3.809 ns, at most 4.0: PASS
+   CHECK func_a ss skew      0.379 ns, at most 0.6: PASS
+   CLOCK func_a tt clk_a    sinks 14122  insertion 2.258 ns  earliest 2.021  mean 2.137  skew 0.237 ns
+   SRAM  func_a tt pins 24  2.023 to 2.195 ns
+   CLOCK func_a ff clk_a    sinks 14122  insertion 1.621 ns  earliest 1.414  mean 1.501  skew 0.207 ns
+   SRAM  func_a ff pins 24  1.418 to 1.559 ns
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure at ss, func_a
-     - First tree (6961d81)
-     - This tree
-   * - insertion
-     - 5.70
-     - 4.49
-   * - skew
-     - 1.21
-     - 0.72
-   * - register clock slew at tt (sign-off)
-     - 1,067 ps
-     - within 150 ps
-   * - setup at sign-off
-     - -3.11
-     - -0.22
-
-Still open
-----------
-
-On the layout of record (ct10 in runs/route_tree.rst, 128 taps and gate copies of at
-most 8 loads, which sign-off's slew limits called for) insertion is 4.33 ns and skew
-0.80 ns at ss in func_a; insertion misses 4.0 ns by about 0.3 ns and skew misses 0.6 ns by
-about 0.2 ns. The tree above, with 64 taps, came to 4.12 and 0.66 ns. The path
-to the latest sink is now: port and multiplexers 1.07 ns, root run and branches 1.93 ns,
-column 0.33 ns, tap 0.49 ns, leaf 0.44 ns. Each of the eight stages after the multiplexer
-takes 0.2 to 0.5 ns at ss, and the distance from the west pin to the east end needs the
-root run and the branches. What is left to try: the two multiplexer stages (0.83 ns) as
-faster cells, a tap level of clkinv_16 with fewer leaves per tap, and skew tuning by wire
-length rather than cell size.
+In func_b insertion is 3.78 ns and in shift 3.53 ns, skew 0.38 ns in both; every mode
+passes both checks. The balance made 60 swaps and 34 delay cells. The latest sink (ct22,
+ss, func_a, 6_final.spef) is a gated register of the updater in the centre, behind a branch
+that the balance padded: port and both multiplexers 1.03 ns, root run 0.68 ns, a clkbuf_2
+in front of the branch 0.49 ns, the four branch stages 1.17 ns, the gate copy 0.42 ns. The
+margins are 0.19 ns of insertion and 0.22 ns of skew.

@@ -76,8 +76,69 @@ at ss in func_a.
      - +0.101
      - 4.33 / 0.80
      - slack, clocks and electrical checks pass in every mode and corner
-
-ct10 is the layout of record (commit 9c0a103). The two trials from ct7 and ct10 were made
+   * - ct12
+     - ct10's tree, every sub-tree padded up to the latest sink (placement parasitics)
+     - not recorded
+     - not recorded
+     - 4.45 / 0.56
+     - not judged
+   * - ct13
+     - 64 columns of two taps, branch stages of 1, 2, 2, 1 bisection steps, leaves of 20
+       loads, padding within a 0.40 ns window
+     - +0.34 / +2.87 / +2.97
+     - +0.100
+     - 4.14 / 0.57
+     - not judged; the latest sink sat behind a tap that the balance had weakened to
+       clkinv_8 (4.00 ns without that branch)
+   * - ct14
+     - no taps: 256 columns driving clkinv_8 leaves, four stages of four children, gate
+       copies beside the columns, branches padded only by delay cells in front
+     - +0.23 / +2.53 / +2.97
+     - +0.102
+     - 3.89 / 0.52
+     - not judged
+   * - ct16
+     - ct14's settings in flow/config.mk, built from an empty folder (commit 75f82dc)
+     - +0.23 / +2.53 / +2.97
+     - +0.102
+     - 3.89 / 0.52
+     - slack, clocks and crossings pass; electrical fails: 9 branch inputs at 0.57 ns at ss
+       against 0.5, the four inverters at each quarter point 1.5 mm from the centre
+   * - ct17
+     - ct16 with twice the wire width on the branch nets
+     - not recorded
+     - not recorded
+     - 4.23 / 0.58
+     - not judged
+   * - ct18
+     - branch stages of 4, 2, 4 and 8 children
+     - +0.38 / +2.93 / +2.97
+     - +0.101
+     - 3.81 / 0.38
+     - slack, electrical, clocks and parasitics pass in every mode and corner
+   * - ct19
+     - stages of 4, 2, 8 and 4 children, twice the wire width
+     - not recorded
+     - not recorded
+     - 4.20 / 0.47
+     - not judged
+   * - ct20, ct21
+     - ct18 with clkinv_8 or clkinv_4 in the last branch stage
+     - not recorded
+     - not recorded
+     - 3.86 / 0.51, 4.17 / 0.67
+     - not judged
+   * - ct22
+     - ct18's settings in flow/config.mk, built from an empty folder (commit 0fb9c50)
+     - +0.38 / +2.93 / +2.97
+     - +0.101
+     - 3.81 / 0.38
+     - see runs/signoff_whole.rst
+ct22 is the layout of record (commit 0fb9c50); its final netlist and parasitics are the
+same files as ct18's. ct11 rebuilt ct10 on a new machine with the same figures, and ct12
+to ct21 started from an earlier build's placement with the settings on make's command line
+(ct13 to ct21 at 5 or 6 threads); ct14's final netlist is the same file as ct16's. ct10 was the layout of record
+before (commit 9c0a103). The two trials from ct7 and ct10 were made
 with the settings on make's command line, and ct8's split was taken out again. The causes behind the steps:
 
 - ct2 kept the slice regions through the tree and routing. Every buffer that repair added

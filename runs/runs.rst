@@ -199,7 +199,7 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 1,124 after repair
      - 0
      - 3,600,178
-   * - gate copies of 8 loads, 128 taps, build ct10, the layout of record (:doc:`route_tree`)
+   * - gate copies of 8 loads, 128 taps, build ct10 (:doc:`route_tree`)
      - 2026-12-23
      - 9c0a103 (RTL 613f9a0)
      - GDS, router clean
@@ -229,6 +229,36 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - as ct10
      - 0 (deck, 236 rules)
      - as ct10
+   * - no taps, clkinv_8 leaves, balance step, build ct16 (:doc:`route_tree`, :doc:`clock_tree`)
+     - 2026-12-23
+     - 75f82dc (RTL 613f9a0)
+     - GDS, router clean; clk_dsp 3.89 / 0.52 ns
+     - +0.23 / +2.53 / +2.97
+     - 0
+     - 0.102
+     - 2,054 after repair
+     - 0
+     - as ct22
+   * - branch stages of 4, 2, 4, 8 children, build ct22, the layout of record (:doc:`route_tree`)
+     - 2026-12-23
+     - 0fb9c50 (RTL 613f9a0)
+     - GDS, router clean; clk_dsp 3.81 / 0.38 ns
+     - +0.38 / +2.93 / +2.97
+     - 0
+     - 0.101
+     - 1,378 after repair
+     - 0
+     - 3,600,177
+   * - whole sign-off on ct22 (:doc:`signoff_whole`)
+     - 2026-12-23
+     - 0fb9c50 (RTL 613f9a0)
+     - sign-off, PASS
+     - +0.376 / +2.82 / +2.98 (sign-off, ss)
+     - 0
+     - 0.096
+     - as ct22
+     - 0 (deck, 236 rules)
+     - as ct22
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.

@@ -1,7 +1,7 @@
 Whole sign-off runs on the frozen outline
 =========================================
 
-Three whole runs followed the first one (runs/signoff_first.rst), each with
+Four whole runs followed the first one (runs/signoff_first.rst), each with
 ``signoff run signoff/gesso_tcc.toml -D build=<build> --record`` on a routed build of
 runs/route_tree.rst, in func_a, func_b and shift at ss, tt and ff.
 
@@ -69,13 +69,43 @@ faults and record had nothing to judge. It took about 40 minutes, most of it in 
    mutants      2 of 2 items passed; 90%, control 85%
    SIGNOFF PASS gesso_tcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-What this run does not cover, and stays open in signoff/pending:
+What this run did not cover, and stayed open then: clk_dsp insertion and skew (our own
+report gave 4.33 ns and 0.80 ns at ss in func_a against 4.0 and 0.6 ns), and the global
+route's overflow after repair.
 
-- clk_dsp insertion and skew. Our own report (``make clocks``) gives 4.33 ns and 0.80 ns at
-  ss in func_a against 4.0 and 0.6 ns, and fails. The command's clock checks judge the
-  tree, clock slews and port register skew only.
-- The global route's overflow after repair (1,586), although the detailed route is clean.
+Run on ct22 (0fb9c50)
+---------------------
 
-The IR drop is computed with every met5 strap fed (no bump or pad positions are given), so
-it shows little about a real supply. SRAM paths rest on the typical-only view with 10%
-derate.
+The layout of record since the second clock tree (runs/clock_tree.rst), built from an empty
+folder at 8 threads. The verdict was SIGNOFF PASS: 29 checks passed, and frozen, rebuilt,
+levels, faults and record had nothing to judge. It took about 38 minutes; the DRC deck ended last,
+33 minutes in (``signoff run signoff/gesso_tcc.toml -D build=build/ct22 --record``; report lines
+from its report.json):
+
+.. code-block:: text
+
+   slack        69 of 69 items passed; setup 0.37566 ns (func_a, ss), 2.8189 ns (func_b),
+                2.9773 ns (shift); hold 0.0962 ns (ff, every mode)
+   clocks       24 of 24 items passed; slew/func_a/tt_025C_1v80: 145.6 ps (at most 150),
+                u_est/u_acc_im/r_data[17]$_DFF_P_/CLK; port_skew clk_a ss 0.19251 ns (at most 0.5)
+   electrical   28 of 28 items passed; worst slew u_dly_d2/u_sram/u_macro/addr1[2] 0.3519 ns (at most 0.5)
+   drc          3 of 3 items passed; deck ran 236 KLayout rules
+   lvs          10 of 10 items passed
+   ir           drop/VSS 0.046 % (at most 3), 0.828 mV at u_dly_s0/u_sram/u_macro;
+                drop/VDD 0.032389 %, 0.583 mV
+   power        301.2 mW on the run test=workload, mode func_a, corner tt_025C_1v80
+   coverage     8 of 8 items passed; lines 100 % (1255 of 1255), branches 100 % (576 of 576)
+   mutants      2 of 2 items passed; 90 % (27 of 30), control 85 % (17 of 20)
+   SIGNOFF PASS gesso_tcc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+On the same layout our own checks pass: ``make clocks`` (3.81 / 3.78 / 3.53 ns insertion,
+0.38 ns skew at ss in func_a / func_b / shift), the scan shift through all eight chains, the
+floorplan check (56.1% at placement) and the route check.
+
+Still open in signoff/pending: the global route's overflow after repair (1,378 tracks on
+1,269 gcell edges), although the detailed route is clean.
+
+Weak margins on this layout: the register clock slew at tt is 145.6 ps against 150, and
+hold at ff is 0.096 ns (a ring input). The IR drop is computed with every met5 strap fed
+(no bump or pad positions are given), so it shows little about a real supply. SRAM paths
+rest on the typical-only view with 10% derate.
