@@ -65,8 +65,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R11
      - The clk_dsp insertion estimate of 1 ns for 5 mm was too low.
      - serious
-     - The first trunk (eight taps, builder levels below) measured 5.7 ns. clk_dsp is now built whole by our own script: root run and branch inverters at the centres of the leaves below them, 128 taps, leaves of compact groups, clock gates copied at leaf level. See R25 for the layer.
-     - open: 4.33 ns insertion and 0.80 ns skew at ss in func_a on the layout of record (make clocks, runs/clock_tree.rst and runs/route_tree.rst)
+     - The first trunk (eight taps, builder levels below) measured 5.7 ns, and the first own tree with 128 taps 4.33 ns. clk_dsp is now built whole by our own script: a root run, four branch stages of 4, 2, 4 and 8 children, 256 column drivers that drive clkinv_8 leaves of compact groups directly, clock gates copied beside the columns, and a balance step that pads early sub-trees. See R25 for the layer.
+     - closed: 3.81 ns insertion and 0.38 ns skew at ss in func_a on the layout of 0fb9c50 (make clocks, runs/clock_tree.rst and runs/route_tree.rst)
    * - R12
      - The 1,100 um centre slice would sit at 74 to 81% before the tree.
      - serious
