@@ -96,3 +96,9 @@ min = 4.545
 [[goal]]
 figure = "bench_switch_resume_cycles"
 max = 64
+
+# OUTLINE
+# Fixed at RTL freeze: 5,200 x 1,300 um (4:1), which placement fills to 56%.
+[[goal]]
+figure = "die_area_um2"
+max = 6760000
