@@ -92,7 +92,7 @@ Cross spectrum
    For each bin m the estimator forms P = A[m] conj(B[m]), each component shifted right by 8, and writes P into the accumulators u_acc_re and u_acc_im in the first frame of a kind and adds it, saturating at 32 bits, in later frames.
 
 Frame rules
-   Capture, both transforms and the accumulation end within about 5,000 cycles of the frame start. When the last frame of a kind has been added, the estimator raises kind_ready and waits until the updater has read the accumulators, and the next kind starts at the next frame boundary after that. A clock switch, or a set whose boundary changes an integer delay or MON_OFFSET, abandons the kind: the current frame is dropped and the kind restarts with an overwriting frame. Clearing CONTROL bit 0 stops the estimator and returns it to kind 0.
+   Capture, both transforms and the accumulation end within about 5,000 cycles of the frame start. When the last frame of a kind has been added, the estimator raises kind_ready and waits until the updater has read the accumulators, and the next kind starts at the next frame boundary after that. A clock switch, or a set whose boundary changes an integer delay or MON_OFFSET, abandons the kind: the current frame is dropped and the kind restarts with an overwriting frame. Such a set also abandons a kind that has raised kind_ready and that the updater has not yet begun to read, because its measurement belongs to the old delays. Clearing CONTROL bit 0 stops the estimator and returns it to kind 0.
 
 Coefficient updater
 -------------------

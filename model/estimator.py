@@ -102,3 +102,8 @@ def measure(window_pairs):
         products = cross_spectrum(fft(window_a), fft(window_b))
         accumulate(acc_re, acc_im, products, frame == 0)
     return acc_re, acc_im
+
+
+def kind_survives_boundary(active, applied):
+    """Whether a kind, still accumulating or finished but not yet read by the updater, outlives the boundary that makes applied active."""
+    return active.alignment() == applied.alignment()

@@ -68,6 +68,9 @@ class Settings:
             band_gain=list(self.band_gain), target_phase=list(self.target_phase),
             null=list(self.null))
 
+    def alignment(self):
+        return (tuple(self.delay_diff), tuple(self.delay_sum), self.mon_offset)
+
     # REGISTER IMAGE
     def registers(self):
         words = {

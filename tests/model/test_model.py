@@ -206,3 +206,24 @@ def test_frame_passing_and_execution():
     assert result["hop"] == 255 and result["data"] == 0x7CC00301 and result["status"] == 0x81
     unknown = ring.parse_frame(ring.forward(read, lambda write, address, data: (ring.UNKNOWN, 55)))
     assert unknown["data"] == 0 and unknown["status"] == 0x85
+
+
+# KINDS ACROSS A SET BOUNDARY
+@pytest.mark.parametrize("field", ["delay_diff", "delay_sum", "mon_offset", "target_phase", "band_phase", "null_step"])
+def test_kind_is_discarded_only_by_a_new_alignment(field):
+    active = Settings(bands=BANDS)
+    applied = active.copy()
+    if field == "delay_diff":
+        applied.delay_diff[2] = 1
+    elif field == "delay_sum":
+        applied.delay_sum[0] = 255
+    elif field == "mon_offset":
+        applied.mon_offset = 3
+    elif field == "target_phase":
+        applied.target_phase[0] = 0x2000
+    elif field == "band_phase":
+        applied.band_phase[0][0] = 0x5555
+    else:
+        applied.null_step = 64
+    expected = field not in ("delay_diff", "delay_sum", "mon_offset")
+    assert estimator.kind_survives_boundary(active, applied) == expected
