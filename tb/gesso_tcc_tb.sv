@@ -165,6 +165,7 @@ module gesso_tcc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    if (test_name == "est_control") limit_us = 2500.0;
     u_score.enable_record = 1;
     case (test_name)
       "workload":   run_workload();
@@ -178,13 +179,16 @@ module gesso_tcc_tb;
       "commit":     run_commit();
       "estimator":  run_estimator();
       "est_control": run_est_control();
+      "est_delays": run_est_delays();
       default:      fail({"unknown run ", test_name});
     endcase
     finish_run();
   end
 
+  // The limit is read one step after the start, once the run has been chosen.
   initial begin
-    #(limit_us * 1000.0);
+    #1;
+    #(limit_us * 1000.0 - 1.0);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
     $display("BENCH FAIL");
     $finish;

@@ -1030,4 +1030,89 @@ task automatic run_est_control();
   write_reg(A_CONTROL, 32'h0);
   expect_reg(A_EST_STATUS, 32'h0002_0000, "EST_STATUS after CONTROL was cleared between frames");
   check_active_readback("est_control end");
+
+  est_delay_sets();
+endtask
+
+// SETS THAT CHANGE AN INTEGER DELAY WHILE A KIND IS MEASURED
+// Pickup weights and nulls stay zero as in est_control, so the kicker stays
+// zero and the sets here are not announced to the scoreboard, which could not
+// place their boundaries.
+task automatic expect_discarded(int updates, string what);
+  int high;
+  logic [31:0] data;
+  wait_commit_done(high);
+  for (int index = 0; index < SLOTS; index++) active[index] = staged[index];
+  read_reg(A_EST_STATUS, data);
+  $display("est_delays: %s: EST_STATUS 0x%08h at cycle %0d, after the set became active", what, data, u_score.cycle);
+  if (data[31:16] != updates || data[15:8] != 0 || data[2:0] != 0)
+    fail($sformatf("%s: EST_STATUS 0x%08h after the delay set, expected kind 0 restarted with no frames and %0d updates",
+                   what, data, updates));
+  expect_reg(pickup_address(0, P_BAND_PHASE), active[slot(pickup_address(0, P_BAND_PHASE))],
+             {what, ": BAND_PHASE[0][0] after the delay set"});
+endtask
+
+// Pickup 0 and the monitor carry the opposed half-rate tone of est_control,
+// so the band 0 angle is half a turn at DELAY_DIFF[0] = 0 and every further
+// sample of delay turns it by another half. A phase measured under the old
+// delay therefore differs by 0x8000 from one measured under the new delay.
+task automatic est_delay_sets();
+  logic [31:0] data;
+  logic [31:0] position;
+  logic [15:0] marker;
+
+  u_plates.mode = PLATES_TONES;
+  u_plates.tone_opposed = 1;
+  for (int sample = 0; sample < 256; sample++) begin
+    u_plates.tone_pickup_i[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_pickup_q[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_monitor_i[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+    u_plates.tone_monitor_q[sample] = sample % 2 ? 10'h200 : 10'h1FF;
+  end
+  marker = 16'h5555;
+  write_reg(A_CONTROL, 32'h0);
+  write_reg(A_EST_FRAMES, 32'h2);
+  write_reg(A_TARGET_PHASE, 32'h2000);
+  write_reg(pickup_address(0, P_DELAY_DIFF), 32'h0);
+  write_reg(pickup_address(0, P_BAND_PHASE), {16'h0, marker});
+  commit_quiet();
+
+  // delay set in the second frame of a kind
+  write_reg(A_CONTROL, 32'h1);
+  wait_est_status(32'h0000_FF07, 32'h0000_0100, "kind 0 never accumulated its first frame");
+  read_reg(A_FRAME, position);
+  wait_frame_cycle(position[31:16] + 1, 200);
+  write_reg(pickup_address(0, P_DELAY_DIFF), 32'h1);
+  read_reg(A_EST_STATUS, data);
+  write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+  expect_discarded(data[31:16], "delay set in mid-accumulation");
+  wait_est_status(32'hFFFF_0000, (data + 32'h0001_0000) & 32'hFFFF_0000, "kind 0 never finished under DELAY_DIFF[0] = 1");
+  expect_band_phase(0, 16'h2000, 64, "kind 0 restarted under DELAY_DIFF[0] = 1");
+
+  // delay set armed before the last frame of a kind ends
+  write_reg(A_CONTROL, 32'h0);
+  write_reg(pickup_address(0, P_BAND_PHASE), {16'h0, marker});
+  commit_quiet();
+  read_reg(A_EST_STATUS, data);
+  write_reg(A_CONTROL, 32'h1);
+  wait_est_status(32'h0000_FF07, 32'h0000_0200, "kind 0 never accumulated its second frame");
+  read_reg(A_FRAME, position);
+  wait_frame_cycle(position[31:16] + 1, 200);
+  write_reg(pickup_address(0, P_DELAY_DIFF), 32'h2);
+  write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+  wait_est_status(32'hFFFF_FF07, {data[31:16], 16'h0300}, "kind 0 did not finish before the delay set");
+  read_reg(A_COMMIT, position);
+  if (!position[0]) fail("the delay set became active before kind 0 finished, so the case was not reached");
+  expect_discarded(data[31:16], "delay set after the last frame");
+  wait_est_status(32'hFFFF_0000, (data + 32'h0001_0000) & 32'hFFFF_0000, "kind 0 never finished under DELAY_DIFF[0] = 2");
+  expect_band_phase(0, 16'hA000, 64, "kind 0 restarted under DELAY_DIFF[0] = 2");
+  write_reg(A_CONTROL, 32'h0);
+  check_active_readback("est_delays end");
+endtask
+
+task automatic run_est_delays();
+  start_up(200);
+  est_delay_sets();
 endtask
