@@ -21,6 +21,7 @@ module dsp_settings
   output logic frame_start,
   output logic apply,
   output logic abandon,
+  output logic discard,           // a set with other delays is active
   output logic swap_busy,
 
   // SETTINGS
@@ -464,6 +465,7 @@ module dsp_settings
       frame_start <= 1'b1;
       apply <= 1'b0;
       abandon <= 1'b0;
+      discard <= 1'b0;
       select_last <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 13'd1;
@@ -471,6 +473,7 @@ module dsp_settings
       frame_start <= cycle_count == LAST_CYCLE;
       apply <= apply_set;
       abandon <= (apply_set & boundary_change) | (dsp_select ^ select_last);
+      discard <= apply_set & boundary_change;
       select_last <= dsp_select;
     end
   end

@@ -164,6 +164,7 @@ module gesso_tcc
   logic frame_start;
   logic apply;
   logic abandon;
+  logic discard;
   logic swap_busy;
   logic est_enable;
   logic [7:0] est_frames;
@@ -215,6 +216,7 @@ module gesso_tcc
     .frame_start   (frame_start),
     .apply         (apply),
     .abandon       (abandon),
+    .discard       (discard),
     .swap_busy     (swap_busy),
     .est_enable    (est_enable),
     .est_frames    (est_frames),
@@ -473,6 +475,7 @@ module gesso_tcc
     .enable       (est_enable),
     .frame_start  (frame_start),
     .abandon      (abandon),
+    .discard      (discard),
     .frames       (est_frames),
     .mon_offset   (mon_offset),
     .pick_i       (dly_diff_i),

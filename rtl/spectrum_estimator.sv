@@ -7,6 +7,7 @@ module spectrum_estimator
   input  logic enable,
   input  logic frame_start,
   input  logic abandon,
+  input  logic discard,
   input  logic [7:0] frames,
   input  logic [7:0] mon_offset,
   input  logic [PICKUPS-1:0][DIFF_W-1:0] pick_i,
@@ -197,6 +198,13 @@ module spectrum_estimator
           state <= IDLE;
           kind_ready <= 1'b0;
           kind <= enable ? kind + 3'd1 : 3'd0;
+          count <= '0;
+        end else if (discard) begin
+          // The kind was measured under the old delays. The updater cannot have taken it,
+          // because a set waits while the updater is busy and swap_busy holds it off until
+          // after the boundary.
+          state <= IDLE;
+          kind_ready <= 1'b0;
           count <= '0;
         end
       end else if (!enable) begin

@@ -120,7 +120,7 @@ module ring_tb;
     .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
     .req_tag (xreq_tag),
     .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag),
-    .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon),
+    .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon), .discard (),
     .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
     .mon_offset (mon_offset), .null_step (null_step), .delay_diff (delay_diff),
     .delay_sum (delay_sum), .sum_weight (sum_weight), .pick_weight (pick_weight),

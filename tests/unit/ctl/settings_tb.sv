@@ -67,7 +67,7 @@ module settings_tb;
     .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
     .req_tag (req_tag),
     .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown), .ack_tag (ack_tag),
-    .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon),
+    .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon), .discard (),
     .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
     .mon_offset (mon_offset), .null_step (null_step), .delay_diff (delay_diff),
     .delay_sum (delay_sum), .sum_weight (sum_weight), .pick_weight (pick_weight),

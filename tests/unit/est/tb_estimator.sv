@@ -56,6 +56,7 @@ module tb_estimator;
     .enable       (enable),
     .frame_start  (frame_start),
     .abandon      (abandon),
+    .discard      (1'b0),
     .frames       (frames),
     .mon_offset   (mon_offset),
     .pick_i       (pick_i),
