@@ -192,6 +192,11 @@ def check(case_dir):
             end_line = fields
     longest = max(work) if work else None
     verdict(longest is not None and longest <= WORK_LIMIT, f"longest frame work {longest} cycles (limit {WORK_LIMIT})")
+
+    # The first transform starts as soon as the window that begins with the frame is full, so
+    # a sum kind, whose kicker window ends four samples later, takes as long as a pickup kind.
+    lengths = sorted(set(work))
+    verdict(len(lengths) == 1, f"frame work of every kind: {', '.join(str(n) for n in lengths)} cycles")
     verdict(end_line is not None and end_line[3] == "0" and end_line[5] == "0",
             f"after disable while ready: kind {end_line[3] if end_line else '?'}, busy {end_line[5] if end_line else '?'}")
     verdict(end_line is not None and end_line[7] == "0", f"gated clock edges while idle and disabled: {end_line[7] if end_line else '?'}")
