@@ -99,6 +99,7 @@ module settings_tb;
   int swap_end_cycle = -1;
   bit abandon_with_apply = 1'b0;
   logic swap_busy_last = 1'b0;
+  logic taps_ready_last = 1'b0;
   logic recompute_req_last = 1'b0;
   logic recompute_ack_last = 1'b0;
 
@@ -127,13 +128,16 @@ module settings_tb;
       if (abandon) abandons <= abandons + 1;
       if (taps_ready) taps_ready_cycle <= cycle;
       if (swap_busy_last && !swap_busy) swap_end_cycle <= cycle;
+      if (!swap_busy_last && swap_busy) check(taps_ready_last, "swap_busy rises only after taps_ready");
       if (recompute_req_last && !recompute_req) check(recompute_ack_last, "recompute_req held until its acknowledge");
       swap_busy_last <= swap_busy;
+      taps_ready_last <= taps_ready;
       recompute_req_last <= recompute_req;
       recompute_ack_last <= recompute_ack;
     end else begin
       last_frame_start <= -1;
       swap_busy_last <= 1'b0;
+      taps_ready_last <= 1'b0;
       recompute_req_last <= 1'b0;
       recompute_ack_last <= 1'b0;
     end
