@@ -44,10 +44,15 @@ test-function:
 
 # Line and branch coverage of every module, and the table's own check on its fault.
 # Part of the test command from the RTL freeze on.
+# The table reads its own copy of the run's counts, because a copy of the build for the
+# faults check keeps only the report of a sign-off run's folder.
 test-coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+	rm -rf $(BUILD)/coverage
+	mkdir -p $(BUILD)/coverage
+	cd $(BUILD)/signoff/coverage/coverage && cp --parents uncovered.txt line*/*.dat $(abspath $(BUILD))/coverage/
 	$(MAKE) -C tests/coverage_check check fault CHECKS_BUILD=$(abspath $(BUILD))/checks \
-	  COVERAGE=$(abspath $(BUILD))/signoff/coverage/coverage
+	  COVERAGE=$(abspath $(BUILD))/coverage
 
 # The flow at full size through detailed routing, then its checks.
 test-layout: final test-early test-floorplan equiv test-route equiv-route

@@ -29,10 +29,15 @@ def lines_of(spans):
     return found
 
 
+# A run made in another copy of the project, such as the faults check's, names its own
+# checkout, so an RTL file of the same name in this one stands for it.
 def relative(path):
     try:
         return str(Path(path).resolve().relative_to(ROOT))
     except ValueError:
+        parts = Path(path).parts
+        if len(parts) >= 2 and parts[-2] == "rtl" and (ROOT / "rtl" / parts[-1]).is_file():
+            return f"rtl/{parts[-1]}"
         return path
 
 
