@@ -68,3 +68,15 @@ test-floorplan: $(RESULTS)/3_place.odb
 test-route: route-check
 	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT) \
 	$(MAKE) -C tests/route_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
+
+# OWN CHECKS ON A BUILT LAYOUT
+# For the faults check of the sign-off configuration: these read the layout in BUILD as it
+# stands and never remake it, so a damaged copy is judged as it was left.
+route-check-built:
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT) tests/route_check/run
+
+route-fault-layout:
+	DESIGN_DB=$(RESULTS)/6_final.odb FAULT_DB=$(RESULTS)/6_final.odb \
+	$(OPENROAD_EXE) -exit -no_splash tests/faults/route_layout.tcl
+
+.PHONY: route-check-built route-fault-layout

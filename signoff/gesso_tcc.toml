@@ -107,3 +107,77 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Each own check is run on a copy with its planted fault. The layout's checks read the
+# build named by -D build=..., and the coverage table reads the coverage run that
+# make test-coverage copies into that build.
+[[fault]]
+name = "clock_mux_rising_enable"
+patch = "tests/faults/clock_mux_rising_enable.patch"
+command = "tests/clock_switch/run"
+says = "FAIL clock_switch"
+
+[[fault]]
+name = "kicker_valid_no_reset"
+patch = "tests/faults/kicker_valid_no_reset.patch"
+command = "tests/xcheck/run"
+says = "FAIL xcheck"
+
+[[fault]]
+name = "coverage_unreached"
+build = "python3 tests/faults/coverage_unreached.py $build/coverage $build/coverage_unreached && rm -rf $build/coverage && mv $build/coverage_unreached $build/coverage"
+command = "COVERAGE=$build/coverage tests/coverage_check/run"
+says = "FAIL coverage below 90 %: sync_bit lines 0.00 %"
+
+[[fault]]
+name = "bad_floorplan"
+build = "python3 tests/faults/bad_floorplan.py $build/orfs/results/sky130hd/gesso_tcc/base/3_place.def $build/bad_place.def && mv $build/bad_place.def $build/orfs/results/sky130hd/gesso_tcc/base/3_place.def"
+command = "python3 scripts/check_floorplan.py --def $build/orfs/results/sky130hd/gesso_tcc/base/3_place.def"
+says = "FAIL pin sides: kick_valid is on the south edge, not the north"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/3_place.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_swapped"
+build = "python3 tests/faults/scan_chain_faults.py $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v $build/orfs/results/sky130hd/gesso_tcc/base/scan_chains.tsv $build/scan_faults && cp $build/scan_faults/swapped.v $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"
+command = "SCAN_THREADS=2 SCAN_NETLIST=$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v SCAN_CHAINS=$build/orfs/results/sky130hd/gesso_tcc/base/scan_chains.tsv tests/scan/run"
+says = "FAIL, reordered"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_faults.py $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v $build/orfs/results/sky130hd/gesso_tcc/base/scan_chains.tsv $build/scan_faults && cp $build/scan_faults/cut.v $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"
+command = "SCAN_THREADS=2 SCAN_NETLIST=$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v SCAN_CHAINS=$build/orfs/results/sky130hd/gesso_tcc/base/scan_chains.tsv tests/scan/run"
+says = "FAIL, broken"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "route_layout"
+build = "make route-fault-layout BUILD=$build"
+command = "make route-check-built BUILD=$build"
+says = "FAIL routing kick_valid"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+release = true
+
+[[fault]]
+name = "route_drc"
+build = "cat tests/faults/route_drc.rpt >> $build/orfs/reports/sky130hd/gesso_tcc/base/5_route_drc.rpt"
+command = "make route-check-built BUILD=$build"
+says = "FAIL routing drc"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+release = true
+
+# The planted constraints source the clean ones, which keep their place under another name.
+[[fault]]
+name = "route_constraints"
+build = "mv constraints/func_a.sdc constraints/func_a_clean.sdc && sed 's#constraints/func_a.sdc#constraints/func_a_clean.sdc#' tests/faults/route_func_a.sdc > constraints/func_a.sdc"
+command = "make route-check-built BUILD=$build"
+says = "FAIL constrained func_a: unconstrained endpoint kick_valid"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+release = true
