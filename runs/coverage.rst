@@ -136,22 +136,111 @@ Each new check was seen to fail on the mutant it targets:
 - 105, estimator busy inverted on the kind: caught by est_control, "EST_STATUS after
   CONTROL was cleared before a kind began: 0x0103 reads 0x00010001".
 
-Six survivors remain. None can change a port or a register value that a short run
-reaches:
+Survivors
+---------
 
-- 5, updater state bit 1 stuck at 1 in the multiplier launch: it adds one launch in
-  STEP_ROTATE, whose product nothing reads while the state waits 40 cycles for the CORDIC.
-- 6, the estimator's first transform waiting on snapshot 0 instead of its own: the other
-  window ends at most 255 samples later, and the first transform takes about 2,100 cycles.
-- 16, the estimator's clock gate held open: the estimator holds every output while it is
-  idle with CONTROL clear.
-- 98, the estimator's frame count not reset: CONTROL resets to 0 and a count above zero
-  keeps the estimator's clock running, so the count is cleared at the first clock edge.
-- 101, halt never raised: a stopped frame's accesses drain within eight cycles, no frame
-  can start before the next boundary, and the next frame overwrites every bin.
-- 108, swap_hold counting on from zero: swap_busy then falls one cycle in 32, which delays
-  commits, the updater's start and each tap write by up to 31 cycles. The specification
-  bounds none of these times, so no check of outcomes can see it.
+We took the six survivors up again with the mutant run in build folder mutants-run1, on
+12cada1, which gave the same figures as before (771 s at two cores). Two of them are now
+told apart by unit bench checks, and four change no output at any port. The command's
+mutant check judges the top-level testbench only, so its figures do not move. The run in
+build folder mutants-run2, on 91cace2 with the testbench and RTL unchanged, confirms them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - mutants-run1 (12cada1)
+     - mutants-run2 (91cace2)
+     - Bar
+   * - all
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 85%
+   * - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 70%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 5
+     - u_upd.state[1] stuck at 1 in the launch logic of GAIN
+     - no port difference
+   * - 6
+     - u_est.issue_fft waits on snapshot 0 instead of snap_sel
+     - killed by the estimator unit bench: "frame work of every kind: 4796, 4800 cycles"
+   * - 16
+     - test enable of the estimator's clock gate stuck at 1
+     - no port difference
+   * - 98
+     - u_est.count never reset
+     - no port difference
+   * - 101
+     - u_est.halt never raised
+     - no port difference
+   * - 108
+     - u_set.swap_hold counting on from zero
+     - killed by the settings unit bench: "swap_busy rises only after taps_ready"
+
+The two that the unit benches kill:
+
+- 6. In a sum kind the sum window (snapshot 1, offset 0) ends first and is transformed
+  first. The mutant waits for snapshot 0, the kicker window, which ends four samples later,
+  so every sum frame ends four cycles late. Pickup kinds are not affected, because the
+  monitor window ends at most 511 cycles in and the first transform takes about 2,100. The
+  spectra are the same, and at the ports only the change of the EST_STATUS count and what
+  follows it moves by four cycles, inside the "about 5,000 cycles" that the specification
+  allows a frame. The estimator unit bench logs every frame's work time, and now requires
+  the same time for every kind (4,796 cycles).
+- 108. In the design swap_busy is high while a set is armed and for 16 cycles after the
+  boundary that applies it. With the condition stuck, swap_hold wraps from 0 to 31 and
+  counts down for ever, so swap_busy is high in 31 cycles of every 32 from reset on. The
+  carry of a commit, the updater's start and each of its 15 tap writes then wait for the
+  one low cycle, up to 31 cycles each. Values, order and the apply rule are unchanged, and
+  at the ports the only difference is that a set whose taps become ready within about 500
+  cycles of a boundary is applied a frame later. The specification bounds neither the
+  updater's time nor a commit's, so the top-level testbench does not pin it. The settings
+  unit bench now checks that swap_busy rises only in the cycle after taps_ready, which
+  fails on the mutant from the first cycles after reset (1,540 errors).
+
+The four that no test at the ports can tell apart:
+
+- 5. GAIN is 4'b0111 and STEP_ROTATE is 4'b0101, so with bit 1 forced the launch logic
+  takes STEP_ROTATE for GAIN. In the first cycle of STEP_ROTATE waiting is low and filter
+  is 0, since IDLE cleared it, so one more launch enters the shared multiplier. Its
+  product_valid comes two cycles later, while STEP_ROTATE waits at least 20 cycles for
+  cordic_done, and product_valid is only read in STEP_SCALE, GAIN, SCALE and PHASE. No
+  register but mult_pipe sees the launch.
+- 16. With SCE held at 1, clk_est runs in every cycle, not only while est_enable or
+  est_busy is high. The gate closes only in IDLE with kind 0, count 0 and CONTROL clear.
+  By then capturing is low (cleared by a halt or by the end of both windows) and the read,
+  write and tracking enables are low, so an extra edge leaves every reset register as it
+  is. The registers without reset (samples, addresses, butterfly pipeline, accumulator
+  words) may change, but each is read only behind an enable that is low, and the SRAMs see
+  neither a read nor a write. When CONTROL is set again both versions pass the next edge,
+  because the latch is open while clk_dsp is low.
+- 98. rst_n stops clk_dsp, since it clears both multiplexer enables, and clears
+  est_enable at once through rst_dsp_n. A count left from before the reset keeps est_busy
+  high, so the gate passes the first clk_dsp edge after the release, where CONTROL is clear
+  and the sequencer loads 0. At that edge the settings have not yet taken any ring access,
+  because the request passes a two-stage synchronizer, so no EST_STATUS read can show the
+  old count. The count reaches nothing else but the gate and the estimator's own frame
+  tests, which need CONTROL set.
+- 101. A halt matters only when CONTROL is cleared or abandon pulses (a clock switch) in
+  TRANSFORM or CROSS. The sequencer's own branches still return the state to IDLE and clear
+  count and kind, so kind, count, busy and kind_ready follow the design. What the mutant
+  leaves running is the dropped frame's remaining work: the capture goes on until both
+  windows are full, and up to eight reads and writes drain from the pipeline. Where the
+  gate closes first, the held writes are made at the first edge after CONTROL is set
+  again. None of this reaches an output. A frame's work ends within about 4,800 of its
+  8,192 cycles, so no boundary finds the estimator in TRANSFORM or CROSS and the next frame
+  starts from IDLE as in the design. Its capture rewrites every address of both snapshots
+  after the last stray write and before the transform reads them, and with count at 0 it
+  overwrites every accumulator bin before any later frame or the updater reads one.
 
 Not checked
 -----------
@@ -160,3 +249,7 @@ The three runs that changed pass in the bench, coverage and mutant checks, and a
 four-state simulator with seed 1. They have not run on the synthesized or routed netlist
 (gatesim), which waits for the routed layout. ``make test-coverage`` has not been added to
 ``make test``, because coverage joins CI at RTL freeze.
+
+The new unit bench checks were seen to fail on copies of the RTL with mutants 6 and 108
+written in by hand, and pass on the RTL. The command's mutant check still counts both as
+survivors, since it runs the top-level testbench alone.
