@@ -172,7 +172,7 @@ needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs
          "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
 release = true
 
-# The planted constraints source the clean ones, which keep their place under another name.
+# The planted constraints source the clean ones, which are moved aside for them.
 [[fault]]
 name = "route_constraints"
 build = "mv constraints/func_a.sdc constraints/func_a_clean.sdc && sed 's#constraints/func_a.sdc#constraints/func_a_clean.sdc#' tests/faults/route_func_a.sdc > constraints/func_a.sdc"
