@@ -257,7 +257,8 @@ views: $(RESULTS)/6_final.gds
 # SIGN-OFF
 # Every stage again from the sources to the GDS, the whole sign-off of that build, then our
 # own checks of the layout. They run on when one of them fails, and the target fails at
-# the end.
+# the end. The coverage counts come first, because the faults check of the whole run
+# reads the copy that test-coverage leaves in the build.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift
 SIGNOFF_ARGS ?=
@@ -265,7 +266,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) -k signoff-run $(SIGNOFF_OWN_CHECKS)
+	$(MAKE) -k test-coverage signoff-run $(SIGNOFF_OWN_CHECKS)
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
