@@ -223,35 +223,40 @@ route-check: $(RESULTS)/6_final.gds
 	status=$$?; cat $(REPORTS)/route/verdict.txt; exit $$status
 
 # HAND-OFF VIEWS
-# The netlist and the flow's extraction are copied from the final database, and the GDS with
-# its pins drawn. The abstract, the flat constraints of each mode and a timing model for
-# each mode and corner are written from the database, one mode and one corner a session.
+# The GDS with its pins drawn, the abstract, the netlist, the parasitics of each corner,
+# the flat constraints of each mode with the commented sources beside them, and a timing
+# model for each mode and corner, each written in a session of its own from the final
+# database.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff
-VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
-  GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+VIEW_SESSION = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_views.tcl
 
 views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(REPORTS)/views
 	mkdir -p $(VIEWS)/constraints $(REPORTS)/views
 	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(VIEWS)/$(DESIGN).gds \
 	  -r scripts/flow_gds_pins.py > $(REPORTS)/views/gds.log 2>&1
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(SDC) $(VIEWS)/constraints/
 	$(VIEW_ENV) VIEW=abstract VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).lef \
-	$(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/abstract.log 2>&1
+	$(VIEW_SESSION) > $(REPORTS)/views/abstract.log 2>&1
+	$(VIEW_ENV) VIEW=netlist VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).v \
+	$(VIEW_SESSION) > $(REPORTS)/views/netlist.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW=parasitics VIEW_CORNER=$$corner VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$$corner.spef \
+	  $(VIEW_SESSION) > $(REPORTS)/views/parasitics_$$corner.log 2>&1 || exit 1; \
+	done
 	for mode in $(MODES); do \
 	  $(VIEW_ENV) VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=ss MODE_SDC=constraints/$$mode.sdc \
-	  VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$$mode.sdc \
-	  $(OPENROAD_EXE) -exit -no_splash scripts/flow_views.tcl > $(REPORTS)/views/$$mode.log 2>&1 || exit 1; \
+	  DESIGN_SPEF=$(VIEWS)/$(DESIGN)_ss.spef VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$$mode.sdc \
+	  $(VIEW_SESSION) > $(REPORTS)/views/$$mode.log 2>&1 || exit 1; \
 	  for corner in $(VIEW_CORNERS); do \
-	    $(VIEW_ENV) VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
-	    VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$${mode}_$$corner.lib \
-	    $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_views.tcl \
-	      > $(REPORTS)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
+	    $(VIEW_ENV) VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    DESIGN_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN)_$${mode}_$$corner.lib \
+	    $(VIEW_SESSION) > $(REPORTS)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
+	grep -h '^DONE' $(REPORTS)/views/*.log
 	ls -l $(VIEWS)
 
 # SIGN-OFF
