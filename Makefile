@@ -207,7 +207,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views signoff signoff-run signoff-floorplan
+.PHONY: route-check views view-check signoff signoff-run signoff-floorplan
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -258,6 +258,16 @@ views: $(RESULTS)/6_final.gds
 	done
 	grep -h '^DONE' $(REPORTS)/views/*.log
 	ls -l $(VIEWS)
+
+# The views read back as the top reads them: the abstract over the kit's technology LEF,
+# each flat constraint file alone on the routed netlist, and each timing model as a black
+# box, compared check by check with the flat timing of its mode and corner.
+VIEW_CHECK_ARGS = --views $(VIEWS) --layout-tool $(OPENROAD_EXE) --pdk-root $(PDK_ROOT) \
+  --flow-home $(FLOW_HOME) --sram-lib $(SRAM_LIB) --jobs $(THREADS)
+
+view-check:
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --work $(REPORTS)/view_check > $(REPORTS)/view_check.txt; \
+	status=$$?; grep -v '^NOTE' $(REPORTS)/view_check.txt; exit $$status
 
 # SIGN-OFF
 # Every stage again from the sources to the GDS, the whole sign-off of that build, then our
