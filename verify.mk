@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
 .PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan \
-  test-route scan-shift
+  test-route test-views scan-shift
 
 # Coverage is judged from the RTL freeze on.
 test: test-model test-units test-checks test-function test-coverage test-layout
@@ -50,7 +50,7 @@ test-coverage:
 	  COVERAGE=$(abspath $(BUILD))/signoff/coverage/coverage
 
 # The flow at full size through detailed routing, then its checks.
-test-layout: final test-early test-floorplan equiv test-route equiv-route
+test-layout: final test-early test-floorplan equiv test-route equiv-route test-views
 
 test-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
@@ -63,3 +63,10 @@ test-floorplan: $(RESULTS)/3_place.odb
 test-route: route-check
 	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT) \
 	$(MAKE) -C tests/route_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
+
+# Hand-off views, their read-back check, and the same check seen to fail on damaged views.
+test-views: views
+	$(MAKE) view-check
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_BUILD=$(abspath $(BUILD)) VIEWS=$(abspath $(VIEWS)) PDK_ROOT=$(PDK_ROOT) \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	$(MAKE) -C tests/view_check fault CHECKS_BUILD=$(abspath $(BUILD))/checks
