@@ -4,7 +4,7 @@ Hand-off views and their read-back
 We wrote the hand-off views of the layout of record (commit 0fb9c50, build ct22) with
 ``make views`` on a copy of that build, and read them back with ``make view-check``, both
 at 3 threads. The views took 63 s, the check 8 s, and the check with its fault
-(``make test-views``) 1 minute 38 seconds in all.
+(``make test-views``) about 1 minute 45 seconds in all.
 
 Views
 -----
@@ -183,14 +183,21 @@ Fault
 
 ``tests/faults/bad_views.py`` moves kick_valid to the south edge of the abstract, removes
 the setup arc of dig_p0_a_i[0] from the func_a ss model and lengthens the late
-clock-to-output of kick_i[0] by 0.1 ns. The check fails with exactly these:
+clock-to-output of kick_i[0] by 0.1 ns. It also makes the func_b flat file source a project
+file, and takes the comment off the case analysis of leg B in the copy of func_b.sdc beside
+it. The check fails with exactly these (and the failed func_a ss summary):
 
 .. code-block:: text
 
    FAIL abstract kick_valid: shape (2720.06 0) to (2720.36 2) is on the south edge, the floorplan document gives the north
+   FAIL constraints func_b: line 1169 reads another file or a variable: source constraints/margins.sdc
+   FAIL reasons func_b: line 1156 (set_case_analysis 1 [get_pins {u_clkmux_func\/u_join/B1}]): func_b.sdc line 8 has no comment
    FAIL timing func_a ss dig_p0_a_i[0] setup clk_a: flat layout only, and no exception of the mode explains it
    FAIL timing func_a ss kick_i[0] setup clk_a: model slack 2.5416 ns, flat 2.7916 ns less its CRPR 0.1385 ns, -0.1115 ns apart
    PASS views fault: the check fails the damaged views with every planted fault
+
+The 0.1 ns added to the arc costs 0.1115 ns of slack, since the top's 5% derate applies to
+it as well.
 
 Not checked
 -----------

@@ -239,6 +239,7 @@ def check_constraints(views, mode, verdict):
             verdict.report("FAIL", "reasons", mode,
                            f"line {command['line']} ({command['text'][:70]}): {where}")
             unexplained += 1
+            explained.append((command, parsed, f"line {command['line']} of the flat file", "no reason given"))
             continue
         name, own, reason = reasons[0]
         explained.append((command, parsed, f"{name} line {own['line']}", reason))

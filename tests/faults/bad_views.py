@@ -1,4 +1,4 @@
-# deliberate test bug: kick_valid moves to the south edge of the abstract, and the func_a ss model loses the setup arc of dig_p0_a_i[0] and gains 0.1 ns on the late clock-to-output of kick_i[0]
+# deliberate test bug: kick_valid moves to the south edge of the abstract, the func_a ss model loses the setup arc of dig_p0_a_i[0] and gains 0.1 ns on the late clock-to-output of kick_i[0], the func_b flat constraints source a file, and the reason of one case analysis in the func_b source is lost
 import re
 import sys
 from pathlib import Path
@@ -9,6 +9,9 @@ MODEL = f"{DESIGN}_func_a_ss.lib"
 INPUT = "dig_p0_a_i[0]"
 OUTPUT = "kick_i[0]"
 LATER_NS = 0.1
+CONSTRAINTS = f"{DESIGN}_func_b.sdc"
+SOURCE = "func_b.sdc"
+UNEXPLAINED = "u_clkmux_func/u_join/B1"
 
 
 def group_end(text, start):
@@ -41,7 +44,7 @@ def main():
         target = copy / path.name
         if target.exists() or target.is_symlink():
             target.unlink()
-        if path.name not in (f"{DESIGN}.lef", MODEL):
+        if path.name not in (f"{DESIGN}.lef", MODEL, CONSTRAINTS, "constraints"):
             target.symlink_to(path.resolve())
 
     # PIN ON THE SOUTH EDGE
@@ -82,8 +85,27 @@ def main():
     first, last = setup[0]
     model = model[:first] + model[last:]
     (copy / MODEL).write_text(model)
+
+    # CONSTRAINTS
+    # The flat file reads a project file again, which leaves its timing as it was, and the
+    # case analysis on one multiplexer leg loses its comment in the copied source.
+    flat = (views / CONSTRAINTS).read_text()
+    (copy / CONSTRAINTS).write_text(flat + "source constraints/margins.sdc\n")
+    sources = copy / "constraints"
+    if sources.is_symlink():
+        sources.unlink()
+    sources.mkdir(exist_ok=True)
+    for path in (views / "constraints").iterdir():
+        text = path.read_text()
+        if path.name == SOURCE:
+            line = re.compile(rf"^(set_case_analysis \d \[get_pins {re.escape(UNEXPLAINED)}\]) ;#.*$", re.M)
+            text, count = line.subn(r"\1", text)
+            if count != 1:
+                raise SystemExit(f"bad_views: no commented case analysis on {UNEXPLAINED} in {SOURCE}")
+        (sources / path.name).write_text(text)
     print(f"bad_views: {PIN} on the south edge, {MODEL} without the setup arc of {INPUT} and "
-          f"{LATER_NS:g} ns later from the clock to {OUTPUT}, written to {copy}")
+          f"{LATER_NS:g} ns later from the clock to {OUTPUT}, {CONSTRAINTS} sourcing a file, "
+          f"{UNEXPLAINED} without its reason in {SOURCE}, written to {copy}")
 
 
 if __name__ == "__main__":
