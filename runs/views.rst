@@ -4,7 +4,7 @@ Hand-off views and their read-back
 We wrote the hand-off views of the layout of record (commit 0fb9c50, build ct22) with
 ``make views`` on a copy of that build, and read them back with ``make view-check``, both
 at 3 threads. The views took 63 s, the check 8 s, and the check with its fault
-(``make test-views``) about 1 minute 45 seconds in all.
+(``make test-views``) 1 minute 56 seconds in all.
 
 Views
 -----
