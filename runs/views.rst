@@ -128,7 +128,7 @@ register and the reference pin share the root of the tree.
 .. code-block:: text
 
    PASS timing func_b ss: 506 checks compared, worst difference -0.0076 ns (kick_q[6] setup clk_b), tolerance 0.010 ns; flat CRPR up to 0.135 ns taken off; 18 checks in one run only, each cut by an exception of the mode; reference arrivals 3.283/3.629 ns, 0.523/0.578 ns
-   PASS view check: 22 passes, no failure
+   PASS view check: 28 passes, no failure
 
 Checks in one run only
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -34,8 +34,8 @@ OBJECT_COMMANDS = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets
                    "get_lib_pins", "list", "all_inputs", "all_outputs", "all_clocks", "all_registers",
                    "current_design"}
 # Budget commands that the model's session takes over from the flat constraints.
-BUDGET_COMMANDS = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay", "set_output_delay",
-                   "set_driving_cell", "set_load", "set_input_transition"}
+BUDGET_COMMANDS = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
+                   "set_output_delay", "set_driving_cell", "set_load", "set_input_transition"}
 OBJECT_OPTIONS = {"-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
                   "-rise_through", "-fall_through"}
 
@@ -229,7 +229,7 @@ def check_constraints(views, mode, verdict):
                        f"{len(flat_commands)} commands, none reads a file or a variable")
 
     unexplained = 0
-    explained = []
+    annotated = []
     for command, parsed in exceptions:
         found = [(name, own, own_parsed) for name, own, own_parsed in sourced if source_matches(parsed, own_parsed)]
         reasons = [(name, own, reason_of(own)) for name, own, _ in found]
@@ -239,21 +239,21 @@ def check_constraints(views, mode, verdict):
             verdict.report("FAIL", "reasons", mode,
                            f"line {command['line']} ({command['text'][:70]}): {where}")
             unexplained += 1
-            explained.append((command, parsed, f"line {command['line']} of the flat file", "no reason given"))
+            annotated.append((command, parsed, f"line {command['line']} of the flat file", "no reason given"))
             continue
         name, own, reason = reasons[0]
-        explained.append((command, parsed, f"{name} line {own['line']}", reason))
+        annotated.append((command, parsed, f"{name} line {own['line']}", reason))
     if exceptions and not unexplained:
         verdict.report("PASS", "reasons", mode,
                        f"each of {len(exceptions)} exceptions has a commented source in "
                        + ", ".join(source.name for source in sources))
-    return explained
+    return annotated
 
 
-def port_exceptions(explained):
+def port_exceptions(annotated):
     """Reasons by port for the checks that the flat constraints cut or hold constant."""
     by_port = []
-    for command, parsed, where, reason in explained:
+    for command, parsed, where, reason in annotated:
         ports = {name for option in parsed["options"].values() for kind, name in option if kind == "ports"}
         ports |= {name for kind, name in objects(" ".join(parsed["positional"])) if kind == "ports"}
         if not ports:
@@ -263,7 +263,7 @@ def port_exceptions(explained):
             sides = {"min"}
         elif "-setup" in parsed["flags"]:
             sides = {"max"}
-        if parsed["command"] in ("set_max_delay",):
+        if parsed["command"] == "set_max_delay":
             sides = {"max"}
         by_port.append((ports, sides, parsed["command"], where, reason))
     return by_port
@@ -483,6 +483,8 @@ def compare_timing(arguments, work, verdict, mode, corner):
     results = []
     if not judge_session(verdict, "flat", item, status, flat_log, "DONE flat"):
         return results
+    verdict.report("PASS", "flat", item, "the flat constraints load alone on the routed netlist and its "
+                                         "parasitics, without a message")
     budgets = work / f"budgets_{mode}_{corner}.sdc"
     arrival = write_budgets(arguments.views / f"{DESIGN}_{mode}.sdc", Path(f"{flat_out}.arrivals"), budgets)
     model_out, model_log = work / f"model_{mode}_{corner}.json", work / f"model_{mode}_{corner}.log"
