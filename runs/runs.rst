@@ -259,6 +259,16 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - as ct22
      - 0 (deck, 236 rules)
      - as ct22
+   * - IR drop with the straps fed at their ends, on ct22 (:doc:`ir_edge_feed`)
+     - 2026-12-23
+     - 0fb9c50 (RTL 613f9a0)
+     - sign-off ir only, PASS: 1.77% per rail
+     - as ct22
+     - as ct22
+     - as ct22
+     - as ct22
+     - as ct22
+     - as ct22
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
