@@ -115,7 +115,8 @@ def signal_groups(pins, die, dbu):
                                         "positions": [], "size": None})
         if group["edge"] != edge or group["layer"] != layer:
             fail(f"bus {key} is split over edges or layers")
-        group["positions"].append(position(pin, edge, dbu))
+        bit = re.search(r"\[(\d+)\]$", pin["name"])
+        group["positions"].append((int(bit.group(1)) if bit else 0, position(pin, edge, dbu)))
         shape = pin["shapes"][0]
         group["size"] = ((shape[3] - shape[1]) / dbu, (shape[4] - shape[2]) / dbu)
     return groups
@@ -139,7 +140,7 @@ def edge_summary(groups):
             continue
         for layer in sorted({group["layer"] for group in members}):
             chosen = [group for group in members if group["layer"] == layer]
-            positions = sorted(value for group in chosen for value in group["positions"])
+            positions = sorted(value for group in chosen for bit, value in group["positions"])
             inputs = sum(len(group["positions"]) for group in chosen if group["direction"] == "INPUT")
             outputs = sum(len(group["positions"]) for group in chosen if group["direction"] == "OUTPUT")
             width, length = chosen[0]["size"]
@@ -150,10 +151,10 @@ def edge_summary(groups):
 
 def group_table(groups, edge):
     members = sorted((group for group in groups.values() if group["edge"] == edge),
-                     key=lambda group: min(group["positions"]))
+                     key=lambda group: min(value for bit, value in group["positions"]))
     rows = []
     for group in members:
-        positions = group["positions"]
+        positions = [value for bit, value in sorted(group["positions"])]
         bits = len(positions)
         name = group["name"] if bits == 1 else f"{group['name']}[{bits - 1}:0]"
         first, last = positions[0], positions[-1]
