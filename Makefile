@@ -160,7 +160,7 @@ cts: $(RESULTS)/4_cts.odb
 # ROUTING
 # Global route with repair and antenna diodes, detailed route on met1 to met4, filler cells.
 ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepare.tcl flow/route_layers.tcl \
-  flow/route_antennas.tcl
+  flow/route_antennas.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/clock_balance_run.tcl
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(STAMPS)/cts $(ROUTE_HOOKS),$(OPENROAD_EXE))
@@ -207,7 +207,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views view-check signoff signoff-run signoff-floorplan
+.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -275,7 +275,7 @@ view-check:
 # the end. The coverage counts come first, because the faults check of the whole run
 # reads the copy that test-coverage leaves in the build.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift
+SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift four-state
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -285,6 +285,10 @@ signoff:
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+
+# No control output is unknown after reset, in the simulator's four-state run of the RTL.
+four-state:
+	$(MAKE) -C tests/xcheck check
 
 signoff-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
