@@ -130,6 +130,7 @@ proc balance_cell {inst floor cap} {
 
 set ::balance_pads 0
 set ::balance_changes {}
+if {![info exists ::balance_pad_prefix]} { set ::balance_pad_prefix clk_dsp_pad }
 
 # A delay cell of the given master in front of a cell's clock input, beside it.
 proc balance_insert_pad {inst master_name name} {
@@ -227,7 +228,7 @@ proc balance_apply_swap {name master_name} {
 
 proc balance_apply_pad {name master_name} {
   set inst [[ord::get_db_block] findInst $name]
-  set pad [balance_insert_pad $inst $master_name clk_dsp_pad_$::balance_pads]
+  set pad [balance_insert_pad $inst $master_name ${::balance_pad_prefix}_$::balance_pads]
   $pad setDoNotTouch 1
   [[$pad findITerm X] getNet] setDoNotTouch 1
   incr ::balance_pads
@@ -297,4 +298,68 @@ proc balance_tree {root_inst guard window} {
     puts [format "Clock balance: level %d, %d cells, %d slowed, sinks %.3f to %.3f ns" \
       $depth $cells $changed $earliest $latest]
   }
+}
+
+# TRIM
+# The latest sinks set the insertion. A cell that drives sinks of its own and holds one of
+# the latest among them gets a faster master where that brings the latest sink of its parent
+# net, its siblings included, earlier; the balance then pads the rest to the new latest.
+proc balance_trim {root_inst window} {
+  global balance_depth
+  array unset balance_depth
+  set heads {}
+  foreach iterm [[[$root_inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [balance_is_tree [$iterm getInst]]} {
+      lappend heads [$iterm getInst]
+      balance_walk [$iterm getInst] 0
+    }
+  }
+  set all_pins {}
+  foreach head $heads { lappend all_pins {*}[balance_sinks $head] }
+  lassign [balance_range $all_pins] earliest latest
+  set limit [expr {$latest - $window}]
+  set trimmed 0
+  foreach inst [array names balance_depth] {
+    if {[llength $::balance_own_sinks($inst)] == 0} continue
+    lassign [balance_range [balance_sinks $inst]] first last
+    if {$last < $limit} continue
+    lassign [balance_ladder $inst] ladder slew_limit
+    set original [$inst getMaster]
+    set own [lsearch $ladder [string map {sky130_fd_sc_hd__ {}} [$original getName]]]
+    if {$own <= 0} continue
+    # The parent net's sinks: the siblings feel the larger input of a faster master.
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    set pins {}
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {[info exists ::balance_own_sinks($load)]} { lappend pins {*}[balance_sinks $load] } else { lappend pins [sta::db_to_sta_pin $iterm] }
+    }
+    lassign [balance_range $pins] parent_first parent_last
+    set best $original
+    set best_last $parent_last
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach name [lreverse [lrange $ladder 0 [expr {$own - 1}]]] {
+      set master [$::balance_db findMaster sky130_fd_sc_hd__$name]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      lassign [balance_range $pins] try_first try_last
+      if {$try_last < $best_last - 0.005} {
+        set best $master
+        set best_last $try_last
+      }
+    }
+    $inst swapMaster $original
+    $inst setDoNotTouch $touch
+    if {$best ne $original} {
+      balance_apply_swap [$inst getName] [string map {sky130_fd_sc_hd__ {}} [$best getName]]
+      incr trimmed
+    }
+  }
+  lassign [balance_range $all_pins] earliest latest
+  puts [format "Clock trim: %d cells faster, sinks %.3f to %.3f ns" $trimmed $earliest $latest]
 }

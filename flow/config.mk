@@ -81,14 +81,16 @@ export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
 export CLOCK_LEAF_MASTER = clkinv_8
 export CLOCK_LEAF_LIMIT = 20
 export CLOCK_LEAF_SPAN = 150
-export CLOCK_GATE_LIMIT = 8
-export CLOCK_GATE_SPAN = 70
+export CLOCK_GATE_LIMIT = 6
+export CLOCK_GATE_SPAN = 50
 export CLOCK_TAP_DEPTH = 8
 export CLOCK_COLUMN_DEPTH = 8
 export CLOCK_BRANCH_STEPS = 2 1 2 3
-# Balance: early sub-trees are padded until every sink is within 0.4 ns of the latest at
-# ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it.
-export CLOCK_BALANCE_WINDOW = 0.40
+# Balance: early sub-trees are padded until every sink is within 0.6 ns of the latest at
+# ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it. The
+# placement parasitics misjudge the ends of the die against the centre by up to 0.28 ns, so
+# this pass only takes out gross steps and the routed pass below does the rest.
+export CLOCK_BALANCE_WINDOW = 0.60
 export CLOCK_BALANCE_GUARD = 0.1
 # Port budgets follow the built tree, so repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -114,6 +116,14 @@ export POST_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_antennas.tcl
 # after fifteen. Antennas are repaired with margin at global route, and the rerouting
 # rounds after detailed route are left out.
 export DETAILED_ROUTE_END_ITERATION = 15
+
+# The routed clock tree is balanced once more against its extraction, in a window that
+# is half the specification's 0.6 ns of skew (flow/clock_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(GESSO_ROOT)/flow/clock_eco.tcl
+export CLOCK_ROUTED_WINDOW = 0.30
+export CLOCK_ROUTED_GUARD = 0.03
+export CLOCK_ROUTED_ROUNDS = 2
+export CLOCK_ROUTED_TRIM = 0.05
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL

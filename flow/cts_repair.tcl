@@ -30,6 +30,36 @@ estimate_parasitics -placement
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement
+
+# LEAVES BACK AMONG THEIR SINKS
+# Repair moves registers after the tree is built, by up to 100 um beside the SRAMs, and a
+# gate copy whose registers had moved away drove them at 145 ps of clock slew at tt. Each
+# leaf and gate copy goes back to the centre of its sinks before the last legalisation.
+set block [ord::get_db_block]
+set recentred 0
+foreach inst [$block getInsts] {
+  if {!([string match clk_dsp_leaf_* [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]])} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} continue
+  set box [$inst getBBox]
+  set target_x [expr {round($x / $count - [$box getDX] / 2.0)}]
+  set target_y [expr {round($y / $count - [$box getDY] / 2.0)}]
+  if {abs($target_x - [$box xMin]) + abs($target_y - [$box yMin]) < 10000} continue
+  $inst setLocation $target_x $target_y
+  $inst setPlacementStatus PLACED
+  incr recentred
+}
+puts "Clock leaves: $recentred leaves and gate copies moved back among their sinks"
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
