@@ -207,7 +207,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state
+.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state release
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -282,6 +282,13 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	$(MAKE) -k test-coverage signoff-run $(SIGNOFF_OWN_CHECKS)
+
+# RELEASE
+# The sign-off from a clean build with the release bars, then the hand-off views and their
+# read-back check.
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+	$(MAKE) test-views
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
