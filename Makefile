@@ -27,7 +27,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
 SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
 FLOORPLAN_HOOKS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/sram_read.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl \
+PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/sram_read.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/sram_inputs.tcl \
   tools/place_repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
