@@ -27,7 +27,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SRAM_LEF := $(RUNTIME_DIR)/$(SRAM).lef
 SRAM_LIB := $(RUNTIME_DIR)/$(SRAM).lib
 FLOORPLAN_HOOKS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/sram_read.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/sram_inputs.tcl \
+PLACE_HOOKS := flow/config.mk flow/slices.tcl flow/sram_read.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl \
   tools/place_repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -160,7 +160,7 @@ cts: $(RESULTS)/4_cts.odb
 # ROUTING
 # Global route with repair and antenna diodes, detailed route on met1 to met4, filler cells.
 ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepare.tcl flow/route_layers.tcl \
-  flow/route_antennas.tcl
+  flow/route_antennas.tcl flow/sram_inputs.tcl
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(STAMPS)/cts $(ROUTE_HOOKS),$(OPENROAD_EXE))

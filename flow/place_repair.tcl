@@ -1,5 +1,3 @@
-source [file join [file dirname [file normalize [info script]]] sram_inputs.tcl]
-
 # SETUP REPAIR
 # Setup only, since hold waits for the clock tree. The tool's price of area against period
 # stands in its own settings, where given.

@@ -2,8 +2,10 @@
 # The SRAM view is characterised for input transitions up to 0.04 ns only. Every switching
 # input other than the clocks gets a buf_8 of its own just outside the halo in front of
 # its pin, so that the pin sees a strong driver over a few microns of wire instead of the
-# logic's own gate over up to 500 um. The buffers and their nets are kept from later
-# repairs, which would size them down or put hold buffers between them and the pin.
+# logic's own gate over up to 500 um. This runs after the clock tree, because buffers
+# placed at placement were pushed up to 110 um from their pins by the tree's cells, and
+# holding them there spoiled the tree. The buffers and their nets are kept from the
+# repairs at global route, which would size them down or put hold buffers before the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {($::env(FLOOR_SRAM_HALO) + 3) * $dbu}]
@@ -47,3 +49,7 @@ foreach macro [$block getInsts] {
   }
 }
 puts "SRAM inputs: $inserted buffers at the pins"
+
+# LEGALIZATION
+detailed_placement
+check_placement
