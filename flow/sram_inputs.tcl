@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set offset [expr {($::env(FLOOR_SRAM_HALO) + 3) * $dbu}]
 set buffer_cell sky130_fd_sc_hd__buf_8
 
-set inserted 0
+set buffers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -45,11 +45,22 @@ foreach macro [$block getInsts] {
     set buffer_inst [$block findInst [get_full_name $buffer]]
     $buffer_inst setDoNotTouch 1
     [$iterm getNet] setDoNotTouch 1
-    incr inserted
+    lappend buffers $buffer_inst
   }
 }
-puts "SRAM inputs: $inserted buffers at the pins"
+puts "SRAM inputs: [llength $buffers] buffers at the pins"
 
 # LEGALIZATION
+# Only the new buffers move, each to the nearest free sites. Every other cell is held while
+# they are legalized, since cells pushed aside near the columns left nets over the slew limit.
+set new {}
+foreach buffer $buffers { dict set new [$buffer getName] 1 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
