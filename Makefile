@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route final clocks pictures timing slices groute early equiv clean FORCE
+.PHONY: all synth floorplan place cts route final clocks sram-pins pictures timing slices groute early equiv clean FORCE
 
 all: place
 
@@ -180,6 +180,19 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-gds
 
 final: $(RESULTS)/6_final.gds
+
+# Worst transition of each SRAM input pin group at ss and ff on the final layout, with the
+# flow's parasitics, or with those of a sign-off run when SIGNOFF_OUT names its folder.
+SIGNOFF_OUT ?=
+sram_spef = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef)
+sram-pins: $(RESULTS)/6_final.odb
+	@mkdir -p $(REPORTS)
+	for corner in ss:ss_100C_1v60 ff:ff_n40C_1v95; do \
+	  CORNER=$${corner%%:*} DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(call sram_spef,$${corner#*:}) \
+	  GESSO_BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_sram_pins.tcl > $(REPORTS)/sram_pins_$${corner%%:*}.txt 2>&1; \
+	  grep -E '^(GROUP|CAUSE)' $(REPORTS)/sram_pins_$${corner%%:*}.txt; \
+	done
 
 # Insertion and skew of clk_dsp in each mode, from each clock pin to every register and SRAM
 # clock pin, with slack, on the last layout that exists.
