@@ -194,6 +194,29 @@ Control pins do not follow the data pins, which is why both side channels stay c
      - vccd1 and vssd1 rings, upright bars on met4 at both sides
      - met3, met4
 
+SRAM inputs
+-----------
+
+The SRAM's timing view is characterised for input transitions from 0.00125 to 0.04 ns, on
+the address, data and control pins and on both clocks. Every switching input other than
+the clocks (addr0, addr1, the written din0 bits, and csb0 and csb1 of the estimator SRAMs)
+is driven by a buf_8 of its own, 13 um out from the pin past the halo. The buffers are
+added after the clock tree, before global route (``flow/sram_inputs.tcl``), and are legalized
+alone while every other cell is held. Repairs leave them and their output nets alone.
+web0, wmask0, the unused din0 bits and the csb pins of the delay lines are tied.
+
+We measure the worst transition of each pin group with ``make sram-pins``. On the first
+routed layout with these buffers (build sram-4) the inputs stay within the range at ff
+(at most 0.034 ns) but not at ss (0.066 to 0.077 ns), where no cell of the library drives
+the pin below about 0.048 ns. clk0 and clk1 are driven by the clock tree and stay outside
+the range at both corners (up to 0.19 ns at ss and 0.08 ns at ff).
+
+Since the clock transition is outside the range at both corners, every SRAM setup, hold
+and read delay is extrapolated beyond what the view was characterised for, at ss and at
+ff, and is an estimate (on top of the view being typical only). The view's setup and hold
+tables have one value throughout, so the timer keeps those values there. The sign-off
+command holds these pins to the SDC's 0.5 ns (run record SRAM input transitions).
+
 Pins
 ----
 
