@@ -259,6 +259,46 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - as ct22
      - 0 (deck, 236 rules)
      - as ct22
+   * - SRAM input buffers at placement, build sram-1 (:doc:`sram_pins`)
+     - 2026-12-23
+     - 85fc727 (RTL 613f9a0)
+     - GDS, router clean; slack and electrical pass (sign-off)
+     - +0.345 / +2.77 / +2.98 (sign-off, ss)
+     - 0
+     - 0.092
+     - 1,469 after repair
+     - 0
+     - not measured
+   * - the same, buffers held after placement, build sram-2 (:doc:`sram_pins`)
+     - 2026-12-23
+     - 85fc727 and a hold step, not kept
+     - GDS, router clean; recovery -0.382 ns, 6 clock pins over the slew limit
+     - +0.258 / +2.79 / +2.98 (sign-off, ss)
+     - 0
+     - 0.092
+     - 1,455 after repair
+     - 0
+     - not measured
+   * - SRAM input buffers after the clock tree, build sram-3 (:doc:`sram_pins`)
+     - 2026-12-23
+     - 643c974 (RTL 613f9a0)
+     - GDS, router clean; 2 pins over the slew limit (0.5025 ns)
+     - +0.423 / +2.81 / +2.98 (sign-off, ss)
+     - 0
+     - 0.097
+     - 1,441 after repair
+     - 0
+     - as ct22, with pin buffers
+   * - the same, buffers legalized alone, build sram-4 (:doc:`sram_pins`)
+     - 2026-12-23
+     - 008e9e5 (RTL 613f9a0)
+     - GDS, router clean; 1 pin over the slew limit (0.5038 ns)
+     - +0.534 / +2.63 / +2.98 (sign-off, ss)
+     - 0
+     - 0.096
+     - 1,426 after repair
+     - 0
+     - as ct22, with 7,687 um2 of pin buffers
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
