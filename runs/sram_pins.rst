@@ -35,8 +35,9 @@ placed where their other loads pull them, and nothing asked for more than the SD
 The cause is far and weak drivers, not fanout. Most address and data pins sit on the
 macro's bottom and side edges, away from the logic column, and 404 of the 512 switching
 pins had their driver more than 50 um away, often an inv_1 or inv_2 that also drives
-other logic. Only the read address and read enable of the two snapshot SRAMs are shared
-between macros. web0, wmask0, the unused din0 bits and the csb pins of the delay lines
+other logic. Only four read address pins and two read enables of the snapshot SRAMs share
+a net with the other snapshot SRAM. Sign-off's electrical check names addr1[2] (0.352 ns)
+as the worst pin, since it ranks by the view's own 0.04 ns limit, which din0 lacks. web0, wmask0, the unused din0 bits and the csb pins of the delay lines
 are tied and never switch.
 
 No driver can hold the range at ss. Into the pin's 6.89 fF and a few microns of wire, the
