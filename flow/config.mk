@@ -81,8 +81,8 @@ export PRE_CTS_TCL = $(GESSO_ROOT)/flow/cts_prepare.tcl
 export CLOCK_LEAF_MASTER = clkinv_8
 export CLOCK_LEAF_LIMIT = 20
 export CLOCK_LEAF_SPAN = 150
-export CLOCK_GATE_LIMIT = 6
-export CLOCK_GATE_SPAN = 50
+export CLOCK_GATE_LIMIT = 8
+export CLOCK_GATE_SPAN = 70
 export CLOCK_TAP_DEPTH = 8
 export CLOCK_COLUMN_DEPTH = 8
 export CLOCK_BRANCH_STEPS = 2 1 2 3
@@ -99,10 +99,11 @@ export TREE_SDC_FILE = $(GESSO_ROOT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
 # The flow's extraction and sign-off's differ by about 0.2 ns at ss with the 5% derates, and
 # the first route of this tree missed setup at sign-off by 0.22 ns on nine endpoints and
-# recovery by 0.15 ns on seven. Repair aims 0.3 ns beyond zero, and slews 20% inside the
-# SDC's limit.
+# recovery by 0.15 ns on seven. Repair aims 0.3 ns beyond zero, and slews 30% inside the
+# SDC's limit: at 20%, nets that the repair at global route had left near 0.42 ns in the
+# flow's extraction crossed 0.5 ns at sign-off's slow corner on some layouts.
 export SETUP_SLACK_MARGIN = 0.3
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # GLOBAL ROUTE
 # The floorplan's adjustment of 0.2 on every layer stays for the placer, which would

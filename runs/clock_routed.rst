@@ -91,9 +91,25 @@ All on the RTL of 88e7dbc, ``make final THREADS=8``, 0 router violations each. F
      - ct27 and a trim of the latest leaves
      - 3.874 / 0.376
      - +0.145 / +0.114
+   * - ct30
+     - ct29 with gate copies of 8 within 70 um again, SRAM input buffers (runs/sram_pins.rst)
+     - 3.924 / 0.371
+     - +0.258 / +0.111
+   * - ct31
+     - ct30 with repair aiming 30% inside the slew limit (SLEW_MARGIN 30, was 20)
+     - 3.826 / 0.320
+     - +0.194 / +0.095
 
 Sign-off on ct26 (``--only slack,clocks,electrical``): register clock slew 134.3 ps at tt,
-setup +0.254 ns, hold +0.106 ns, every item passed.
+setup +0.254 ns, hold +0.106 ns, every item passed. On ct29 the register clock slew was
+130.1 ps, but 16 inputs of branch inverters of the last stage stood at up to 0.512 ns at
+ss, over the SDC's 0.5 ns::
+
+    fail slew/func_a/ss_100C_1v60: 16 pins over; worst clk_dsp_branch_1279/A 0.5116 ns (at most 0.5)
+
+Gate copies hang on the nets of that stage, one inversion ahead of the leaves, and 6 sinks a
+copy gave 732 copies where 8 gave 623, so those nets carried more load. ct30 went back to 8
+within 70 um.
 
 What stays
 ----------
