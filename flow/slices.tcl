@@ -29,6 +29,36 @@ foreach slice $slices {
   foreach unit $units { dict set slice_of $unit $name }
 }
 
+# WEST HALF SUM
+# The hop registers of pickups 0 and 1 in u_comb, their adder and the west half sum are held
+# in the slice of pickup 1. Only the registered half sum (61 bits) then crosses the read gap
+# of the west estimator column, where both filter outputs (118 bits) overflowed it. The cells
+# are found backwards from the half sum registers, through D pins and logic, up to the first
+# cell outside u_comb.
+set held {}
+set work {}
+foreach inst [$block getInsts] {
+  if {[string match {u_comb/west_*} [string map {\\ {}} [$inst getName]]]} { lappend work $inst }
+}
+while {[llength $work] > 0} {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  if {[dict exists $held [$inst getName]]} continue
+  dict set held [$inst getName] pickup_1
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {$sequential && [[$iterm getMTerm] getName] ne "D"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      if {[string match {u_comb/*} [string map {\\ {}} [[$driver getInst] getName]]]} {
+        lappend work [$driver getInst]
+      }
+    }
+  }
+}
+puts "West half sum: [dict size $held] cells held in pickup_1"
+
 # REGIONS
 set regions {}
 foreach slice $slices {
@@ -61,7 +91,9 @@ foreach inst [$block getInsts] {
   set parts [split [string map {\\ {}} [$inst getName]] /]
   set unit [lindex $parts 0]
   set block_unit $unit/[lindex [split [lindex $parts 1] .] 0]
-  if {[dict exists $slice_of $block_unit]} {
+  if {[dict exists $held [$inst getName]]} {
+    set wanted [dict get $regions [dict get $held [$inst getName]]]
+  } elseif {[dict exists $slice_of $block_unit]} {
     set wanted [dict get $regions [dict get $slice_of $block_unit]]
   } elseif {[dict exists $slice_of $unit]} {
     set wanted [dict get $regions [dict get $slice_of $unit]]
