@@ -366,9 +366,16 @@ beside the clock pins at mid-height on the west edge.
   around its children's points; two clkinv_16 carry the clock from the multiplexer along
   mid-height to the centre.
 - Balance (``flow/clock_balance.tcl``): early sub-trees get a slower sink driver or a delay
-  cell (clkbuf_2, clkdlybuf4s*) in front of their head until every sink is within 0.4 ns of
+  cell (clkbuf_2, clkdlybuf4s*) in front of their head until every sink is within 0.6 ns of
   the latest at ss with the placement parasitics, while no padded sub-tree comes within
-  0.1 ns of the latest. On ct22 this made 60 swaps and 34 delay cells.
+  0.1 ns of the latest. The placement parasitics misjudge the ends of the die against the
+  centre by up to 0.28 ns, so this pass only takes out gross steps.
+- After repair, every leaf and gate copy goes back to the centre of its sinks, since repair
+  moves registers by up to 110 um along the SRAMs' output pins.
+- Routed balance (``flow/clock_eco.tcl``, after detailed routing): the layout is extracted,
+  the leaves that hold the latest sinks try faster masters, and the same search pads early
+  sub-trees to within 0.3 ns of the latest (guard 0.03 ns), against the extraction. The
+  changes are legalised alone and their nets routed again, in two rounds.
 - Every port that switches gets a buf_4 beside its pin at this step (``flow/port_buffers.tcl``),
   and the scan inputs get theirs at the stitch.
 - The nets above the leaves are routed at twice the spacing on met3 and met4, at the plain
@@ -376,10 +383,9 @@ beside the clock pins at mid-height on the west edge.
 
 From the multiplexer a free register sees eight stages: two root inverters, four branch
 stages, a column driver and a leaf. A gated register sees seven: the same root and branch
-stages, then its gate copy; the balance step pads the copies where they would come early.
-On the layout of 0fb9c50 (build ct22) ``make clocks`` gives 3.81 / 3.78 / 3.53 ns of
-insertion and 0.38 ns of skew at ss in func_a / func_b / shift, against 4.0 and 0.6;
-runs/clock_tree.rst gives the trials and runs/route_tree.rst the routed builds.
+stages, then its gate copy; the balance steps pad the copies where they would come early.
+runs/clock_tree.rst gives the trials of the tree, runs/route_tree.rst and
+runs/clock_routed.rst the routed builds, and the README the figures of the layout of record.
 
 Global route
 ------------
