@@ -321,6 +321,13 @@ $(REPORTS)/placed.png: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$(RESULTS)/3_place.def PICTURE=$(abspath $@) SRAM_LEF=$(SRAM_LEF) \
 	openroad -exit -no_splash scripts/flow_picture.tcl > $(REPORTS)/picture.log 2>&1
 
+# Overflow left by the route stage's global route after repair, over the placed cells.
+congestion-map: $(RESULTS)/5_route.odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/congestion_map.py --def $(RESULTS)/3_place.def \
+	  --report $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/congestion_post_recover_power.rpt \
+	  --png $(REPORTS)/congestion.png
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/runtime
 
