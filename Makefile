@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route final clocks sram-pins pictures timing slices groute early equiv clean FORCE
+.PHONY: all synth floorplan place cts route final clocks sram-pins pictures congestion-map timing slices groute early equiv clean FORCE
 
 all: place
 

@@ -86,6 +86,10 @@ export CLOCK_GATE_SPAN = 70
 export CLOCK_TAP_DEPTH = 8
 export CLOCK_COLUMN_DEPTH = 8
 export CLOCK_BRANCH_STEPS = 2 1 2 3
+# The last stage puts eight inverters at its branch point, whose inputs loaded the net into
+# it with 0.29 pF: clkinv_16 there left those inputs at 0.49 to 0.50 ns at ss against the
+# SDC's 0.5 ns. Each of them drives only one column driver.
+export CLOCK_BRANCH_MASTERS = clkinv_16 clkinv_16 clkinv_16 clkinv_8
 # Balance: early sub-trees are padded until every sink is within 0.6 ns of the latest at
 # ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it. The
 # placement parasitics misjudge the ends of the die against the centre by up to 0.28 ns, so
