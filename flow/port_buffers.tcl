@@ -4,15 +4,16 @@
 # left some ports with none.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
-# Repair at global route later took two of them out again on one layout (dig_p1_a_i[8],
-# rst_ring_n), so the buffers and the nets at the pins are held.
+# A port that placement repair had already given a buffer (rebuffer*, load_slew*) gets none
+# here, and repair after the tree then took that buffer out on one layout (dig_p1_a_i[8],
+# rst_ring_n). Every buffer at a pin, and the net from the pin, is therefore held.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sky130_fd_sc_hd__buf_4 [[$inst getMaster] getName]]} {
+    if {[string match {sky130_fd_sc_hd__*buf_*} [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
       $net setDoNotTouch 1
     }
