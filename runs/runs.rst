@@ -309,6 +309,86 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 1,426 after repair
      - 0
      - as ct22, with 7,687 um2 of pin buffers
+   * - new RTL, leaves recentred after repair, build ct23 (:doc:`clock_routed`)
+     - 2026-12-23
+     - trial after 88e7dbc (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.943 / 0.525 ns
+     - +0.21 / +2.62 / +2.62
+     - 0
+     - 0.073
+     - not measured
+     - 0
+     - not measured
+   * - routed clock balance, two rounds, build ct25 (:doc:`clock_routed`)
+     - 2026-12-23
+     - trial before 32c9b3f (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.943 / 0.370 ns
+     - +0.08 / +2.55 / not read
+     - 0
+     - 0.112
+     - not measured
+     - 0
+     - not measured
+   * - tree step window 0.6 ns, build ct26 (:doc:`clock_routed`)
+     - 2026-12-23
+     - trial before 32c9b3f (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.894 / 0.379 ns; sign-off slack, clocks, electrical pass
+     - +0.25 (sign-off, ss)
+     - 0
+     - 0.106 (sign-off)
+     - 2,279 after repair
+     - 0
+     - not measured
+   * - trim of the latest leaves, build ct29 (:doc:`clock_routed`)
+     - 2026-12-23
+     - 32c9b3f (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.874 / 0.376 ns; sign-off electrical fails (16 branch inputs at 0.512 ns)
+     - +0.31 (sign-off, ss)
+     - 0
+     - 0.109 (sign-off)
+     - 2,464 after repair
+     - 0
+     - not measured
+   * - SRAM input buffers, repair 30% inside the slew limit, build ct31 (:doc:`clock_routed`)
+     - 2026-12-23
+     - 9cecbb0 (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.826 / 0.320 ns; sign-off slack, clocks, electrical pass
+     - +0.18 (sign-off, ss)
+     - 0
+     - 0.094 (sign-off)
+     - 1,653 after repair
+     - 0
+     - not measured
+   * - west half sum in its slice, build ct32 (:doc:`route_congestion`)
+     - 2026-12-23
+     - 4453acf (RTL 88e7dbc)
+     - whole sign-off FAIL: electrical (6 branch inputs at 0.502 ns, 2 ports without buffer), faults (coverage counts not copied), record
+     - +0.32 (sign-off, ss)
+     - 0
+     - 0.096 (sign-off)
+     - 482 after repair
+     - 0 (deck)
+     - cell area 1,294,300
+   * - last branch stage of clkinv_8, build ct33
+     - 2026-12-23
+     - 60d067b (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.845 / 0.348 ns; sign-off: 2 ports without buffer
+     - +0.08 / +2.46 / +2.46
+     - 0
+     - 0.101
+     - 646 after repair
+     - 0
+     - not measured
+   * - every buffer at a pin held, build ct34
+     - 2026-12-23
+     - 3bf1cb3 (RTL 88e7dbc)
+     - GDS, router clean; clk_dsp 3.845 / 0.354 ns
+     - +0.16 / +2.45 / +2.45
+     - 0
+     - 0.102
+     - 532 after repair
+     - 0
+     - not measured
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
