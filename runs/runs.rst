@@ -389,6 +389,16 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 532 after repair
      - 0
      - not measured
+   * - make signoff from a clean checkout, build flow (:doc:`signoff_final`)
+     - 2026-12-23
+     - 3bf1cb3 (RTL 88e7dbc)
+     - sign-off, PASS (30 checks); own checks pass
+     - +0.215 (sign-off, ss); +0.155 / +2.45 / +2.45 (make clocks)
+     - 0
+     - 0.097 (sign-off)
+     - 532 after repair
+     - 0 (deck)
+     - cell area 1,296,775
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
