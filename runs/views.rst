@@ -1,10 +1,11 @@
 Hand-off views and their read-back
 ==================================
 
-We wrote the hand-off views of the layout of record (commit 0fb9c50, build ct22) with
-``make views`` on a copy of that build, and read them back with ``make view-check``, both
-at 3 threads. The views took 63 s, the check 8 s, and the check with its fault
-(``make test-views``) 1 minute 56 seconds in all.
+We wrote the hand-off views of the final layout, the clean build of commit 3bf1cb3, with
+``make views`` on a copy of that build (``build/final-copy``), and read them back with
+``make view-check``, both at 3 threads. The views took 67 s and the check 8 s. The check's
+fault, run on the same views, took 15 s. These figures replace those of the earlier layout
+of record (commit 0fb9c50, build ct22).
 
 Views
 -----
@@ -17,23 +18,23 @@ Views
      - Size
    * - gesso_tcc.gds
      - the final GDS with the 368 pin shapes of met1 to met5 copied onto the drawing datatype
-     - 196 MB
+     - 199 MB
    * - gesso_tcc.lef
      - abstract, 5,200 x 1,300 um, 277 signal pins, VDD and VSS on the met5 straps, every used
        layer (li1 to met5) blocked over the whole outline
-     - 126 kB
+     - 129 kB
    * - gesso_tcc.v
      - routed netlist with the antenna diodes, without fill and tap cells
-     - 22 MB
+     - 23 MB
    * - gesso_tcc_ss.spef, gesso_tcc_ff.spef
      - parasitics from the kit's maximum and minimum RC rules, with the kit's via resistances
-     - 211 MB, 193 MB
+     - 210 MB, 194 MB
    * - gesso_tcc_func_a.sdc, _func_b.sdc, _shift.sdc
      - flat constraints of each mode, with the sources in constraints/ beside them
-     - 149 to 154 kB
+     - 143 to 159 kB
    * - gesso_tcc_MODE_ss.lib, gesso_tcc_MODE_ff.lib
      - timing model of each mode and corner
-     - 212 to 714 kB
+     - 213 to 703 kB
 
 The flow extracts once, with the platform's rules, although it times two corners. The views
 carry one SPEF for each of them instead, extracted from the kit's rules as sign-off extracts
@@ -77,57 +78,57 @@ the model's tables and the port nets, which the model sees as a pin capacitance.
      - Reference arrival, early / late (ns)
    * - func_a ss
      - 506
-     - -0.0066
-     - kick_q[6] setup
+     - -0.0062
+     - kick_i[2] setup
      - 0.010
      - 18
-     - 3.317 / 3.666
+     - 3.311 / 3.659
    * - func_a ff
      - 506
-     - -0.0031
-     - kick_q[11] setup
+     - -0.0029
+     - kick_i[6] setup
      - 0.010
      - 18
-     - 1.254 / 1.386
+     - 1.233 / 1.362
    * - func_b ss
      - 506
-     - -0.0076
-     - kick_q[6] setup
+     - -0.0073
+     - kick_i[2] setup
      - 0.010
      - 18
-     - 3.283 / 3.629
+     - 3.278 / 3.623
    * - func_b ff
      - 506
-     - -0.0018
-     - kick_q[11] setup
+     - -0.0017
+     - kick_i[6] setup
      - 0.010
      - 18
-     - 1.245 / 1.376
+     - 1.224 / 1.353
    * - shift ss
      - 68
-     - -0.0073
-     - scan_out[2] setup
+     - -0.0069
+     - scan_out[5] setup
      - 0.010
      - 52
-     - 2.977 / 3.291
+     - 2.979 / 3.293
    * - shift ff
      - 68
-     - -0.0016
-     - scan_out[3] hold
+     - -0.0014
+     - scan_out[5] setup
      - 0.010
      - 52
-     - 1.126 / 1.245
+     - 1.139 / 1.259
 
 The reference arrival is that of the data path clock's reference pin; the ring ports refer
-to a clk_ring register at 0.523 / 0.578 ns (ss) and 0.219 / 0.242 ns (ff). In the function
+to a clk_ring register at 0.517 / 0.572 ns (ss) and 0.212 / 0.234 ns (ff). In the function
 modes 506 checks are setup and hold of the 210 digitizer inputs, the 9 ring inputs, the 25
 kicker outputs and the 9 ring outputs. In shift they are those of the scan and ring ports.
-The flat CRPR taken off reached 0.139 ns (func_a ss) on the outputs, where the launching
-register and the reference pin share the root of the tree.
+The flat CRPR taken off reached 0.137 ns in func_a at ss and 0.147 ns in shift at ss, on
+the outputs, where the launching register and the reference pin share the root of the tree.
 
 .. code-block:: text
 
-   PASS timing func_b ss: 506 checks compared, worst difference -0.0076 ns (kick_q[6] setup clk_b), tolerance 0.010 ns; flat CRPR up to 0.135 ns taken off; 18 checks in one run only, each cut by an exception of the mode; reference arrivals 3.283/3.629 ns, 0.523/0.578 ns
+   PASS timing func_b ss: 506 checks compared, worst difference -0.0073 ns (kick_i[2] setup clk_b), tolerance 0.010 ns; flat CRPR up to 0.134 ns taken off; 18 checks in one run only, each cut by an exception of the mode; reference arrivals 3.278/3.623 ns, 0.517/0.572 ns
    PASS view check: 28 passes, no failure
 
 Checks in one run only
@@ -145,7 +146,8 @@ Each is listed as a NOTE with the exception that explains it. Any other one fail
 What the check found
 --------------------
 
-The first comparisons were off by far more than any table error, for two reasons.
+The first comparisons, on the views of ct22, were off by far more than any table error,
+for two reasons.
 
 With ideal clocks at the top, the timer treats the registers inside the model as ideally
 clocked and takes the block's own insertion off its clock pin: the early insertion for a
@@ -185,7 +187,8 @@ Fault
 the setup arc of dig_p0_a_i[0] from the func_a ss model and lengthens the late
 clock-to-output of kick_i[0] by 0.1 ns. It also makes the func_b flat file source a project
 file, and takes the comment off the case analysis of leg B in the copy of func_b.sdc beside
-it. The check fails with exactly these (and the failed func_a ss summary):
+it. On the views of the final layout the check fails with exactly these (and the failed
+func_a ss summary):
 
 .. code-block:: text
 
@@ -193,10 +196,10 @@ it. The check fails with exactly these (and the failed func_a ss summary):
    FAIL constraints func_b: line 1169 reads another file or a variable: source constraints/margins.sdc
    FAIL reasons func_b: line 1156 (set_case_analysis 1 [get_pins {u_clkmux_func\/u_join/B1}]): func_b.sdc line 8 has no comment
    FAIL timing func_a ss dig_p0_a_i[0] setup clk_a: flat layout only, and no exception of the mode explains it
-   FAIL timing func_a ss kick_i[0] setup clk_a: model slack 2.5416 ns, flat 2.7916 ns less its CRPR 0.1385 ns, -0.1115 ns apart
+   FAIL timing func_a ss kick_i[0] setup clk_a: model slack 3.0621 ns, flat 3.3104 ns less its CRPR 0.1371 ns, -0.1112 ns apart
    PASS views fault: the check fails the damaged views with every planted fault
 
-The 0.1 ns added to the arc costs 0.1115 ns of slack, since the top's 5% derate applies to
+The 0.1 ns added to the arc costs 0.1112 ns of slack, since the top's 5% derate applies to
 it as well.
 
 Not checked
@@ -209,7 +212,7 @@ Not checked
 - Checks between registers inside the block, recovery and removal of the resets, clock
   gating checks, and the slew and capacitance limits of the model's pins are not compared.
 - There are no views at tt. The reference pins are chosen at ss and used at ff too.
-- On the same flat file, OpenROAD's timer gave kick_i[0] 3.00 ns of setup slack at ss
-  where the layout tool gave 2.79 ns: it captures at the reference pin's late arrival,
-  without CRPR. The sign-off figures for output budgets may therefore be up to about 0.2 ns
+- On the flat file of func_a at ss of ct22, OpenROAD's timer gave kick_i[0] 3.00 ns of
+  setup slack where the layout tool gave 2.79 ns: it captures at the reference pin's late
+  arrival, without CRPR. The sign-off figures for output budgets may therefore be up to about 0.2 ns
   kinder than this comparison. This was seen on one port and not followed further.
