@@ -5,7 +5,7 @@ name = "gesso_tcc-edge_feed"
 # The block's supply pins are its met5 straps, and met5 is the kit's top metal, so a chip grid
 # can meet them only at their ends, 25 um inside the west and east edges of the outline.
 # Every strap is fed there and nowhere else. The points are written by
-# scripts/integration_pins.py --feed from the final DEF of build ct22.
+# scripts/integration_pins.py --feed from the final DEF of the clean build of commit 3bf1cb3.
 [power]
 sources.VDD = [
   ["met5", 26.30, 54.40],
