@@ -57,9 +57,9 @@ The run took 11 minutes with the power check that it needs. From its report:
 Both runs on the final layout take the same power, 295.6 mW at tt with the bench workload
 in func_a and 5 mW for each SRAM (301.2 mW on ct22). The drop is now set by the straps
 themselves: each carries its share of the current half the length of the block, and the
-worst place lies near mid-length, as far as it can be from either end. Each rail stays within the specification's 3%, but the two drops
-add for a cell, and the chip's own drop up to the strap ends comes on top, since the limit
-is shared between the levels.
+worst place lies near mid-length, as far as it can be from either end. Each rail stays
+within the specification's 3%, but the two drops add for a cell, and the chip's own drop up
+to the strap ends comes on top, since the limit is shared between the levels.
 
 Current density
 ---------------
@@ -84,14 +84,14 @@ limits (at 90 C junction temperature):
      via4 cuts 5492, over 2.49 mA: 8, worst 3.361 mA at (5042.77, 965.60)
    FAIL current
 
-With the edge feed the metal stays within its limits (5.1 mA on a met5 strap against
-16.3 mA, and 6.3 mA on the 1.74 um met4 side bar of an SRAM ring against 11.8 mA), but 20
-via4 cuts carry up to 1.9 times their limit, as on ct22 (worst 4.770 and 3.413 mA there).
-All of them join a strap to the met4 side bars of an SRAM ring in the four pickup columns (x = 207 to 211, 679, 962 to 966, 4,284 to
-4,288, 4,571 and 5,039 to 5,043 um), where the ring carries current along the length beside
-the strap. The whole sign-off run's feed leaves every cut below 1.5 mA. The drop figures
-pass, so nothing in the layout was changed; the via currents are a known weakness of the
-block's grid when it is fed at the strap ends.
+With the edge feed the metal stays within its limits (5.1 mA on a met5 strap against 16.3
+mA, and 6.3 mA on the 1.74 um met4 side bar of an SRAM ring against 11.8 mA), but 20 via4
+cuts carry up to 1.9 times their limit, as on ct22 (worst 4.770 and 3.413 mA there). All of
+them join a strap to the met4 side bars of an SRAM ring in the four pickup columns (x = 207
+to 211, 679, 962 to 966, 4,284 to 4,288, 4,571 and 5,039 to 5,043 um), where the ring
+carries current along the length beside the strap. The whole sign-off run's feed leaves
+every cut below 1.5 mA. The drop figures pass, so nothing in the layout was changed; the
+via currents are a known weakness of the block's grid when it is fed at the strap ends.
 
 Not checked
 -----------
