@@ -19,6 +19,8 @@ $macro setPlacementStatus FIRM
 foreach term [$net getITerms] {
   if {[$term isOutputSignal]} { set driver [$term getInst] }
 }
+# The driver is a port buffer, which the flow holds against repair.
+$driver setDoNotTouch 0
 [$driver findITerm VPWR] disconnect
 
 puts "route fault: kick_valid unrouted, [$macro getName] [$macro getOrient], VPWR of [$driver getName] disconnected"
