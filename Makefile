@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route final clocks sram-pins pictures congestion-map timing slices groute early equiv clean FORCE
+.PHONY: all synth floorplan place cts route final clocks sram-pins pictures congestion-map timing slices groute groute-trial early equiv clean FORCE
 
 all: place
 
@@ -133,6 +133,15 @@ groute: $(RESULTS)/3_place.odb
 	GESSO_BUILD=$(abspath $(BUILD)) $(FLOOR_ENV) \
 	$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_global_route.tcl > $(REPORTS)/place_groute.txt 2>&1
 	grep -E 'GRT-0(096|101|102|103|111)|^Total|^met[1-4]|^(CONGESTION|read_gap|channel|strip|logic)' $(REPORTS)/place_groute.txt
+
+# Global route trials on the repaired layout of the route stage, for the overflow record:
+# GROUTE_ADJUST, GROUTE_ITERATIONS and SPREAD_ROUNDS as scripts/groute_trial.tcl says.
+groute-trial:
+	@mkdir -p $(REPORTS)
+	DESIGN_DB=$(RESULTS)/5_1_grt.odb CONGESTION_REPORT=$(abspath $(REPORTS))/groute_trial.rpt \
+	GESSO_BUILD=$(abspath $(BUILD)) \
+	$(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/groute_trial.tcl > $(REPORTS)/groute_trial.txt 2>&1
+	grep -E '^(TRIAL|SPREAD)' $(REPORTS)/groute_trial.txt
 
 # Constraints and taps of the placed layout, once sign-off is configured.
 early: $(RESULTS)/3_place.odb

@@ -399,6 +399,46 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 532 after repair
      - 0 (deck)
      - cell area 1,296,775
+   * - placement density 0.45, build d45 (:doc:`route_congestion`)
+     - 2026-12-23
+     - c616591 (flow of 3bf1cb3)
+     - GDS, router clean; not taken
+     - -0.02 (flow's final report)
+     - not measured
+     - not measured
+     - 635 after repair
+     - 0 (router)
+     - not measured
+   * - placement density 0.40, build d40 (:doc:`route_congestion`)
+     - 2026-12-23
+     - c616591 (flow of 3bf1cb3)
+     - GDS, router clean; not taken
+     - +0.06 (flow's final report)
+     - not measured
+     - not measured
+     - 224 after repair
+     - 0 (router)
+     - not measured
+   * - placement density 0.35, build d35 (:doc:`route_congestion`)
+     - 2026-12-23
+     - c616591 (flow of 3bf1cb3)
+     - GDS, router clean; not taken
+     - +0.12 (flow's final report)
+     - not measured
+     - not measured
+     - 227 after repair
+     - 0 (router)
+     - not measured
+   * - density 0.40, gap keep-outs 40 um past the channels, build m40 (:doc:`route_congestion`)
+     - 2026-12-23
+     - c616591 (flow of 3bf1cb3)
+     - GDS, router clean; not taken
+     - +0.24 (flow's final report)
+     - not measured
+     - not measured
+     - 302 after repair
+     - 0 (router)
+     - not measured
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
