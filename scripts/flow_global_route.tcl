@@ -1,13 +1,6 @@
-set platform /opt/orfs/flow/platforms/sky130hd
-set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(GESSO_BUILD)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-read_db $::env(DESIGN_DB)
-read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
+source scripts/read_route_layout.tcl
 
 # ROUTE
-source flow/route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(CONGESTION_REPORT) -allow_congestion -verbose
 if {[info exists ::env(ROUTED_DB)]} { write_db $::env(ROUTED_DB) }

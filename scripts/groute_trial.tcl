@@ -4,14 +4,7 @@
 # GROUTE_ITERATIONS sets the limit of congestion rounds, and SPREAD_ROUNDS runs rounds of
 # cell spreading after the route: every cell within one gcell of an overflowing gcell
 # edge gets a free site on each side, is legalized, and its nets are routed again.
-set platform /opt/orfs/flow/platforms/sky130hd
-set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(GESSO_BUILD)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-read_db $::env(DESIGN_DB)
-read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
-source flow/route_layers.tcl
+source scripts/read_route_layout.tcl
 source flow/legalize.tcl
 
 set adjust [expr {[info exists ::env(GROUTE_ADJUST)] ? $::env(GROUTE_ADJUST) : ""}]
