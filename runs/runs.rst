@@ -439,6 +439,16 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 302 after repair
      - 0 (router)
      - not measured
+   * - release 1.0, make release from a clean checkout (:doc:`release`)
+     - 2026-12-23
+     - ab12cab (RTL 88e7dbc)
+     - GDS, SIGNOFF PASS under the release bars, views checked
+     - +0.215
+     - 0.000
+     - 0.097
+     - 532 after repair
+     - 0 (router and KLayout deck)
+     - 3,585,326
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
