@@ -51,10 +51,13 @@ define stamp
 endef
 
 # RUN-TIME VIEWS OF THE SRAM
-# Every input gets an antenna gate area, which the kit's LEF lacks.
+# Every input gets an antenna gate area, which the kit's LEF lacks. The figure lies below
+# the gate area that each input reaches in the kit's netlist (make test-sram-gates).
+SRAM_GATE_AREA := 0.06
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $< > $@
+
 
 # The 0.04 ns transition limit at the inputs is dropped here and held by the SDC instead.
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib

@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: test test-model test-units test-checks test-function test-coverage test-layout test-early test-floorplan \
+.PHONY: test test-model test-units test-checks test-sram-gates test-function test-coverage test-layout test-early test-floorplan \
   test-route test-views scan-shift
 
 # Coverage is judged from the RTL freeze on.
@@ -22,10 +22,22 @@ test-units:
 
 # Own checks, each also seen to fail on its fault patch. The scan check needs the final
 # netlist, so it brings the layout through routing.
-test-checks: $(RESULTS)/6_final.gds
+test-checks: $(RESULTS)/6_final.gds test-sram-gates
 	$(MAKE) -C tests/clock_switch check fault
 	$(MAKE) -C tests/xcheck check fault
 	$(MAKE) -C tests/scan fault $(SCAN_INPUTS)
+
+# Gate area behind each SRAM input in the kit's netlist, against the run-time LEF's figure,
+# and the same check seen to fail with a figure above the smallest one.
+SRAM_GATES = python3 scripts/sram_input_gates.py --spice $(SRAM_DIR)/spice/$(SRAM).spice \
+  --lef $(SRAM_DIR)/lef/$(SRAM).lef --subckt $(SRAM)
+
+test-sram-gates:
+	@mkdir -p $(BUILD)/checks
+	$(SRAM_GATES) --min-area $(SRAM_GATE_AREA) > $(BUILD)/checks/sram_gates.txt; \
+	status=$$?; tail -2 $(BUILD)/checks/sram_gates.txt; test $$status -eq 0
+	$(SRAM_GATES) --min-area 0.25 > $(BUILD)/checks/sram_gates_fault.txt; \
+	status=$$?; tail -1 $(BUILD)/checks/sram_gates_fault.txt; test $$status -eq 1
 
 # Scan shift through every chain of the final netlist, in the order that the stitch step
 # recorded.
