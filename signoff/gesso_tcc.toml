@@ -8,8 +8,17 @@ build = "build/flow"
 
 [files]
 synth = "$build/synth/gesso_tcc.v"
-def = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
-gds = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.gds"
+def = "$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def"
+gds = "$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.gds"
+
+# GRID ECO
+# The supply grid was changed on the routed layout of release 1.0 by a metal-only ECO, which
+# may touch only via4 and met5.
+[frozen]
+start = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
+keep = ["netlist", "base_layers", "placement", "clock_tree", "pins", "outline"]
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3"]
+reason = "met4 is left out because each new via4 column brings its own met4 enclosure, drawn inside the met4 strap or SRAM ring bar under it; no met4 wire is changed"
 
 # MODES
 [[mode]]
@@ -105,8 +114,197 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# The chip's grid can meet the met5 straps only at their ends, 25 um inside the west and
+# east edges, since met5 is the kit's top metal. Every strap is fed there and nowhere else.
+# The points are written by scripts/integration_pins.py --feed from the final DEF.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["met5", 26.30, 54.40],
+  ["met5", 5174.00, 54.40],
+  ["met5", 26.30, 81.60],
+  ["met5", 5174.00, 81.60],
+  ["met5", 26.30, 108.80],
+  ["met5", 5174.00, 108.80],
+  ["met5", 26.30, 136.00],
+  ["met5", 5174.00, 136.00],
+  ["met5", 26.30, 163.20],
+  ["met5", 5174.00, 163.20],
+  ["met5", 26.30, 190.40],
+  ["met5", 5174.00, 190.40],
+  ["met5", 26.30, 217.60],
+  ["met5", 5174.00, 217.60],
+  ["met5", 26.30, 244.80],
+  ["met5", 5174.00, 244.80],
+  ["met5", 26.30, 272.00],
+  ["met5", 5174.00, 272.00],
+  ["met5", 26.30, 299.20],
+  ["met5", 5174.00, 299.20],
+  ["met5", 26.30, 326.40],
+  ["met5", 5174.00, 326.40],
+  ["met5", 26.30, 353.60],
+  ["met5", 5174.00, 353.60],
+  ["met5", 26.30, 380.80],
+  ["met5", 5174.00, 380.80],
+  ["met5", 26.30, 408.00],
+  ["met5", 5174.00, 408.00],
+  ["met5", 26.30, 435.20],
+  ["met5", 5174.00, 435.20],
+  ["met5", 26.30, 462.40],
+  ["met5", 5174.00, 462.40],
+  ["met5", 26.30, 489.60],
+  ["met5", 5174.00, 489.60],
+  ["met5", 26.30, 516.80],
+  ["met5", 5174.00, 516.80],
+  ["met5", 26.30, 544.00],
+  ["met5", 5174.00, 544.00],
+  ["met5", 26.30, 571.20],
+  ["met5", 5174.00, 571.20],
+  ["met5", 26.30, 598.40],
+  ["met5", 5174.00, 598.40],
+  ["met5", 26.30, 625.60],
+  ["met5", 5174.00, 625.60],
+  ["met5", 26.30, 652.80],
+  ["met5", 5174.00, 652.80],
+  ["met5", 26.30, 680.00],
+  ["met5", 5174.00, 680.00],
+  ["met5", 26.30, 707.20],
+  ["met5", 5174.00, 707.20],
+  ["met5", 26.30, 734.40],
+  ["met5", 5174.00, 734.40],
+  ["met5", 26.30, 761.60],
+  ["met5", 5174.00, 761.60],
+  ["met5", 26.30, 788.80],
+  ["met5", 5174.00, 788.80],
+  ["met5", 26.30, 816.00],
+  ["met5", 5174.00, 816.00],
+  ["met5", 26.30, 843.20],
+  ["met5", 5174.00, 843.20],
+  ["met5", 26.30, 870.40],
+  ["met5", 5174.00, 870.40],
+  ["met5", 26.30, 897.60],
+  ["met5", 5174.00, 897.60],
+  ["met5", 26.30, 924.80],
+  ["met5", 5174.00, 924.80],
+  ["met5", 26.30, 952.00],
+  ["met5", 5174.00, 952.00],
+  ["met5", 26.30, 979.20],
+  ["met5", 5174.00, 979.20],
+  ["met5", 26.30, 1006.40],
+  ["met5", 5174.00, 1006.40],
+  ["met5", 26.30, 1033.60],
+  ["met5", 5174.00, 1033.60],
+  ["met5", 26.30, 1060.80],
+  ["met5", 5174.00, 1060.80],
+  ["met5", 26.30, 1088.00],
+  ["met5", 5174.00, 1088.00],
+  ["met5", 26.30, 1115.20],
+  ["met5", 5174.00, 1115.20],
+  ["met5", 26.30, 1142.40],
+  ["met5", 5174.00, 1142.40],
+  ["met5", 26.30, 1169.60],
+  ["met5", 5174.00, 1169.60],
+  ["met5", 26.30, 1196.80],
+  ["met5", 5174.00, 1196.80],
+  ["met5", 26.30, 1224.00],
+  ["met5", 5174.00, 1224.00],
+  ["met5", 26.30, 1251.20],
+  ["met5", 5174.00, 1251.20],
+]
+sources.VSS = [
+  ["met5", 26.30, 40.80],
+  ["met5", 5174.00, 40.80],
+  ["met5", 26.30, 68.00],
+  ["met5", 5174.00, 68.00],
+  ["met5", 26.30, 95.20],
+  ["met5", 5174.00, 95.20],
+  ["met5", 26.30, 122.40],
+  ["met5", 5174.00, 122.40],
+  ["met5", 26.30, 149.60],
+  ["met5", 5174.00, 149.60],
+  ["met5", 26.30, 176.80],
+  ["met5", 5174.00, 176.80],
+  ["met5", 26.30, 204.00],
+  ["met5", 5174.00, 204.00],
+  ["met5", 26.30, 231.20],
+  ["met5", 5174.00, 231.20],
+  ["met5", 26.30, 258.40],
+  ["met5", 5174.00, 258.40],
+  ["met5", 26.30, 285.60],
+  ["met5", 5174.00, 285.60],
+  ["met5", 26.30, 312.80],
+  ["met5", 5174.00, 312.80],
+  ["met5", 26.30, 340.00],
+  ["met5", 5174.00, 340.00],
+  ["met5", 26.30, 367.20],
+  ["met5", 5174.00, 367.20],
+  ["met5", 26.30, 394.40],
+  ["met5", 5174.00, 394.40],
+  ["met5", 26.30, 421.60],
+  ["met5", 5174.00, 421.60],
+  ["met5", 26.30, 448.80],
+  ["met5", 5174.00, 448.80],
+  ["met5", 26.30, 476.00],
+  ["met5", 5174.00, 476.00],
+  ["met5", 26.30, 503.20],
+  ["met5", 5174.00, 503.20],
+  ["met5", 26.30, 530.40],
+  ["met5", 5174.00, 530.40],
+  ["met5", 26.30, 557.60],
+  ["met5", 5174.00, 557.60],
+  ["met5", 26.30, 584.80],
+  ["met5", 5174.00, 584.80],
+  ["met5", 26.30, 612.00],
+  ["met5", 5174.00, 612.00],
+  ["met5", 26.30, 639.20],
+  ["met5", 5174.00, 639.20],
+  ["met5", 26.30, 666.40],
+  ["met5", 5174.00, 666.40],
+  ["met5", 26.30, 693.60],
+  ["met5", 5174.00, 693.60],
+  ["met5", 26.30, 720.80],
+  ["met5", 5174.00, 720.80],
+  ["met5", 26.30, 748.00],
+  ["met5", 5174.00, 748.00],
+  ["met5", 26.30, 775.20],
+  ["met5", 5174.00, 775.20],
+  ["met5", 26.30, 802.40],
+  ["met5", 5174.00, 802.40],
+  ["met5", 26.30, 829.60],
+  ["met5", 5174.00, 829.60],
+  ["met5", 26.30, 856.80],
+  ["met5", 5174.00, 856.80],
+  ["met5", 26.30, 884.00],
+  ["met5", 5174.00, 884.00],
+  ["met5", 26.30, 911.20],
+  ["met5", 5174.00, 911.20],
+  ["met5", 26.30, 938.40],
+  ["met5", 5174.00, 938.40],
+  ["met5", 26.30, 965.60],
+  ["met5", 5174.00, 965.60],
+  ["met5", 26.30, 992.80],
+  ["met5", 5174.00, 992.80],
+  ["met5", 26.30, 1020.00],
+  ["met5", 5174.00, 1020.00],
+  ["met5", 26.30, 1047.20],
+  ["met5", 5174.00, 1047.20],
+  ["met5", 26.30, 1074.40],
+  ["met5", 5174.00, 1074.40],
+  ["met5", 26.30, 1101.60],
+  ["met5", 5174.00, 1101.60],
+  ["met5", 26.30, 1128.80],
+  ["met5", 5174.00, 1128.80],
+  ["met5", 26.30, 1156.00],
+  ["met5", 5174.00, 1156.00],
+  ["met5", 26.30, 1183.20],
+  ["met5", 5174.00, 1183.20],
+  ["met5", 26.30, 1210.40],
+  ["met5", 5174.00, 1210.40],
+  ["met5", 26.30, 1237.60],
+  ["met5", 5174.00, 1237.60],
+  ["met5", 26.30, 1264.80],
+  ["met5", 5174.00, 1264.80],
+]
 
 # FAULTS
 # Each own check is run on a copy with its planted fault. The layout's checks read the
@@ -181,3 +379,11 @@ says = "FAIL constrained func_a: unconstrained endpoint kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
          "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
 release = true
+
+# The currents are those of the ir check that make ir-currents runs ahead of the whole run.
+[[fault]]
+name = "grid_junction_cuts"
+build = "python3 tests/faults/grid_junction.py $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def $build/ir_currents/VDD.current.csv $build/grid_fault.def && mv $build/grid_fault.def $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def"
+command = "python3 scripts/ir_currents.py --def $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def $build/ir_currents/VDD.current.csv $build/ir_currents/VSS.current.csv"
+says = "FAIL current"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def", "$build/ir_currents/*"]
