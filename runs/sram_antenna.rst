@@ -144,5 +144,6 @@ Not checked
 - The areas are drawn W x L from the netlist, not effective dimensions.
 - The outputs (dout0, dout1) have no ANTENNADIFFAREA in the kit's LEF either, which this
   run does not cover.
-- No antenna check of the layout was rerun for this record, and the script is run by hand,
-  not by make.
+- No antenna check of the layout was rerun for this record. The script now runs in
+  ``make test-sram-gates``, part of ``make test-checks`` and so of CI, with the Makefile's
+  figure as its limit and once more with 0.25 um2, where it must fail.
