@@ -55,7 +55,8 @@ Results
 -------
 
 The ir check with the strap-end feed, now the signed-off configuration, on the ECO layout
-(run ir-eco, ``make ir-currents`` on a copy of the release flow's build):
+(run ir-eco, ``make ir-currents`` on a copy of the release flow's build; the release 1.1 run
+gave the same figures, runs/release_1_1.rst):
 
 .. code-block:: text
 
@@ -141,24 +142,21 @@ via of release 1.0, and the check then fails as it must:
 Frozen check
 ------------
 
-The frozen check on the ECO layout against the release flow's final DEF (run frozen-eco,
-``signoff run --only frozen`` on the same copy):
+The frozen check of the release 1.1 run (runs/release_1_1.rst) compared the ECO layout with
+the final DEF of the same build:
 
 .. code-block:: text
 
-   pass netlist: 0 changes
-   pass base_layers: 0 changes
-   pass placement: 0 changes
-   pass clock_tree: 0 changes
-   pass pins: 0 changes
-   pass outline: 0 changes
-   pass layer/li1 ... layer/via3: 0 changes each
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+   PASS  frozen       14 of 14 items passed, 1326 s
+   figures: cells_added=0 cells_removed=0 cells_moved=0 nets_rerouted=2
 
-The two rerouted nets are VDD and VSS. A trial with met4 in the layer list failed on the
-new vias' met4 enclosures, as expected (``layer/met4: 2 changes``), so met4 was left out
-with its reason in the configuration. The widened supply pin shapes do not count as pin
-changes, so no exception was needed.
+Its 14 items are netlist, base_layers, placement, clock_tree, pins, outline and the layers
+li1, mcon, met1, via, met2, via2, met3 and via3, each with no change. The two rerouted nets
+are VDD and VSS. Two trials came before it on a copy of the release flow's build. With met4
+in the layer list the check failed on the new vias' met4 enclosures, as expected
+(``layer/met4: 2 changes``), so met4 was left out with its reason in the configuration.
+With the supply pins under except it failed because except named nothing that changed: the
+widened supply pin shapes do not count as pin changes, so no exception is needed.
 
 Checked and not checked
 -----------------------

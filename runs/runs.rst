@@ -449,6 +449,26 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 532 after repair
      - 0 (router and KLayout deck)
      - 3,585,326
+   * - grid ECO, ir check with the strap-end feed, run ir-eco (:doc:`grid_eco`)
+     - 2026-12-23
+     - 0f3af36 (flow of ab12cab)
+     - ECO database and GDS; drop 0.70% / 0.71%, worst via4 cut 1.78 mA
+     - not measured
+     - not measured
+     - not measured
+     - 532 after repair (unchanged)
+     - no via4 or met5 finding in a window (KLayout deck)
+     - 3,585,326
+   * - release 1.1, make release from a clean checkout, with the grid ECO (:doc:`release_1_1`)
+     - 2026-12-23
+     - 0f3af36 (RTL 88e7dbc)
+     - GDS after the grid ECO, SIGNOFF PASS under the release bars with the frozen check, views checked
+     - +0.215
+     - 0.000
+     - 0.097
+     - 532 after repair
+     - 0 (router and KLayout deck)
+     - 3,585,326
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
