@@ -133,11 +133,37 @@ Clocks
    * - clk_dsp
      - u_clkmux_scan
      - as selected
-     - every data path flip-flop and SRAM, and the two clock gates
+     - every data path flip-flop and SRAM, and every clock gate
 
 Each glitch-free multiplexer (clock_mux) has one leg per input clock. A leg's enable passes through a rising-edge flop and then a falling-edge flop of its own clock, and its input is the leg's select ANDed with the inverse of the other leg's enable. The two legs join in one sky130_fd_sc_hd__a22o cell, instance u_join, with the enables on A1 (leg 0) and B1 (leg 1). rst_n clears both enables, so clk_dsp is stopped during rst_n. Its assertion can cut a high phase of clk_dsp short, which is harmless because every flop of that domain is being reset then and none is clocked on the falling edge. u_clkmux_scan selects clk_scan when scan_mode is 1.
 
 The estimator and the updater sit behind clock gates u_cg_est and u_cg_upd (sky130_fd_sc_hd__sdlclkp), enabled while the unit is enabled or busy and held open by scan_en.
+
+Registers that hold their value for whole frames have clock gates of their own in the unit that owns them, with the same cell and scan_en as test enable. Each enable is the load term of its group, so the registers behind it keep no hold multiplexer, and a group loads in exactly the cycles in which it loaded before the gates were added. A gate that stayed open would reload its group every cycle, which changes the group's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Holds
+     - Enable
+   * - u_set/g_field[m].u_cg_pending, one for each settings register m
+     - the pending copy of register m
+     - a ring write of register m
+   * - u_set/g_field[m].u_cg_staged, one for each settings register m
+     - the staged copy of register m
+     - a commit carry with register m marked, or an updater write of register m (BAND_PHASE and NULL only)
+   * - u_set/u_cg_active
+     - the active copy of every register
+     - the apply of a set at a frame boundary
+   * - u_fir_*/u_cg_current
+     - the current taps and their digit magnitudes
+     - the filter's own swap mark (the sum filter's comes four cycles after the difference filters')
+   * - u_fir_*/g_shadow[n].u_cg_shadow, one for each band n
+     - the shadow tap of band n
+     - the swap mark, or a shadow write of band n
+
+A staged field that the updater writes in the same cycle as a carry that finds it marked takes the pending value, as a marked commit overwrites an updater result. Every kicker sample is therefore still formed entirely with the old set or entirely with the new one.
 
 The timing constraints name the four pin clocks only. Since the select synchronizers stop a constant on a port from reaching the multiplexers, each mode sets case analysis on the enable pins of the u_join cells: in func_a leg 0 of both multiplexers is 1 and leg 1 is 0, in func_b leg 1 of u_clkmux_func and leg 0 of u_clkmux_scan are 1, and in shift leg 1 of u_clkmux_scan is 1 and leg 0 is 0. Exactly one clock then reaches the clk_dsp tree in each mode.
 
@@ -200,7 +226,7 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - u_sel_sync and inside units
      - clk, rst_n, d; q, two flops
    * - clock_gate
-     - u_cg_est, u_cg_upd
+     - u_cg_est, u_cg_upd, and the gates of held registers in u_set and each channel_fir
      - clk, enable, test_enable; gclk
    * - sram_256x32
      - u_sram in each delay line; u_snap0, u_snap1, u_acc_re, u_acc_im in u_est
@@ -233,3 +259,9 @@ The RTL is frozen as of commit 613f9a0 (rtl/ unchanged since), with BANDS = 3. T
 was fixed with it: 5,200 x 1,300 um (6.76 mm2, 4:1), which the placement of this RTL fills
 to 56% (55.9% measured, see the floorplan document). A later change to rtl/ needs a reason
 from a report, a review or a failing test, and is made with the outline unchanged.
+
+Release 1.2 changes the RTL after the freeze to gate the clocks of the held registers in
+u_set and the five filters. The reason is the power analysis of release 1.1
+(runs/power_analysis.rst): those registers are clocked every cycle although they load a few
+times a frame, and the clock network and registers take 127.5 mW of 295.6 mW at the
+workload. Function, ports and outline are unchanged.

@@ -6,6 +6,7 @@ module channel_fir
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic [IN_W-1:0] in_i,
   input  logic [IN_W-1:0] in_q,
   input  logic in_valid,
@@ -39,29 +40,53 @@ module channel_fir
   // front of them. The digit magnitudes of the current taps are registered
   // with them, which takes the digit encoding out of the multiply stage. A
   // shadow write in the cycle of the mark lands in the new shadow bank.
+  // Each bank holds its value for whole frames, so its clock is gated by its
+  // own load term and the registers keep no hold multiplexer.
   logic [BANDS-1:0][31:0] current;
   logic [BANDS-1:0][1:0][TAP_DIGITS-1:0][1:0] current_digits;   // real, then imaginary
   logic [BANDS-1:0][31:0] shadow;
+  logic clk_current;
 
   assign taps_active = current;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cg_current (
+    .clk         (clk),
+    .enable      (in_mark),
+    .test_enable (test_enable),
+    .gclk        (clk_current)
+  );
+
+  always_ff @(posedge clk_current or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
       current_digits <= '0;
-      shadow <= '0;
     end else begin
-      if (in_mark) begin
-        current <= shadow;
-        shadow <= current;
-        for (int n = 0; n < BANDS; n++) begin
-          current_digits[n][0] <= tap_digits(shadow[n][15:0]);
-          current_digits[n][1] <= tap_digits(shadow[n][31:16]);
-        end
-      end
+      current <= shadow;
       for (int n = 0; n < BANDS; n++) begin
-        if (tap_we && tap_index == 2'(n)) shadow[n] <= tap_data;
+        current_digits[n][0] <= tap_digits(shadow[n][15:0]);
+        current_digits[n][1] <= tap_digits(shadow[n][31:16]);
       end
+    end
+  end
+
+  for (genvar n = 0; n < BANDS; n++) begin : g_shadow
+    logic write;
+    logic clk_shadow;
+    logic [31:0] bank;
+
+    assign write = tap_we && tap_index == 2'(n);
+    assign shadow[n] = bank;
+
+    clock_gate u_cg_shadow (
+      .clk         (clk),
+      .enable      (in_mark | write),
+      .test_enable (test_enable),
+      .gclk        (clk_shadow)
+    );
+
+    always_ff @(posedge clk_shadow or negedge rst_n) begin
+      if (!rst_n) bank <= '0;
+      else bank <= write ? tap_data : current[n];
     end
   end
 

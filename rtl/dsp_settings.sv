@@ -4,6 +4,7 @@ module dsp_settings
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // RING CROSSING
   input  logic req,                  // clk_ring, synchronized here
@@ -135,6 +136,25 @@ module dsp_settings
       value.band_null[b] = word;
     end
     return value;
+  endfunction
+
+  // Lowest bit and width of the field that a register mark selects.
+  function automatic int field_low(int mark);
+    settings_t mask;
+    mask = field_mask(marks_t'(1) << mark);
+    for (int i = 0; i < $bits(settings_t); i++) begin
+      if (mask[i]) return i;
+    end
+    return 0;
+  endfunction
+
+  function automatic int field_width(int mark);
+    settings_t mask;
+    int count;
+    mask = field_mask(marks_t'(1) << mark);
+    count = 0;
+    for (int i = 0; i < $bits(settings_t); i++) count += int'(mask[i]);
+    return count;
   endfunction
 
   function automatic logic [15:0] pickup_address(int pickup, int offset);
@@ -422,39 +442,83 @@ module dsp_settings
   end
 
   // PENDING, STAGED AND ACTIVE
-  settings_t written_mask;
-  settings_t carry_mask;
-  settings_t staged_next;
+  // Every copy holds its value for thousands of cycles, so each field of the
+  // pending and staged copies, and the active copy as a whole, has a clock
+  // gate driven by its own load term, and no register keeps a hold
+  // multiplexer. A pending field loads on a ring write of its register. A
+  // staged field loads on a carry that finds it marked, or on an updater
+  // write, and a marked commit overwrites a value that the updater writes in
+  // the same cycle.
+  marks_t carry_marks;
+  marks_t updater_marks;
+  settings_t written_value;
+  settings_t updater_value;
 
-  assign written_mask = field_mask(write_select);
-  assign carry_mask = carry ? field_mask(marks) : '0;
+  assign carry_marks = carry ? marks : '0;
+  assign written_value = spread(access_wdata);
+  assign updater_value = spread(upd_data);
 
-  // The updater writes first, so a marked commit overwrites its value.
   always_comb begin
-    staged_next = staged;
+    updater_marks = '0;
     for (int k = 0; k < PICKUPS; k++) begin
-      for (int b = 0; b < BANDS; b++) begin
-        if (upd_we && upd_sel == 5'(4 * k + b)) staged_next.band_phase[k][b] = upd_data[PHASE_W-1:0];
-      end
+      for (int b = 0; b < BANDS; b++) updater_marks.band_phase[k][b] = upd_we && upd_sel == 5'(4 * k + b);
     end
-    for (int b = 0; b < BANDS; b++) begin
-      if (upd_we && upd_sel == 5'(16 + b)) staged_next.band_null[b] = upd_data;
+    for (int b = 0; b < BANDS; b++) updater_marks.band_null[b] = upd_we && upd_sel == 5'(16 + b);
+  end
+
+  for (genvar m = 0; m < $bits(marks_t); m++) begin : g_field
+    localparam int LOW = field_low(m);
+    localparam int WIDTH = field_width(m);
+    logic clk_pending;
+    logic clk_staged;
+    logic [WIDTH-1:0] pending_field;
+    logic [WIDTH-1:0] staged_field;
+
+    clock_gate u_cg_pending (
+      .clk         (clk),
+      .enable      (write_select[m]),
+      .test_enable (test_enable),
+      .gclk        (clk_pending)
+    );
+
+    always_ff @(posedge clk_pending or negedge rst_n) begin
+      if (!rst_n) pending_field <= '0;
+      else pending_field <= written_value[LOW +: WIDTH];
     end
-    staged_next = (staged_next & ~carry_mask) | (pending & carry_mask);
+
+    clock_gate u_cg_staged (
+      .clk         (clk),
+      .enable      (carry_marks[m] | updater_marks[m]),
+      .test_enable (test_enable),
+      .gclk        (clk_staged)
+    );
+
+    always_ff @(posedge clk_staged or negedge rst_n) begin
+      if (!rst_n) staged_field <= '0;
+      else staged_field <= carry_marks[m] ? pending[LOW +: WIDTH] : updater_value[LOW +: WIDTH];
+    end
+
+    assign pending[LOW +: WIDTH] = pending_field;
+    assign staged[LOW +: WIDTH] = staged_field;
+  end
+
+  logic clk_active;
+
+  clock_gate u_cg_active (
+    .clk         (clk),
+    .enable      (apply_set),
+    .test_enable (test_enable),
+    .gclk        (clk_active)
+  );
+
+  always_ff @(posedge clk_active or negedge rst_n) begin
+    if (!rst_n) active <= '0;
+    else active <= staged;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= '0;
-      marks <= '0;
-      staged <= '0;
-      active <= '0;
-    end else begin
-      pending <= (pending & ~written_mask) | (spread(access_wdata) & written_mask);
-      marks <= (carry ? '0 : marks) | write_select;
-      staged <= staged_next;
-      if (apply_set) active <= staged;
-    end
+    if (!rst_n) marks <= '0;
+    else marks <= (carry ? '0 : marks) | write_select;
   end
 
   // FRAME COUNTER

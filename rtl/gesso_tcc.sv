@@ -203,6 +203,7 @@ module gesso_tcc
   dsp_settings u_set (
     .clk           (clk_dsp),
     .rst_n         (rst_dsp_n),
+    .test_enable   (scan_en),
     .req           (xreq),
     .req_write     (xreq_write),
     .req_addr      (xreq_addr),
@@ -396,35 +397,35 @@ module gesso_tcc
   logic sfir_valid;
 
   channel_fir #(.IN_W(DIFF_W)) u_fir_d0 (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (scan_en),
     .in_i (dly_diff_i[0]), .in_q (dly_diff_q[0]), .in_valid (dly_diff_valid[0]), .in_mark (dly_diff_mark[0]),
     .tap_we (tap_we && tap_filter == 3'd0), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (dfir_i[0]), .out_q (dfir_q[0]), .out_valid (dfir_valid[0]), .taps_active (taps_active[0])
   );
 
   channel_fir #(.IN_W(DIFF_W)) u_fir_d1 (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (scan_en),
     .in_i (dly_diff_i[1]), .in_q (dly_diff_q[1]), .in_valid (dly_diff_valid[1]), .in_mark (dly_diff_mark[1]),
     .tap_we (tap_we && tap_filter == 3'd1), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (dfir_i[1]), .out_q (dfir_q[1]), .out_valid (dfir_valid[1]), .taps_active (taps_active[1])
   );
 
   channel_fir #(.IN_W(DIFF_W)) u_fir_d2 (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (scan_en),
     .in_i (dly_diff_i[2]), .in_q (dly_diff_q[2]), .in_valid (dly_diff_valid[2]), .in_mark (dly_diff_mark[2]),
     .tap_we (tap_we && tap_filter == 3'd2), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (dfir_i[2]), .out_q (dfir_q[2]), .out_valid (dfir_valid[2]), .taps_active (taps_active[2])
   );
 
   channel_fir #(.IN_W(DIFF_W)) u_fir_d3 (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (scan_en),
     .in_i (dly_diff_i[3]), .in_q (dly_diff_q[3]), .in_valid (dly_diff_valid[3]), .in_mark (dly_diff_mark[3]),
     .tap_we (tap_we && tap_filter == 3'd3), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (dfir_i[3]), .out_q (dfir_q[3]), .out_valid (dfir_valid[3]), .taps_active (taps_active[3])
   );
 
   channel_fir #(.IN_W(CSUM_W)) u_fir_s (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (scan_en),
     .in_i (csum_i), .in_q (csum_q), .in_valid (csum_valid), .in_mark (csum_mark),
     .tap_we (tap_we && tap_filter == 3'd4), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (sfir_i), .out_q (sfir_q), .out_valid (sfir_valid), .taps_active (taps_active[4])

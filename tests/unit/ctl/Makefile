@@ -11,11 +11,12 @@ SYNC := $(ROOT)/rtl/sync_bit.sv
 NODE := $(ROOT)/rtl/ring_node.sv
 REGS := $(ROOT)/rtl/ring_regs.sv
 SET := $(ROOT)/rtl/dsp_settings.sv
+GATE := $(ROOT)/rtl/clock_gate.sv $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 
 NODE_FILES := $(PKG) $(SYNC) $(NODE) $(REGS) node_tb.sv
-SETTINGS_FILES := $(PKG) $(SYNC) $(SET) updater_model.sv settings_tb.sv
+SETTINGS_FILES := $(PKG) $(SYNC) $(GATE) $(SET) updater_model.sv settings_tb.sv
 RING_FILES := $(PKG) $(SYNC) $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/clock_mux.sv \
-  $(ROOT)/tb/models/sky130_fd_sc_hd__a22o_4.sv $(NODE) $(REGS) $(SET) updater_model.sv ring_tb.sv
+  $(ROOT)/tb/models/sky130_fd_sc_hd__a22o_4.sv $(NODE) $(REGS) $(GATE) $(SET) updater_model.sv ring_tb.sv
 
 BENCHES := node_tb settings_tb ring_tb
 
@@ -26,7 +27,7 @@ all: lint $(BENCHES)
 lint:
 	$(VERILATOR) $(LINT_FLAGS) $(PKG) $(SYNC) $(NODE) --top-module ring_node
 	$(VERILATOR) $(LINT_FLAGS) $(PKG) $(REGS) --top-module ring_regs
-	$(VERILATOR) $(LINT_FLAGS) $(PKG) $(SYNC) $(SET) --top-module dsp_settings
+	$(VERILATOR) $(LINT_FLAGS) $(PKG) $(SYNC) $(GATE) $(SET) --top-module dsp_settings
 
 node_tb:
 	mkdir -p $(BUILD)

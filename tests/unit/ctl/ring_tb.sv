@@ -116,7 +116,7 @@ module ring_tb;
   sync_bit u_sel_sync (.clk (clk_dsp), .rst_n (rst_dsp_n), .d (clock_select), .q (dsp_select));
 
   dsp_settings u_set (
-    .clk (clk_dsp), .rst_n (rst_dsp_n),
+    .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (1'b0),
     .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
     .req_tag (xreq_tag),
     .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag),

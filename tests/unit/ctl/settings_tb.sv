@@ -63,7 +63,7 @@ module settings_tb;
   end
 
   dsp_settings u_set (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
     .req_tag (req_tag),
     .ack (ack), .ack_rdata (ack_rdata), .ack_unknown (ack_unknown), .ack_tag (ack_tag),

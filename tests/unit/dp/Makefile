@@ -10,6 +10,8 @@ SOURCES := \
   $(ROOT)/rtl/plate_capture.sv \
   $(ROOT)/rtl/delay_line.sv \
   $(ROOT)/rtl/sum_weight.sv \
+  $(ROOT)/rtl/clock_gate.sv \
+  $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv \
   $(ROOT)/rtl/channel_fir.sv \
   $(ROOT)/rtl/kicker_combine.sv
 

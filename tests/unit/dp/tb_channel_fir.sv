@@ -25,6 +25,7 @@ module tb_channel_fir #(
   channel_fir #(.IN_W (IN_W)) u_dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .in_i        (in_i),
     .in_q        (in_q),
     .in_valid    (in_valid),

@@ -76,7 +76,7 @@ module tb_data_path;
     );
 
     channel_fir #(.IN_W (DIFF_W)) u_fir_d (
-      .clk (clk), .rst_n (rst_n),
+      .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
       .in_i (dly_diff_i[k]), .in_q (dly_diff_q[k]), .in_valid (dly_diff_valid[k]), .in_mark (dly_diff_mark[k]),
       .tap_we (tap_we && tap_filter == 3'(k)), .tap_index (tap_index), .tap_data (tap_data),
       .out_i (dfir_i[k]), .out_q (dfir_q[k]), .out_valid (dfir_valid[k]), .taps_active (taps_active[k])
@@ -91,7 +91,7 @@ module tb_data_path;
   );
 
   channel_fir #(.IN_W (CSUM_W)) u_fir_s (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .in_i (csum_i), .in_q (csum_q), .in_valid (csum_valid), .in_mark (csum_mark),
     .tap_we (tap_we && tap_filter == 3'd4), .tap_index (tap_index), .tap_data (tap_data),
     .out_i (sfir_i), .out_q (sfir_q), .out_valid (sfir_valid), .taps_active (taps_active[4])
