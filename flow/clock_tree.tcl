@@ -171,14 +171,17 @@ set leaf_limit $::env(CLOCK_LEAF_LIMIT)
 set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
 set gate_limit $::env(CLOCK_GATE_LIMIT)
 set gate_span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+# Every clock gate on clk_dsp is found among the sinks by its cell.
 set gated {}
-foreach gate_name {u_cg_est/u_cell u_cg_upd/u_cell} {
-  set gate [$block findInst $gate_name]
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+  set gate_name [$gate getName]
   set gated_net [[$gate findITerm GCLK] getNet]
   set items {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lappend items [list {*}[iterm_point $iterm] [sink_weight $iterm] $iterm]
+  foreach gated_pin [$gated_net getITerms] {
+    if {[$gated_pin getIoType] ne "INPUT"} continue
+    lappend items [list {*}[iterm_point $gated_pin] [sink_weight $gated_pin] $gated_pin]
   }
   dict set gated $gate_name $items
 }
@@ -260,6 +263,17 @@ proc node_items {node depth} {
 
 proc build_column {net node} {
   set below [expr {$::tap_depth - $::column_depth}]
+  # A group of gate copies alone needs no column driver: the copies hang on the net into it.
+  if {$below == 0 && $::leaf_inverting} {
+    set copies_only 1
+    foreach item $node {
+      if {[[[lindex $item 3] getMTerm] getName] ne "CLK"} { set copies_only 0 }
+    }
+    if {$copies_only} {
+      foreach item $node { [lindex $item 3] connect $net }
+      return
+    }
+  }
   set column [tree_cell clkinv_16 column $net {*}[centroid [node_items $node $below]]]
   set column_net [[$column findITerm Y] getNet]
   # A column at the depth of the taps drives its leaves itself.
