@@ -3,8 +3,11 @@ design = "design.json"
 patience = 3
 
 # The build folder of the layout under judgement; make passes its own with -D build=...
+# The power and ir checks take the mode in power_mode, so that another mode's power can be
+# measured on the same layout with -D power_mode=...
 [vars]
 build = "build/flow"
+power_mode = "func_a"
 
 [files]
 synth = "$build/synth/gesso_tcc.v"
@@ -118,6 +121,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # east edges, since met5 is the kit's top metal. Every strap is fed there and nowhere else.
 # The points are written by scripts/integration_pins.py --feed from the final DEF.
 [power]
+mode = "$power_mode"
 workload = "test=workload"
 sources.VDD = [
   ["met5", 26.30, 54.40],
