@@ -469,6 +469,19 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 532 after repair
      - 0 (router and KLayout deck)
      - 3,585,326
+   * - power by part, unit and register group on release 1.1, run ir-1.1, with load counts and
+       the gating bound (:doc:`power_analysis`)
+     - 2026-12-24
+     - 0817669 (RTL 88e7dbc)
+     - sign-off power only: 295.6 mW at the workload (func_a, tt), 127.5 mW of it clock network
+       and registers; held groups 16.7 mW; gating bound 17.9 to 24.4 mW; func_b run on func_a's
+       activity
+     - as release 1.1
+     - as release 1.1
+     - as release 1.1
+     - as release 1.1
+     - as release 1.1
+     - as release 1.1
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
