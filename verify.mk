@@ -14,9 +14,10 @@ test: test-model test-units test-checks test-function test-coverage test-layout
 test-model:
 	$(PYTEST) -q tests/model
 
-# Unit benches of the data path, the ring and settings, the estimator and updater.
+# Unit benches of the data path, the ring and settings, the estimator and updater, and the
+# filter bench on a shadow band whose clock gate is held open, which must fail.
 test-units:
-	$(MAKE) -C tests/unit/dp all BUILD=$(abspath $(BUILD))/unit/dp
+	$(MAKE) -C tests/unit/dp all gate-fault BUILD=$(abspath $(BUILD))/unit/dp
 	$(MAKE) -C tests/unit/ctl all BUILD=$(abspath $(BUILD))/unit/ctl
 	BUILD_DIR=$(abspath $(BUILD))/unit/est tests/unit/est/run.sh
 

@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-WIDTH -Wno-UNUSEDP
 BENCHES := tb_plate_capture tb_delay_line tb_sum_weight tb_channel_fir tb_channel_fir_12 \
   tb_kicker_combine tb_data_path
 
-.PHONY: all lint $(BENCHES)
+.PHONY: all lint gate-fault $(BENCHES)
 
 all: $(BENCHES)
 
@@ -40,3 +40,17 @@ lint:
 	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top $(SOURCES) || status=1; \
 	done; \
 	exit $$status
+
+# The filter bench with the clock gate of one shadow band held open must fail: the top-level
+# bench alone lets that fault through (a survivor of the mutant check).
+gate-fault:
+	mkdir -p $(BUILD)/gate_fault
+	sed -f shadow_gate_open.sed $(ROOT)/rtl/channel_fir.sv > $(BUILD)/gate_fault/channel_fir.sv
+	grep -q "n == 0 ? 1'b1" $(BUILD)/gate_fault/channel_fir.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_channel_fir --Mdir $(BUILD)/gate_fault/obj -o tb_channel_fir \
+	  $(filter-out %/channel_fir.sv,$(SOURCES)) $(BUILD)/gate_fault/channel_fir.sv tb_channel_fir.sv > $(BUILD)/gate_fault.log
+	if $(BUILD)/gate_fault/obj/tb_channel_fir +seed=$(SEED) > $(BUILD)/gate_fault/run.log 2>&1; then \
+	  echo "FAIL gate-fault: the filter bench passed with a shadow band's clock gate held open"; exit 1; \
+	else \
+	  grep -m1 '^FAIL\|Assertion failed' $(BUILD)/gate_fault/run.log; echo "PASS gate-fault: the filter bench fails with a shadow band's clock gate held open"; \
+	fi
