@@ -15,10 +15,13 @@ test-model:
 	$(PYTEST) -q tests/model
 
 # Unit benches of the data path, the ring and settings, the estimator and updater, and the
-# filter bench on a shadow band whose clock gate is held open, which must fail.
+# filter bench on a shadow band whose clock gate is held open, which must fail. The gating
+# benches compare the settings and filter units with release 1.1's RTL, which they take from
+# the repository's history, so they need a checkout with history (a clone has it).
 test-units:
 	$(MAKE) -C tests/unit/dp all gate-fault BUILD=$(abspath $(BUILD))/unit/dp
 	$(MAKE) -C tests/unit/ctl all BUILD=$(abspath $(BUILD))/unit/ctl
+	$(MAKE) -C tests/unit/gating all fault BUILD=$(abspath $(BUILD))/unit/gating
 	BUILD_DIR=$(abspath $(BUILD))/unit/est tests/unit/est/run.sh
 
 # Own checks, each also seen to fail on its fault patch. The scan check needs the final
