@@ -11,8 +11,13 @@ MACRO_CELL = re.compile(r"^sky130_sram_\w+$")
 CLOCK_CELL = re.compile(
     r"^(clk_dsp_\w+|u_cg_(est|upd)/u_cell(_\d+)?|u_clkmux_(func|scan)/u_join"
     r"|clk_(a|b|scan)_leg_buffer|clkbuf_\w+_clk_ring)$")
+GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 GATE_COPY = re.compile(r"^(u_cg_est|u_cg_upd)/u_cell(_\d+)?$")
-HELD = re.compile(r"^(u_set)/(pending|staged|active)\[\d+\]|^(u_fir_[ds]\d?)/(current|current_digits|shadow)\[\d+\]")
+# Release 1.1 names the held registers pending, staged, active, current, current_digits and
+# shadow; the gated RTL keeps a field of the pending and staged copies, and a shadow band, in a
+# generate block of its own.
+HELD = re.compile(r"^(u_set)/(pending|staged|active)\[\d+\]|^(u_fir_[ds]\d?)/(current|current_digits|shadow)\[\d+\]"
+                  r"|^(u_set)/g_field\[\d+\]\.(pending|staged)_field|^(u_fir_[ds]\d?)/g_shadow\[\d+\]\.(bank)")
 
 # Top-level cells have no unit of their own; they are grouped by the step that made them.
 TOP_KINDS = [
@@ -37,6 +42,7 @@ CLOCK_ROLES = [
     ("balance padding", re.compile(r"^clk_dsp_pad_")),
     ("estimator gate copies", re.compile(r"^u_cg_est/")),
     ("updater gate copies", re.compile(r"^u_cg_upd/")),
+    ("held-register gate copies", re.compile(r"^u_(set|fir_\w+)/.*u_cg_\w+/u_cell")),
     ("multiplexers and leg buffers", re.compile(r"^(u_clkmux_|clk_\w+_leg_buffer)")),
     ("ring clock tree", re.compile(r"^clkbuf_\w+_clk_ring$")),
 ]
@@ -274,7 +280,7 @@ def read_loads(path):
 def part_of(name, cell):
     if MACRO_CELL.match(cell):
         return "SRAM"
-    if CLOCK_CELL.match(name):
+    if CLOCK_CELL.match(name) or GATE_CELL.match(cell):
         return "clock network"
     if FLOP_CELL.match(cell):
         return "registers"
@@ -293,7 +299,8 @@ def unit_of(name):
 def register_group(name, clock_driver):
     held = HELD.match(name)
     if held:
-        return f"{held.group(1)} {held.group(2)}" if held.group(1) else f"{held.group(3)} {held.group(4)}"
+        unit, group = next((held.group(index), held.group(index + 1)) for index in (1, 3, 5, 7) if held.group(index))
+        return f"{unit} {'shadow' if group == 'bank' else group}"
     if clock_driver and GATE_COPY.match(clock_driver):
         return f"behind {GATE_COPY.match(clock_driver).group(1)}"
     return "all other flip-flops"
