@@ -243,9 +243,22 @@ Power grid
 ----------
 
 The grid has met1 rails along the rows, met4 straps upright (1.6 um wide, 27.14 um pitch)
-and met5 straps level (1.6 um wide, 27.2 um pitch). The met5 straps are the block's supply
-pins, and they pass over the macros and drop onto the upright met4 bars of each SRAM's
-ring. Signals route on met1 to met4.
+and met5 straps level (4.8 um wide, 27.2 um pitch, so 8.8 um apart). The met5 straps are
+the block's supply pins, and they pass over the macros and drop onto the upright met4 bars
+of each SRAM's ring. Signals route on met1 to met4.
+
+met5 is the kit's top metal, so the chip can feed the straps only at their ends. The width
+of 4.8 um holds the drop from the ends to mid-length, and it leaves room for three via4
+cuts at every junction with met4, which keeps each cut within its average current limit.
+runs/grid_eco.rst gives the figures of that feed for 1.6 um straps with single cuts and for
+this grid, which release 1.1 drew by an ECO on the routed layout. Where the lower end of a
+VDD ring bar of the upper row lies under a strap (12 junctions), the overlap takes two cuts.
+
+via4 is blocked in the halos above and below each SRAM. The core's met4 straps end 0.32 um
+inside a halo, and the grid joins a strap end that a met5 strap covers by stretching it
+across the met5 strap. Without the blockage, the VSS strap at y = 748.0 um, whose lower
+edge lies on the halo of the upper row, would pull 87 met4 straps 5 um into that halo.
+runs/grid_script.rst compares this grid with that of release 1.1.
 
 Scan
 ----
