@@ -16,7 +16,7 @@ ROWCOL = re.compile(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)")
 VIA_RECT = re.compile(r"\+\s*RECT\s+via4\s")
 VIA_NAME = re.compile(r"^\s*-\s+(\S+)\s")
 VIA_USE = re.compile(r"(?:NEW|\+ ROUTED)\s+met[45]\s+\d+\s+\+\s+SHAPE\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+([^\s;]+)\s*;?\s*$")
-STRIPE = re.compile(r"(?:NEW|\+ ROUTED)\s+(met[45])\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(")
+STRIPE = re.compile(r"(?:NEW|\+ ROUTED)\s+(met[45])\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def fail(message):
@@ -25,12 +25,15 @@ def fail(message):
 
 
 # GRID FROM THE DEF
-# The cut count of every met4 to met5 via of the supply nets, by its centre in DEF units,
-# and the narrowest strap of each layer.
+# The cut count of every met4 to met5 via of the supply nets, in DEF units, and the narrowest
+# strap of each layer. The ir check puts a junction's met5 node on the centre line of its
+# strap, while a via at the end of an SRAM ring bar sits off that line, on the overlap of bar
+# and strap. Each via is therefore keyed by its x and the centre line of the strap above it.
 def read_grid(path):
     units = None
     via_cuts = {}
-    junctions = {}
+    vias = {}
+    centre_lines = defaultdict(list)
     widths = defaultdict(lambda: None)
     section = None
     with open(path) as handle:
@@ -68,12 +71,18 @@ def read_grid(path):
                     continue
                 use = VIA_USE.search(line)
                 if use and use.group(3) in via_cuts:
-                    junctions[(net, int(use.group(1)), int(use.group(2)))] = via_cuts[use.group(3)]
+                    vias[(net, int(use.group(1)), int(use.group(2)))] = via_cuts[use.group(3)]
                 stripe = STRIPE.search(line)
                 if stripe:
                     layer, width = stripe.group(1), int(stripe.group(2))
                     if width > 0 and (widths[layer] is None or width < widths[layer]):
                         widths[layer] = width
+                    if width > 0 and layer == "met5":
+                        centre_lines[net].append((int(stripe.group(4)), width // 2))
+    junctions = {}
+    for (net, x, y), cuts in vias.items():
+        centres = [centre for centre, half in centre_lines[net] if abs(y - centre) <= half]
+        junctions[(net, x, centres[0] if len(centres) == 1 else y)] = cuts
     if units is None or not junctions:
         fail(f"{path} holds no met4 to met5 via of {' or '.join(SUPPLY_NETS)}")
     for layer in STRAP_LIMITS_MA_PER_UM:
