@@ -469,6 +469,16 @@ total on met1 to met4. Area is the placed design area with the SRAMs.
      - 532 after repair
      - 0 (router and KLayout deck)
      - 3,585,326
+   * - grid drawn by the grid script at the floorplan, ir check with the strap-end feed, run grid (:doc:`grid_script`)
+     - 2026-12-24
+     - fd77e59 (RTL 88e7dbc)
+     - GDS; grid equal to the ECO's but for two cuts at 12 bar ends; drop 0.70% / 0.71%, worst via4 cut 1.78 mA
+     - +0.12 (flow's final report)
+     - not measured
+     - not measured
+     - 655 after repair
+     - 0 (router)
+     - 3,595,868
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
