@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route final grid-eco clocks sram-pins pictures congestion-map timing slices groute groute-trial early equiv clean FORCE
+.PHONY: all synth floorplan place cts route final clocks sram-pins pictures congestion-map timing slices groute groute-trial early equiv clean FORCE
 
 all: place
 
@@ -192,27 +192,6 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 
 final: $(RESULTS)/6_final.gds
 
-# GRID ECO
-# A metal-only change of the supply grid on the final database, for a chip that feeds the
-# met5 straps at their ends: wider straps and more via4 cuts at each junction. The GDS is
-# streamed from its DEF as the final stage streams its own.
-ECO := $(RESULTS)/7_grid_eco
-ECO_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/7_grid_eco.log
-
-$(STAMPS)/grid_eco: $(RESULTS)/6_final.gds FORCE
-	$(call stamp,$(STAMPS)/final flow/grid_eco.tcl,$(OPENROAD_EXE))
-
-$(ECO).gds: $(STAMPS)/grid_eco
-	DESIGN_DB=$(RESULTS)/6_final.odb ECO_DB=$(ECO).odb ECO_DEF=$(ECO).def \
-	$(OPENROAD_EXE) -exit -no_splash flow/grid_eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
-	grep '^GRID' $(ECO_LOG)
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(ECO).def) \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds" -rd seal_file="" \
-	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_WORK))/objects/$(PLATFORM)/$(DESIGN)/base/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOG:.log=_gds.log) 2>&1 || { tail -20 $(ECO_LOG:.log=_gds.log); exit 1; }
-
-grid-eco: $(ECO).gds
-
 # Worst transition of each SRAM input pin group at ss and ff on the final layout, with the
 # flow's parasitics, or with those of a sign-off run when SIGNOFF_OUT names its folder.
 SIGNOFF_OUT ?=
@@ -270,17 +249,17 @@ route-check: $(RESULTS)/6_final.gds
 # HAND-OFF VIEWS
 # The GDS with its pins drawn, the abstract, the netlist, the parasitics of each corner,
 # the flat constraints of each mode with the commented sources beside them, and a timing
-# model for each mode and corner, each written in a session of its own from the database
-# of the grid ECO.
+# model for each mode and corner, each written in a session of its own from the final
+# database.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff
-VIEW_ENV = DESIGN_DB=$(ECO).odb GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+VIEW_ENV = DESIGN_DB=$(RESULTS)/6_final.odb GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 VIEW_SESSION = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_views.tcl
 
-views: $(ECO).gds
+views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(REPORTS)/views
 	mkdir -p $(VIEWS)/constraints $(REPORTS)/views
-	klayout -zz -rd source=$(ECO).gds -rd target=$(VIEWS)/$(DESIGN).gds \
+	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(VIEWS)/$(DESIGN).gds \
 	  -r scripts/flow_gds_pins.py > $(REPORTS)/views/gds.log 2>&1
 	cp $(SDC) $(VIEWS)/constraints/
 	$(VIEW_ENV) VIEW=abstract VIEW_FILE=$(abspath $(VIEWS))/$(DESIGN).lef \
@@ -325,7 +304,7 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) grid-eco
+	$(MAKE) final
 	$(MAKE) -k test-coverage ir-currents signoff-run $(SIGNOFF_OWN_CHECKS)
 
 # RELEASE
@@ -335,7 +314,7 @@ release:
 	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 	$(MAKE) test-views
 
-signoff-run: $(ECO).gds
+signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
 
 # SUPPLY CURRENTS
@@ -343,9 +322,9 @@ signoff-run: $(ECO).gds
 # check, against the technology LEF's limits. ir-currents runs the ir check alone and keeps
 # its currents in the build, where the faults check of the whole run finds them, and
 # current-check reads those of the whole run.
-IR_CURRENTS = python3 scripts/ir_currents.py --def $(ECO).def --list 5
+IR_CURRENTS = python3 scripts/ir_currents.py --def $(RESULTS)/6_final.def --list 5
 
-ir-currents: $(ECO).gds
+ir-currents: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only ir --out $(BUILD)/signoff/ir
 	rm -rf $(BUILD)/ir_currents
 	mkdir -p $(BUILD)/ir_currents

@@ -8,17 +8,8 @@ build = "build/flow"
 
 [files]
 synth = "$build/synth/gesso_tcc.v"
-def = "$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def"
-gds = "$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.gds"
-
-# GRID ECO
-# The supply grid was changed on the routed layout of release 1.0 by a metal-only ECO, which
-# may touch only via4 and met5.
-[frozen]
-start = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
-keep = ["netlist", "base_layers", "placement", "clock_tree", "pins", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3"]
-reason = "met4 is left out because each new via4 column brings its own met4 enclosure, drawn inside the met4 strap or SRAM ring bar under it; no met4 wire is changed"
+def = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
+gds = "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -383,7 +374,7 @@ release = true
 # The currents are those of the ir check that make ir-currents runs ahead of the whole run.
 [[fault]]
 name = "grid_junction_cuts"
-build = "python3 tests/faults/grid_junction.py $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def $build/ir_currents/VDD.current.csv $build/grid_fault.def && mv $build/grid_fault.def $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def"
-command = "python3 scripts/ir_currents.py --def $build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def $build/ir_currents/VDD.current.csv $build/ir_currents/VSS.current.csv"
+build = "python3 tests/faults/grid_junction.py $build/orfs/results/sky130hd/gesso_tcc/base/6_final.def $build/ir_currents/VDD.current.csv $build/grid_fault.def && mv $build/grid_fault.def $build/orfs/results/sky130hd/gesso_tcc/base/6_final.def"
+command = "python3 scripts/ir_currents.py --def $build/orfs/results/sky130hd/gesso_tcc/base/6_final.def $build/ir_currents/VDD.current.csv $build/ir_currents/VSS.current.csv"
 says = "FAIL current"
-needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/7_grid_eco.def", "$build/ir_currents/*"]
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.def", "$build/ir_currents/*"]

@@ -1,9 +1,9 @@
-# deliberate test bug: the via4 junction that carries the most current loses its added cuts
+# deliberate test bug: the via4 junction that carries the most current keeps one cut of its three
 import csv
 import re
 import sys
 
-VIA_DEFINITION = re.compile(r"^    - (\S+) \+ VIARULE M4M5_PR\b[^;]*;$", re.M)
+VIA_LINE = re.compile(r"^(      (?:NEW|\+ ROUTED) met4 0 \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) )([^\s;]+)( ;)?$", re.M)
 
 
 def main():
@@ -26,24 +26,27 @@ def main():
         sys.exit(f"grid_junction: no met4 to met5 via in {currents}")
     _, x, y = busiest
 
-    junction = re.compile(rf"^(      (?:NEW|\+ ROUTED) met4 0 \+ SHAPE STRIPE \( {x} {y} \) )([^\s;]+)( ;)?$", re.M)
-    match = junction.search(text)
-    if not match:
-        sys.exit(f"grid_junction: no via at ({x}, {y}) in {final}")
+    # The via of that junction: the met4 to met5 via at its x nearest to its y.
+    definitions = dict(re.findall(r"^    - (\S+) (\+ VIARULE M4M5_PR\b[^;]*;)$", text, re.M))
+    candidates = [match for match in VIA_LINE.finditer(text)
+                  if int(match.group(2)) == x and match.group(4) in definitions]
+    if not candidates:
+        sys.exit(f"grid_junction: no met4 to met5 via at x = {x} in {final}")
+    match = min(candidates, key=lambda candidate: abs(int(candidate.group(3)) - y))
+    name = match.group(4)
+    if "ROWCOL" not in definitions[name]:
+        sys.exit(f"grid_junction: {name} has a single cut already")
 
     # SINGLE CUT
-    # A single-cut via of the grid's own on the same met4 width, as the layout had before
-    # the change.
-    definitions = {name: re.search(rf"^    - {re.escape(name)} [^;]*;$", text, re.M).group(0)
-                   for name in VIA_DEFINITION.findall(text)}
-    enclosure = re.search(r"ENCLOSURE (\d+)", definitions.get(match.group(2), ""))
-    single = [name for name, definition in definitions.items() if "ROWCOL" not in definition
-              and enclosure and f"ENCLOSURE {enclosure.group(1)} " in definition and name != match.group(2)]
-    if not single:
-        sys.exit(f"grid_junction: no single-cut met4 to met5 via defined in {final} for {match.group(2)}")
-    text = text[:match.start()] + match.group(1) + single[0] + (match.group(3) or "") + text[match.end():]
+    # The same via without its rows of cuts, which is the single-cut via that the grid drew
+    # for 1.6 um straps.
+    single = f"{name}_single"
+    definition = re.sub(r"\s*\+ ROWCOL \d+ \d+", "", definitions[name])
+    count = re.search(r"^VIAS (\d+) ;$", text, re.M)
+    text = (text[:count.start()] + f"VIAS {int(count.group(1)) + 1} ;\n    - {single} {definition}"
+            + text[count.end():match.start()] + match.group(1) + single + (match.group(5) or "") + text[match.end():])
     open(bad, "w").write(text)
-    print(f"grid_junction: {match.group(2)} at ({x / units:.2f}, {y / units:.2f}) is now {single[0]}")
+    print(f"grid_junction: {name} at ({int(match.group(2)) / units:.2f}, {int(match.group(3)) / units:.2f}) is now {single}")
 
 
 if __name__ == "__main__":
