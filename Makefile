@@ -170,7 +170,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
 # Global route with repair and antenna diodes, detailed route on met1 to met4, filler cells.
-ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepare.tcl flow/route_layers.tcl \
+ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepare.tcl flow/route_layers.tcl flow/route_eco.tcl flow/slew_eco.tcl \
   flow/route_antennas.tcl flow/sram_inputs.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/clock_balance_run.tcl
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE

@@ -118,6 +118,58 @@ The plan was reviewed before design work by reading it against the requirements 
      - The branch nets route on met3 and met4 at double spacing and plain width; the stages are set by capacitance, and the wide rule gave 0.23 ns more insertion and 0.54 ns edges.
      - closed: routed clean, sign-off clock checks pass (runs/route_tree.rst)
 
+Release 1.2
+-----------
+
+The plan of release 1.2 (clock gates on the held registers, to lower power at the workload)
+was reviewed in the same way before its RTL landed, from the requirements, the
+specification's table of the new gates, the RTL change and the clock tree script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The clock tree script named the estimator's and updater's gates and passed over any other gate cell. It takes every sink off clk_dsp first, so a new gate would have been left with no clock at all.
+     - serious
+     - The script finds every gate among the sinks of clk_dsp by its cell (sky130_fd_sc_hd__sdlclkp), and builds copies for each.
+     - layout runs g1 to g4 (111 gates, every one with copies); the clock report counts 14,123 sinks in every mode, the gated ones included (runs/clock_gating.rst)
+   * - R27
+     - The power target has no budget: the held flip-flops cost 16.7 mW, so 19.5 mW of savings needs their leaves as well, and each idle gate copy costs about 3 uW with its clock pin and wire. With copies of 8 flip-flops within 70 um the held groups need about 1,000 copies, because their registers lie spread among their loads.
+     - moderate
+     - The bound was measured on release 1.1 before the RTL change (runs/power_analysis.rst), and every layout of the gated RTL is judged by the sign-off power check, before routing on copy counts.
+     - power analysis of release 1.1; power check on layouts g3 and g4
+   * - R28
+     - An enable taken from a description rather than from the RTL's own load term can load a group in another cycle than before, for example the sum filter, which swaps four cycles after the difference filters, or a shadow write in the cycle of the mark.
+     - serious
+     - Each enable is the load term of the register it gates: the filter's own in_mark, the band's write, the field's ring write, the carry of a marked field or the updater write, and apply_set. No hold multiplexer remains behind a gate.
+     - tests/unit/gating: release 1.1's units beside the gated ones, 400,000 cycles each, every output and held register equal each cycle; top-level bench unchanged and passing
+   * - R29
+     - A placement density of 0.40 and the gating taken together would leave neither effect measured. 0.40 lowered the overflow but lost setup slack, and spreads the centre, which adds wire power.
+     - moderate
+     - Release 1.1's RTL was laid out at 0.40 first as a baseline through timing, clocks and power (runs/density_baseline.rst), and the gating was judged on its own.
+     - density baseline run
+   * - R30
+     - The mutant check runs the top-level bench alone. A gate held open behind a hold multiplexer changes nothing that a bench can see, and one that the top-level bench never exercises survives.
+     - moderate
+     - No hold multiplexer remains behind a new gate. The survivor of the mutant check on the gated RTL (the test enable of shadow band 0 of u_fir_d0 stuck at 1) fails the filter unit bench (tests/unit/dp gate-fault), and the gating benches fail on a pending, staged, active or shadow gate held open.
+     - make test-units; mutant check 27 of 30 (bar 26)
+   * - R31
+     - The copies hang on the nets into the column drivers, and about 1,000 more of them load the last branch stage. On layout g3 the latest sink moved to the centre, behind a level-2 pad that the balance had chosen with the placement parasitics, and insertion rose from 3.845 to 3.982 ns against 4.0.
+     - moderate
+     - The balance at the tree step keeps every padded sub-tree 0.2 ns before the latest sink in place of 0.1 (CLOCK_BALANCE_GUARD), which leaves the rest to the routed balance.
+     - layout g4: insertion 3.871 ns and skew 0.344 ns in func_a at ss (runs/clock_gating.rst)
+   * - R32
+     - Gate copies hang beside the column drivers, so a column group of copies alone had a driver that drove nothing: 67 of 256 in release 1.1, about 1.5 mW, against the rule that every cell serves the function.
+     - minor
+     - A column group of gate copies alone gets no column driver.
+     - layout g3: 185 column drivers, each with a load
+
 Not adopted
 -----------
 

@@ -91,11 +91,13 @@ export CLOCK_BRANCH_STEPS = 2 1 2 3
 # SDC's 0.5 ns. Each of them drives only one column driver.
 export CLOCK_BRANCH_MASTERS = clkinv_16 clkinv_16 clkinv_16 clkinv_8
 # Balance: early sub-trees are padded until every sink is within 0.6 ns of the latest at
-# ss, with the placement parasitics, and no padded sub-tree comes within 0.1 ns of it. The
+# ss, with the placement parasitics, and no padded sub-tree comes within 0.2 ns of it. The
 # placement parasitics misjudge the ends of the die against the centre by up to 0.28 ns, so
-# this pass only takes out gross steps and the routed pass below does the rest.
+# this pass only takes out gross steps and the routed pass below does the rest. With the
+# gates of the held registers a guard of 0.1 ns let a padded quarter of the tree become the
+# latest after routing (3.982 ns of insertion on layout g3, 3.871 ns with 0.2 on g4).
 export CLOCK_BALANCE_WINDOW = 0.60
-export CLOCK_BALANCE_GUARD = 0.1
+export CLOCK_BALANCE_GUARD = 0.2
 # Port budgets follow the built tree, so repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GESSO_ROOT)/flow/cts_repair.tcl
@@ -123,8 +125,9 @@ export POST_GLOBAL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_antennas.tcl
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # The routed clock tree is balanced once more against its extraction, in a window that
-# is half the specification's 0.6 ns of skew (flow/clock_eco.tcl).
-export POST_DETAIL_ROUTE_TCL = $(GESSO_ROOT)/flow/clock_eco.tcl
+# is half the specification's 0.6 ns of skew (flow/clock_eco.tcl), and nets that are still
+# over the transition limit are repaired (flow/slew_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_eco.tcl
 export CLOCK_ROUTED_WINDOW = 0.30
 export CLOCK_ROUTED_GUARD = 0.03
 export CLOCK_ROUTED_ROUNDS = 2
