@@ -1,0 +1,209 @@
+Clock gating of the held registers
+==================================
+
+Release 1.1 clocks every settings copy in u_set and every tap bank of the five filters on
+each cycle, although the workload loads them a few times a frame (runs/power_analysis.rst).
+Release 1.2 gates them. Each field of the pending and staged copies, the active copy, each
+filter's current bank and each shadow band has a clock gate of its own in the unit that owns
+it, the same sky130_fd_sc_hd__sdlclkp_4 behind clock_gate as the estimator's and updater's
+gates, with scan_en as test enable. The enables and what each gate holds are in the
+specification (Clocks). No hold multiplexer is left behind a gate, so a gate held open
+changes the value of its group.
+
+Runs
+----
+
+Every layout below is the gated RTL at commit a9fee86 or later, built with ``make final`` at
+8 threads, PLACE_DENSITY 0.55, in the build folder named.
+
+- g1 (build/gate): the tree script finds every gate by its cell; each gate is copied for
+  every group of at most 8 sinks within 70 um, as before. Judged at the tree step.
+- g2 (build/gate): each gate copy drives clock buffers (clkbuf_8, 16 sinks within 150 um)
+  in place of its sinks, four buffers within 200 um to a copy. Judged at the tree step.
+- g3 (build/gate): g1, and a column group of gate copies alone gets no column driver.
+  Routed, sign-off run t3 (``--only slack,clocks,electrical,power``).
+- g4 (build/gate4): g3 with the tree step's balance guard at 0.2 ns in place of 0.1.
+  Routed, sign-off run t4 (same checks).
+
+Synthesis gives 75,535 cells against release 1.1's 79,351, the same 14,307 registers, and
+111 clock gates against 2: 44 for the pending fields, 44 for the staged fields, one for the
+active copy and four in each filter. The hold multiplexers account for the 3,816 cells.
+
+Function
+--------
+
+- The top-level testbench is unchanged and passes on the gated RTL (sign-off command's
+  lock, design and bench, 3 of 3; throughput 100%, latency 11 cycles, 20 switches).
+- The unit benches pass with test_enable tied low.
+- tests/unit/gating runs release 1.1's dsp_settings and channel_fir, taken from the history
+  at build time, beside the gated ones on 400,000 cycles of one random stimulus, and
+  compares every output and every held register each cycle. Both pass, with 56 commit
+  carries, 21 updater writes to a marked field in the carry cycle and 995 tap writes in the
+  cycle of a mark among the stimulus. Each fails on the first changed value with a
+  pending, staged, active or shadow gate held open.
+- Coverage passes, 8 of 8. The mutant check on the top-level bench passes with 27 of 30
+  (bar 26), as in release 1.1. One survivor is a new gate's fault: the test enable of shadow
+  band 0 of u_fir_d0 stuck at 1. The filter unit bench fails on that fault
+  (``make -C tests/unit/dp gate-fault``), but the mutant check counts the top-level bench
+  alone, so it stays a survivor there.
+
+Clock tree
+----------
+
+The gated registers lie spread among their loads: a pending field of 16 bits spans several
+hundred um, and each filter's taps span its whole slice. With copies of at most 8 sinks
+within 70 um the 109 new gates take 1,003 copies, against 590 for the two old gates. Each
+copy hangs on the net into a column driver, one inversion ahead of the inverting leaves.
+
+.. list-table:: clk_dsp in func_a at ss (the tree step times with placement parasitics; the
+   routed layouts with the flow's extraction, ``make clocks``)
+   :header-rows: 1
+
+   * - Layout
+     - Gate copies
+     - Leaves
+     - Column drivers
+     - At the tree step, insertion / skew (ns)
+     - Routed, insertion / skew (ns)
+   * - release 1.1
+     - 611
+     - 1,169
+     - 256
+     - 4.173 / 0.589
+     - 3.845 / 0.354
+   * - g1
+     - 1,593
+     - 765
+     - 256
+     - 4.165 / 0.597
+     - not routed
+   * - g2
+     - 352, with 775 buffers
+     - 765
+     - not counted
+     - 4.435 / 0.591
+     - not routed
+   * - g3
+     - 1,593
+     - 765
+     - 185
+     - not measured
+     - 3.982 / 0.430
+   * - g4
+     - 1,593
+     - 765
+     - 185
+     - not measured
+     - 3.871 / 0.344
+
+g2 would have needed 650 fewer copies, but a gate and a buffer take 0.26 ns longer than a
+column driver and a leaf inverter, and those sinks became the latest of the tree. A copy
+cannot hang one inversion earlier, because the latch of the gate would then take its enable
+in the wrong half of the cycle. We kept copies that drive their sinks directly.
+
+On g3 the latest sink (u_set/cycle_count[12]) sat behind a pad that the tree step's balance
+had put at level 2 (clkdlybuf4s18_2, 0.70 ns), chosen with the placement parasitics to
+bring that quarter within 0.1 ns of the latest sink. After routing that quarter was the
+latest, 0.14 ns later than in release 1.1. With the guard at 0.2 ns (g4) the pad leaves the
+quarter further back, and the routed balance closes the rest:
+
+.. code-block:: text
+
+   g3  CHECK func_a ss insertion 3.982 ns, at most 4.0: PASS
+   g4  CHECK func_a ss insertion 3.871 ns, at most 4.0: PASS
+   g4  CHECK func_b ss insertion 3.846 ns, at most 4.0: PASS
+   g4  CHECK shift  ss insertion 3.585 ns, at most 4.0: PASS
+   g4  CHECK func_a ss skew      0.344 ns, at most 0.6: PASS
+
+A column group of copies alone had a column driver that drove nothing, because the copies
+hang on the net into it: 67 of 256 in release 1.1, 71 on g1. From g3 on such a group has no
+driver, which leaves 185 column drivers, each with a load.
+
+Power
+-----
+
+Sign-off power check, func_a, tt, the workload (mW). Release 1.1 from its sign-off run;
+g3 and g4 from runs t3 and t4, parts by ``scripts/power_groups.py`` on the instance tables,
+which give the check's own clock, register, logic and SRAM figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - g3
+     - g4
+   * - Clock network
+     - 55.3
+     - 50.2
+     - 50.0
+   * - Registers
+     - 72.2
+     - 55.9
+     - 55.6
+   * - Clock network and registers (at most 108)
+     - 127.5
+     - 106.1
+     - 105.6
+   * - Logic
+     - 62.4
+     - 60.5
+     - 60.1
+   * - SRAMs
+     - 105.6
+     - 105.6
+     - 105.6
+   * - Total (at most 277)
+     - 295.6
+     - 272.2
+     - 271.4
+
+.. list-table:: Clock network by role (mW)
+   :header-rows: 1
+
+   * - Role
+     - Release 1.1
+     - g4
+   * - Leaves
+     - 21.5 (1,169)
+     - 15.1 (765)
+   * - Branches
+     - 13.0
+     - 14.4
+   * - Columns
+     - 12.4 (256)
+     - 8.3 (185)
+   * - Balance padding
+     - 3.2 (393)
+     - 4.3 (592)
+   * - Gate copies of the estimator and updater
+     - 4.9 (611)
+     - 4.5 (590)
+   * - Gate copies of the held registers
+     - none
+     - 3.0 (1,003)
+
+The held flip-flops no longer draw clock-pin power (3,228 flip-flops, 16.7 mW in release
+1.1), and 404 leaves and 71 column drivers are gone. The new copies cost 3.0 uW each while
+their group holds. The branches carry the copies' clock pins and rose by 1.4 mW, and the
+padding by 1.1 mW, since the routed balance has more early copies to slow.
+
+Sign-off
+--------
+
+Runs t3 and t4 passed slack (69 of 69), clocks (24 of 24, register clock slew 120.7 and
+124.9 ps at tt) and power. Setup at ss was +0.162 and +0.105 ns, hold at ff +0.042 and
++0.085 ns. Both failed the electrical check on a few data pins at ss:
+
+.. code-block:: text
+
+   t3  fail slew/func_a/ss_100C_1v60: 2 pins over; worst remap232871/A 0.5455 ns (at most 0.5), u_comb/_2333_/Y 0.5453 ns (at most 0.5)
+   t4  fail slew/func_a/ss_100C_1v60: 4 pins over; worst _2287_/S 0.5725 ns (at most 0.5), u_ring/_0594_/S 0.5725 ns (at most 0.5)
+
+On g3 a nand2_1 drove an inv_16 that the repair had remapped, and the flow's own extraction
+shows it (0.548 ns). On g4 an inv_1 drove the selects of three reset multiplexers 130 um
+away; the flow sees no transition there, because the case analysis on scan_mode holds the
+net still, while the sign-off check times it. The routed layout now gets a slew repair after
+the routed clock balance (flow/slew_eco.tcl): it extracts the layout, lifts the case
+analysis on scan_mode, repairs with a tenth of margin and reroutes the changed nets. On g4's
+routed database it changed 6 cells and 9 nets and left no violator in the flow's extraction.
