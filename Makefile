@@ -231,7 +231,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state release ir-currents current-check
+.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state release ir-currents current-check worst-paths
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -306,6 +306,9 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	$(MAKE) -k test-coverage ir-currents signoff-run $(SIGNOFF_OWN_CHECKS)
+
+worst-paths:
+	python3 scripts/worst_paths.py --timing $(BUILD)/signoff/whole/timing > $(REPORTS)/worst_paths.rst
 
 # RELEASE
 # The sign-off from a clean build with the release bars, then the hand-off views and their

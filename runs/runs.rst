@@ -6,6 +6,10 @@ ff, both with ideal clocks and placement parasitics until a clock tree is built.
 given as func_a / func_b / shift, and TNS for func_a. Overflow is the global router's
 total on met1 to met4. Area is the placed design area with the SRAMs.
 
+The five worst setup paths at ss and hold paths at ff of each mode, with the parts of
+their delay, are tabulated from a sign-off run's timing reports by
+``scripts/worst_paths.py --timing DIR`` (``make worst-paths`` for the last ``make signoff``).
+
 .. list-table::
    :header-rows: 1
 
