@@ -496,6 +496,26 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 655 after repair
      - 0 (router)
      - 3,595,868
+   * - placement density 0.40 on the release 1.1 RTL, build b40 (:doc:`density_baseline`)
+     - 2026-12-24
+     - 937764a (RTL 88e7dbc)
+     - GDS after the grid ECO, router clean; sign-off slack, clocks, power pass, electrical FAIL (9 clock gate pins up to 0.670 ns at ss)
+     - +0.263 (sign-off, ss); +0.059 / +2.22 / +2.22 (make clocks)
+     - 0
+     - 0.106 (sign-off)
+     - 224 after repair
+     - 0 (router)
+     - cell area 1,306,860
+   * - control at density 0.55, build b55: the release 1.1 layout again (:doc:`density_baseline`)
+     - 2026-12-24
+     - 937764a with PLACE_DENSITY=0.55 (RTL 88e7dbc)
+     - GDS after the grid ECO, router clean; sign-off slack, electrical, clocks pass
+     - +0.215 (sign-off, ss); +0.155 / +2.45 / +2.45 (make clocks)
+     - 0
+     - 0.097 (sign-off)
+     - 532 after repair
+     - 0 (router)
+     - cell area 1,296,775
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
