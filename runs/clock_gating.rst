@@ -24,6 +24,8 @@ Every layout below is the gated RTL at commit a9fee86 or later, built with ``mak
   Routed, sign-off run t3 (``--only slack,clocks,electrical,power``).
 - g4 (build/gate4): g3 with the tree step's balance guard at 0.2 ns in place of 0.1.
   Routed, sign-off run t4 (same checks).
+- g5 (build/g5, commit b3d32bb): g4 with the slew repair on the routed layout. Routed.
+- g5d40 (build/g5d40, commit b3d32bb, 6 threads): g5 at PLACE_DENSITY 0.40. Routed.
 
 Synthesis gives 75,535 cells against release 1.1's 79,351, the same 14,307 registers, and
 111 clock gates against 2: 44 for the pending fields, 44 for the staged fields, one for the
@@ -95,6 +97,18 @@ copy hangs on the net into a column driver, one inversion ahead of the inverting
      - 185
      - not measured
      - 3.871 / 0.344
+   * - g5
+     - 1,593
+     - 765
+     - 185
+     - not measured
+     - 3.863 / 0.343
+   * - g5d40
+     - not counted
+     - not counted
+     - not counted
+     - not measured
+     - 4.038 / 0.325
 
 g2 would have needed 650 fewer copies, but a gate and a buffer take 0.26 ns longer than a
 column driver and a leaf inverter, and those sinks became the latest of the tree. A copy
@@ -207,3 +221,20 @@ net still, while the sign-off check times it. The routed layout now gets a slew 
 the routed clock balance (flow/slew_eco.tcl): it extracts the layout, lifts the case
 analysis on scan_mode, repairs with a tenth of margin and reroutes the changed nets. On g4's
 routed database it changed 6 cells and 9 nets and left no violator in the flow's extraction.
+
+The slew repair ran inside the route stage of g5: it found one net over the limit with the
+case analysis lifted, resized 8 cells, inserted 13 buffers on 11 nets and routed 30 nets
+again. The flow's extraction then gives setup +0.180 ns and hold +0.097 ns.
+
+Placement density
+-----------------
+
+Release 1.1's RTL at 0.40 (runs/density_baseline.rst) lowered the global route overflow
+from 532 to 224 tracks and gained sign-off setup slack, but failed the slew check on nine
+clock pins of the estimator's gate copies: at 0.40 the gated registers spread, and the copies
+of one column came to hang up to 430 um from its driver. The gated RTL has 1,003 more copies
+hung the same way, and at 0.40 (g5d40) its insertion rose to 4.038 ns in func_a, over the
+4.0 ns of the specification, with the flow's setup at +0.353 ns. The figures support 0.40 for
+routing and timing but not for the clock tree as it is built, so release 1.2 stays at 0.55.
+A tree that gives far-off gate copies a driver of their own, or bounds the spread of a
+column, is what 0.40 needs; it was not tried.
