@@ -222,9 +222,26 @@ the routed clock balance (flow/slew_eco.tcl): it extracts the layout, lifts the 
 analysis on scan_mode, repairs with a tenth of margin and reroutes the changed nets. On g4's
 routed database it changed 6 cells and 9 nets and left no violator in the flow's extraction.
 
-The slew repair ran inside the route stage of g5: it found one net over the limit with the
-case analysis lifted, resized 8 cells, inserted 13 buffers on 11 nets and routed 30 nets
-again. The flow's extraction then gives setup +0.180 ns and hold +0.097 ns.
+The first slew repair ran inside the route stage of g5 as a repair_design pass: it found one
+net over the limit with the case analysis lifted, resized 8 cells, inserted 13 buffers on
+11 nets and routed 30 nets again. The flow's extraction then gave setup +0.180 ns and hold
++0.097 ns, but sign-off run t5 (``--only slack,electrical``) failed both:
+
+.. code-block:: text
+
+   fail slew/func_a/ss_100C_1v60: 5 pins over; worst clk_dsp_column_1121/A 0.5418 ns (at most 0.5), clk_dsp_pad_routed1_48/A 0.5409 ns (at most 0.5)
+   fail recovery/func_a/ss_100C_1v60: -0.012613 ns (at least 0), u_rst_dsp/stages[1]$_DFF_PN0_/Q to u_fir_s/current[38]$_DFF_PP0_/RESET_B; 2 of 12079 endpoints miss, by 0.02478 ns in all
+
+The repair had eased the reset multiplexers' select by shrinking the multiplexer on the reset
+itself (mux2_8 to mux2_2), which cost the reset path to the far end of the die 0.43 ns. The
+clock pins sit on the net of a last-stage branch inverter that also carries three of the
+routed balance's pads in front of gate copies, 600 um of wire with double spacing, which the
+flow's extraction reads at 0.440 ns and sign-off's at 0.542. The repair now only makes
+drivers larger: every driver of a net over 0.38 ns at ss (SLEW_ECO_LIMIT, a quarter inside
+the limit for the clock nets) gets the next drive of its cell, in up to three rounds, and
+the cells that legalisation moves are routed again as well. On g4's routed database that made
+13 drivers larger, moved 2 neighbours and routed 35 nets again, with no router violation and
+no net left over 0.38 ns.
 
 Placement density
 -----------------
