@@ -26,6 +26,8 @@ Every layout below is the gated RTL at commit a9fee86 or later, built with ``mak
   Routed, sign-off run t4 (same checks).
 - g5 (build/g5, commit b3d32bb): g4 with the slew repair on the routed layout. Routed.
 - g5d40 (build/g5d40, commit b3d32bb, 6 threads): g5 at PLACE_DENSITY 0.40. Routed.
+- g6 (build/g6, commit 122e09e): g5 with the slew repair that only makes drivers larger.
+  Routed, sign-off run t6 (``--only slack,electrical,clocks,power``).
 
 Synthesis gives 75,535 cells against release 1.1's 79,351, the same 14,307 registers, and
 111 clock gates against 2: 44 for the pending fields, 44 for the staged fields, one for the
@@ -255,3 +257,53 @@ hung the same way, and at 0.40 (g5d40) its insertion rose to 4.038 ns in func_a,
 routing and timing but not for the clock tree as it is built, so release 1.2 stays at 0.55.
 A tree that gives far-off gate copies a driver of their own, or bounds the spread of a
 column, is what 0.40 needs; it was not tried.
+
+Layout g6
+---------
+
+The slew repair in g6's route stage made 13 drivers larger in one round and left two nets
+over 0.38 ns whose drivers have no larger drive (0.425 and 0.397 ns in the flow's
+extraction, data nets that sign-off reads about as the flow does). It moved 6 neighbours and
+routed 37 nets again. Sign-off run t6 passed all four of its checks:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 1104 s
+   PASS  slack        69 of 69 items passed, 1107 s
+   PASS  power        6 of 6 items passed, 1138 s
+   PASS  clocks       24 of 24 items passed, 1766 s
+   figures: power_mw=272.27 period_ns=9.09 setup_slack_ns=0.18486 hold_slack_ns=0.09844
+
+.. list-table:: Layout g6 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - g6
+   * - Clock network / registers / logic / SRAMs (mW, func_a, tt)
+     - 55.3 / 72.2 / 62.4 / 105.6
+     - 50.1 / 55.8 / 60.8 / 105.6
+   * - Clock network and registers / total (mW)
+     - 127.5 / 295.6
+     - 105.9 / 272.3
+   * - Setup at ss / hold at ff (ns)
+     - +0.215 / +0.097
+     - +0.185 / +0.098
+   * - Insertion at ss, func_a / func_b / shift (ns)
+     - 3.845 / 3.809 / 3.553
+     - 3.863 / 3.833 / 3.558
+   * - Skew at ss (ns)
+     - 0.354
+     - 0.457
+   * - Register clock slew at tt (ps)
+     - 129.4
+     - 118.9
+   * - Global route overflow after repair (tracks, edges)
+     - 532, 498
+     - 521, 470
+
+The skew rose by 0.11 ns over g5 (0.343 ns) because the slew repair made inverters of the
+tree larger after the routed balance, which brings their sub-trees earlier; it stays inside
+the 0.6 ns of the specification. The worst setup path is a read register of u_dly_d3's SRAM
+into a multiplier of u_fir_d3 (+0.185 ns), the worst hold path a ring input (+0.098 ns);
+runs/worst_paths_g6.rst gives the five worst of each mode.

@@ -516,6 +516,46 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 532 after repair
      - 0 (router)
      - cell area 1,296,775
+   * - gated RTL, gate copies of 8 within 70 um, layouts g3 and g4 (:doc:`clock_gating`)
+     - 2026-12-24
+     - ff5d9ae and b3d32bb's guard (RTL a9fee86)
+     - GDS after the grid ECO, router clean; sign-off slack, clocks, power pass, electrical FAIL (2 and 4 data pins up to 0.573 ns at ss)
+     - +0.162 / +0.105 (sign-off, ss, g3 / g4)
+     - 0
+     - 0.042 / 0.085 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+   * - gated RTL with the first slew repair, layout g5 (:doc:`clock_gating`)
+     - 2026-12-24
+     - b3d32bb (RTL a9fee86)
+     - GDS, router clean; sign-off slack FAIL (recovery -0.013 ns), electrical FAIL (5 clock pins up to 0.542 ns)
+     - -0.013 (recovery); +0.180 / +2.51 / +2.81 (make clocks)
+     - 0
+     - 0.097 (make clocks)
+     - not read
+     - 0 (router)
+     - not read
+   * - gated RTL at density 0.40, layout g5d40 (:doc:`clock_gating`)
+     - 2026-12-24
+     - b3d32bb with PLACE_DENSITY=0.40, 6 threads
+     - GDS, router clean; make clocks FAIL (insertion 4.038 ns in func_a)
+     - +0.353 / +2.67 / +2.67 (make clocks)
+     - 0
+     - 0.099 (make clocks)
+     - 284 edges over at the route
+     - 0 (router)
+     - not read
+   * - gated RTL with the slew repair that only makes drivers larger, layout g6 (:doc:`clock_gating`, :doc:`worst_paths_g6`)
+     - 2026-12-24
+     - 122e09e (RTL a9fee86)
+     - GDS, router clean; sign-off slack, electrical, clocks, power pass (run t6); 272.3 mW
+     - +0.185 (sign-off, ss); +0.179 / +2.51 / +2.81 (make clocks)
+     - 0
+     - 0.098 (sign-off)
+     - 521 after repair
+     - 0 (router)
+     - not read
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
