@@ -143,7 +143,7 @@ specification's table of the new gates, the RTL change and the clock tree script
      - The power target has no budget: the held flip-flops cost 16.7 mW, so 19.5 mW of savings needs their leaves as well, and each idle gate copy costs about 3 uW with its clock pin and wire. With copies of 8 flip-flops within 70 um the held groups need about 1,000 copies, because their registers lie spread among their loads.
      - moderate
      - The bound was measured on release 1.1 before the RTL change (runs/power_analysis.rst), and every layout of the gated RTL is judged by the sign-off power check, before routing on copy counts.
-     - power analysis of release 1.1; power check on layouts g3 and g4
+     - power analysis of release 1.1; power check on layouts g3, g4 and g6 (105.9 mW of clock network and registers on g6)
    * - R28
      - An enable taken from a description rather than from the RTL's own load term can load a group in another cycle than before, for example the sum filter, which swaps four cycles after the difference filters, or a shadow write in the cycle of the mark.
      - serious
@@ -163,7 +163,7 @@ specification's table of the new gates, the RTL change and the clock tree script
      - The copies hang on the nets into the column drivers, and about 1,000 more of them load the last branch stage. On layout g3 the latest sink moved to the centre, behind a level-2 pad that the balance had chosen with the placement parasitics, and insertion rose from 3.845 to 3.982 ns against 4.0.
      - moderate
      - The balance at the tree step keeps every padded sub-tree 0.2 ns before the latest sink in place of 0.1 (CLOCK_BALANCE_GUARD), which leaves the rest to the routed balance.
-     - layout g4: insertion 3.871 ns and skew 0.344 ns in func_a at ss (runs/clock_gating.rst)
+     - layout g4: insertion 3.871 ns and skew 0.344 ns in func_a at ss; layout g6, after the routed slew repair: 3.863 ns and 0.457 ns, sign-off clocks 24 of 24 (runs/clock_gating.rst)
    * - R32
      - Gate copies hang beside the column drivers, so a column group of copies alone had a driver that drove nothing: 67 of 256 in release 1.1, about 1.5 mW, against the rule that every cell serves the function.
      - minor
