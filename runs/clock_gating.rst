@@ -336,3 +336,15 @@ record had not reported, and no runs/signoff.csv was taken from it.
 
 (The lines are those of its log, set in two columns.) The ir check ahead of it and our
 current check passed on g5's grid, as did the coverage table with its fault.
+
+Equivalence on layout g6
+------------------------
+
+The equivalence runs of the flow (``make equiv equiv-route``, 4 threads) proved the
+synthesized and the placed netlists of g6 equal to the RTL, but the routed netlist ended
+without an answer after 2,734 s of its 3,600 s budget, which counts as a failure. The latches
+of the 1,593 gate copies that the clock tree adds have no counterpart in the RTL, and the
+search found no relation for them in time, where it did with release 1.1's 596 copies
+(tools/README.rst gives the messages). The sign-off command's equiv check passed on the same
+sources. CI runs ``make equiv-route``, so CI fails there on these sources until the routed
+run is given the copies' relation or a budget that suffices; neither was tried.
