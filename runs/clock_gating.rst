@@ -348,3 +348,15 @@ search found no relation for them in time, where it did with release 1.1's 596 c
 (tools/README.rst gives the messages). The sign-off command's equiv check passed on the same
 sources. CI runs ``make equiv-route``, so CI fails there on these sources until the routed
 run is given the copies' relation or a budget that suffices; neither was tried.
+
+Whole sign-off run of layout g6's sources
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 30c9107 (layout g6's
+sources with their records), with an empty HOME, started at 06:45. Its ir check and our
+current check passed ahead of it. When this record was written, 2 h in, the whole run had
+reported every check but drc, goals, faults and record, and all of them had passed,
+electrical (28 of 28) and slack (69 of 69) among them; the DRC deck was still running. The
+session ended before the run did, so its verdict, its renewed runs/signoff.csv and our own
+checks after it (clock report, floorplan check, route check, scan shift, four-state check,
+current check) are not recorded, and runs/signoff.csv still holds release 1.1's figures.
