@@ -352,11 +352,38 @@ run is given the copies' relation or a budget that suffices; neither was tried.
 Whole sign-off run of layout g6's sources
 -----------------------------------------
 
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 30c9107 (layout g6's
-sources with their records), with an empty HOME, started at 06:45. Its ir check and our
-current check passed ahead of it. When this record was written, 2 h in, the whole run had
-reported every check but drc, goals, faults and record, and all of them had passed,
-electrical (28 of 28) and slack (69 of 69) among them; the DRC deck was still running. The
-session ended before the run did, so its verdict, its renewed runs/signoff.csv and our own
-checks after it (clock report, floorplan check, route check, scan shift, four-state check,
-current check) are not recorded, and runs/signoff.csv still holds release 1.1's figures.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of commit 30c9107
+(layout g6's sources with their records), with an empty build folder and an empty HOME,
+ran from 06:45 to 08:50 (2 h 5 min, exit 0). Its ir check and our current check passed
+ahead of it. The whole sign-off run gave **SIGNOFF PASS**, 30 checks passed, none failed;
+frozen, rebuilt and levels had nothing to judge and record wrote its 18 figures without
+comparing, as --record does. Our own checks after it passed: clock report, floorplan check,
+route check, scan shift through all eight chains (24,436 cycles), four-state check and
+current check. Its figures renewed runs/signoff.csv (commit after ca2196a).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed        PASS  power        6 of 6 items passed
+   PASS  design       14 of 14 items passed      PASS  gatesim      24 of 24 items passed
+   PASS  size         2 of 2 items passed        PASS  ir           2 of 2 items passed
+   PASS  structure    6 of 6 items passed        PASS  clocks       24 of 24 items passed
+   PASS  bench        18 of 18 items passed      PASS  exceptions   3 of 3 items passed
+   PASS  coverage     8 of 8 items passed        PASS  constrained  26 of 26 items passed
+   PASS  grid         7 of 7 items passed        PASS  sdc          32 of 32 items passed
+   PASS  macros       7 of 7 items passed        PASS  rtl          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed        PASS  routing      6 of 6 items passed
+   PASS  electrical   28 of 28 items passed      PASS  lvs          10 of 10 items passed
+   PASS  slack        69 of 69 items passed      PASS  drc          3 of 3 items passed
+   PASS  corners      15 of 15 items passed      PASS  goals        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed        PASS  faults       4 of 4 items passed
+   PASS  crossings    9 of 9 items passed        N/A   frozen, rebuilt, levels
+   PASS  antenna      1 of 1 items passed        N/A   record (18 figures written)
+   PASS  placement    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   SIGNOFF PASS gesso_tcc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+(The lines are those of its log, set in two columns.) Its figures: setup +0.185 ns, hold
++0.098 ns, 272.3 mW, 75,523 cells synthesized, 1.29 mm2 of cells, 7.32 m of wire. The
+sign-off command counts the 75,535 cells of synthesis less the 12 SRAM macros (as 79,339
+against 79,351 in release 1.1), and slack and power equal those of run t6 on build g6. The mutant check left the
+three survivors named above (27 of 30 in the top-level bench).

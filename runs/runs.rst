@@ -556,6 +556,16 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 521 after repair
      - 0 (router)
      - not read
+   * - whole sign-off run with --record from a clean clone of layout g6's sources (:doc:`clock_gating`)
+     - 2026-12-24
+     - 30c9107 (RTL a9fee86)
+     - SIGNOFF PASS, 30 checks passed; own checks pass; runs/signoff.csv renewed; 272.3 mW
+     - +0.185 (sign-off, ss)
+     - 0
+     - 0.098 (sign-off)
+     - not read
+     - 0 (sign-off drc)
+     - 1.29124e6 of cells (sign-off figure)
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
