@@ -71,7 +71,7 @@ test-coverage:
 	  COVERAGE=$(abspath $(BUILD))/coverage
 
 # The flow at full size through detailed routing, then its checks.
-test-layout: final test-early test-floorplan equiv test-route equiv-route test-views
+test-layout: final test-early test-floorplan equiv test-route equiv-route equiv-route-fault test-views
 
 test-early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early

@@ -37,7 +37,7 @@ equiv_run = cd "$$(readlink -f $(1))" && start=$$(date +%s); \
   echo "$(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
   grep -h -E 'Verdict|diagnosis' run.log | cut -c1-400; exit $$status
 
-.PHONY: equiv-synth equiv-place equiv-route
+.PHONY: equiv-synth equiv-place equiv-route equiv-route-fault
 
 # SYNTHESIZED NETLIST
 equiv-synth: $(EQUIV_NETLIST) $(SRAM_LIB)
@@ -69,20 +69,46 @@ equiv-place: $(EQUIV_DB) $(SRAM_LIB)
 
 # ROUTED NETLIST
 # The flow writes this netlist with the final database, without fill, tap and decap cells.
-# It is checked as the placed netlist is, but from a reset of both domains, because the clock
-# tree copies the two clock gates into cells that have no partner in the reference, and from
-# power-up eqcheck gives no answer (exit 2). The port buffers of the scan outputs are left
-# driving nothing.
-equiv-route: $(EQUIV_ROUTED) $(SRAM_LIB)
-	rm -rf $(EQUIV_DIR)/route
-	mkdir -p $(EQUIV_DIR)/route/in
-	$(call equiv_reference,$(EQUIV_DIR)/route,--remove-port $(SCAN_OUTPUT))
-	$(equiv_sources)
-	$(strip_scan_output) $(EQUIV_ROUTED) > $(EQUIV_DIR)/route/in/net.v
-	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_DIR)/route/in/net.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/route/in/stages
-	$(call equiv_job,$(EQUIV_DIR)/route)
-	echo 'constants: {scan_en: 0, scan_mode: 0}' >> $(EQUIV_DIR)/route/job.yaml
-	echo 'reset: {rst_n: 0, rst_ring_n: 0}' >> $(EQUIV_DIR)/route/job.yaml
-	echo 'reset_cycles: 8' >> $(EQUIV_DIR)/route/job.yaml
-	$(call equiv_run,$(EQUIV_DIR)/route)
+# It is proved equal to the placed netlist, which equiv-place proves equal to the RTL, so
+# the two runs together carry the proof from the RTL to the routed netlist (test-layout runs
+# them in that order). Both netlists hold the same flip-flops under the same names, and they
+# are compared register by register. The clock tree copies each clock gate into cells that
+# have no partner in the placed netlist; cloned_gates: allow takes each copy to power up as
+# its gate does and checks its enable and clock like any other pin. Against the RTL
+# directly, the search found no relation for the 1,593 copies of release 1.2 (exit 2 after
+# 2,734 s). scan_out goes from both copies and scan is held off, as for the placed netlist.
+EQUIV_ROUTE_DIR := $(EQUIV_DIR)/route
+
+equiv-route: $(EQUIV_ROUTED) $(EQUIV_DB) $(SRAM_LIB)
+	rm -rf $(EQUIV_ROUTE_DIR)
+	mkdir -p $(EQUIV_ROUTE_DIR)/in
+	DESIGN_DB=$(EQUIV_DB) DESIGN_NETLIST=$(EQUIV_ROUTE_DIR)/place.v \
+	$(OPENROAD_EXE) -exit -no_splash tools/equivalence_netlist.tcl > $(EQUIV_ROUTE_DIR)/netlist.log 2>&1
+	$(strip_scan_output) $(EQUIV_ROUTE_DIR)/place.v > $(EQUIV_ROUTE_DIR)/in/place.v
+	$(strip_scan_output) $(EQUIV_ROUTED) > $(EQUIV_ROUTE_DIR)/in/net.v
+	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_ROUTE_DIR)/in/place.v
+	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_ROUTE_DIR)/in/net.v
+	$(call equiv_route_job,$(EQUIV_ROUTE_DIR))
+	$(call equiv_run,$(EQUIV_ROUTE_DIR))
+
+equiv_route_job = sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+  -e "s|@LIBERTY@|'$(realpath $(EQUIV_CELL_LIB))', '$(realpath $(SRAM_LIB))'|" tools/equivalence_route.yaml > $(1)/job.yaml
+
+# The same run on a copy of the routed netlist in which one copy of the clock gate of the
+# first pending field of u_set takes the estimator gate's enable. It must not pass.
+EQUIV_FAULT_DIR := $(EQUIV_DIR)/route_fault
+EQUIV_FAULT_GATE := u_set/g_field\[0\]\.u_cg_pending/u_cell_1
+
+equiv-route-fault: equiv-route
+	rm -rf $(EQUIV_FAULT_DIR)
+	mkdir -p $(EQUIV_FAULT_DIR)/in
+	cp $(EQUIV_ROUTE_DIR)/in/place.v $(EQUIV_FAULT_DIR)/in/place.v
+	other=$$(perl -ne 'if (/sdlclkp_\d+ \\?u_cg_est\/u_cell\s.*\.GATE\((\S+?)\)/) { print $$1; exit }' $(EQUIV_ROUTE_DIR)/in/net.v); \
+	test -n "$$other" || { echo "FAIL equiv-route-fault: no enable of u_cg_est found"; exit 1; }; \
+	perl -pe 'if (m{sdlclkp_\d+ \\?$(EQUIV_FAULT_GATE)\s}) { s/\.GATE\(\S+?\)/.GATE('"$$other"')/ or die; $$n++ } END { die "gate not found\n" unless $$n }' \
+	  $(EQUIV_ROUTE_DIR)/in/net.v > $(EQUIV_FAULT_DIR)/in/net.v
+	! cmp -s $(EQUIV_ROUTE_DIR)/in/net.v $(EQUIV_FAULT_DIR)/in/net.v
+	$(call equiv_route_job,$(EQUIV_FAULT_DIR))
+	if ( $(call equiv_run,$(EQUIV_FAULT_DIR)) ); then \
+	  echo "FAIL equiv-route-fault: the run passed with a gate copy on another enable"; exit 1; \
+	else echo "PASS equiv-route-fault: the run fails with a gate copy on another enable"; fi
