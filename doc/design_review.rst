@@ -169,6 +169,11 @@ specification's table of the new gates, the RTL change and the clock tree script
      - minor
      - A column group of gate copies alone gets no column driver.
      - layout g3: 185 column drivers, each with a load
+   * - R33
+     - The clock tree copies every gate into cells that the RTL lacks. With the 1,593 copies of release 1.2 the routed netlist no longer proves against the RTL within the budget (exit 2 after 2,734 s), where release 1.1's 596 copies still did.
+     - moderate
+     - The routed netlist is proved against the placed netlist, register by register with the gate copies allowed; the placed netlist is proved against the RTL. The assumption that copies power up as their gate does is stated with the job.
+     - make equiv-route: exit 0 in 4 s on layout g6; make equiv-route-fault fails on a gate copy moved to another enable (tools/README.rst)
 
 Not adopted
 -----------

@@ -346,8 +346,17 @@ without an answer after 2,734 s of its 3,600 s budget, which counts as a failure
 of the 1,593 gate copies that the clock tree adds have no counterpart in the RTL, and the
 search found no relation for them in time, where it did with release 1.1's 596 copies
 (tools/README.rst gives the messages). The sign-off command's equiv check passed on the same
-sources. CI runs ``make equiv-route``, so CI fails there on these sources until the routed
-run is given the copies' relation or a budget that suffices; neither was tried.
+sources. CI runs ``make equiv-route``, so CI failed there on these sources (exit 2 after 2,371 s in
+the CI run of commit ca2196a).
+
+Three more runs of the same job on layout g6, each with one more assumption that the
+checker offers (gate copies allowed, gates read as enables, unset registers chosen after
+reset), also ended without an answer after about 2,735 s each. The routed run now proves
+the routed netlist against the placed netlist instead, register by register with the gate
+copies allowed, and the placed run carries the proof to the RTL: exit 0 after 4 s on layout
+g6, and the same job fails (exit 2, naming the copy) when one gate copy of u_set takes the
+estimator gate's enable (``make equiv-route-fault``). The assumption that it rests on, that
+copies of a gate power up as the gate does, is named in tools/README.rst.
 
 Whole sign-off run of layout g6's sources
 -----------------------------------------
