@@ -43,11 +43,13 @@ all: place
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs differs from the one it holds, so
-# a stage is redone when the content of its inputs changes, never for a newer date.
+# a stage is redone when the content of its inputs changes, never for a newer date. The new
+# hash goes to a file of the shell's own, so that two makes that look at a built layout side
+# by side (the checks of make test) never read each other's half-written file.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # RUN-TIME VIEWS OF THE SRAM

@@ -5,10 +5,37 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST ?= python3 -m pytest
 
 .PHONY: test test-model test-units test-checks test-sram-gates test-function test-coverage test-layout test-early test-floorplan \
-  test-route test-views scan-shift
+  test-route test-views scan-shift test-line-sim test-line-layout test-line-proofs test-line-checks
 
 # Coverage is judged from the RTL freeze on.
-test: test-model test-units test-checks test-function test-coverage test-layout
+# make test runs the same targets as the serial list below, in lines side by side: the
+# simulations (model, unit benches, sign-off's function group, coverage) beside the layout,
+# and once the layout is built, its checks in two lines. The lines share no files but the
+# built layout, which they only read. make prints each line's output when the line ends,
+# with its time, and fails when any line fails, after the others have ended.
+TEST_SERIAL := test-model test-units test-checks test-function test-coverage test-layout
+
+test:
+	+$(call test_lines,test-line-sim test-line-layout)
+
+test-serial: $(TEST_SERIAL)
+
+test_lines = $(MAKE) -j2 --output-sync=recurse --no-print-directory $(1)
+test_line = start=$$(date +%s); status=0; $(MAKE) -j1 $(2) || status=$$?; \
+  echo "TEST LINE $(1): exit $$status after $$(( $$(date +%s) - start )) s ($(2))"; exit $$status
+
+test-line-sim:
+	+@$(call test_line,sim,test-model test-units test-function test-coverage)
+
+test-line-layout:
+	+@$(call test_line,layout,final)
+	+$(call test_lines,test-line-proofs test-line-checks)
+
+test-line-proofs:
+	+@$(call test_line,proofs,test-early test-floorplan equiv equiv-route equiv-route-fault)
+
+test-line-checks:
+	+@$(call test_line,checks,test-checks test-route test-views)
 
 # Reference model properties.
 test-model:
