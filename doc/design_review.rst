@@ -174,6 +174,11 @@ specification's table of the new gates, the RTL change and the clock tree script
      - moderate
      - The routed netlist is proved against the placed netlist, register by register with the gate copies allowed; the placed netlist is proved against the RTL. The assumption that copies power up as their gate does is stated with the job.
      - make equiv-route: exit 0 in 4 s on layout g6; make equiv-route-fault fails on a gate copy moved to another enable (tools/README.rst)
+   * - R34
+     - The first release run of release 1.2 was made on commit fb01a23, which still carried CI's old routed equivalence job, so the test command failed on the commit that was named as the release.
+     - moderate
+     - Release 1.2 was made again, in a fresh clone of commit e28b47f, which carries the routed job against the placed netlist and differs from fb01a23 only in files that no stage of the release reads; the release is named by e28b47f.
+     - release run of e28b47f: SIGNOFF PASS under the release bars, own checks and view check pass, the same final DEF, netlist and database as the first run; CI passed on e28b47f in 3,178 s (runs/release_1_2.rst)
 
 Not adopted
 -----------

@@ -1,29 +1,58 @@
 Release 1.2
 ===========
 
-Release 1.2 is the clock gating of the held registers (runs/power_analysis.rst,
+Release 1.2 is commit e28b47f: the clock gating of the held registers (runs/power_analysis.rst,
 runs/clock_gating.rst) in a new layout. ``make release THREADS=8`` ran on 2026-12-24 in a
-fresh clone of commit fb01a23 beside the folder of the locked limits, with an empty build
-folder and an empty HOME (run release-1.2). It rebuilt every stage from synthesis to the
-GDS, ran the coverage counts, the ir check alone with the current check
+fresh clone of commit e28b47f beside the folder of the locked limits, with an empty build
+folder and an empty HOME (run release-1.2-e28b47f). It rebuilt every stage from synthesis to
+the GDS, ran the coverage counts, the ir check alone with the current check
 (``make ir-currents``), the whole sign-off with the release bars, our own checks with the
 current check on the whole run, and then wrote the hand-off views from the final database
-and read them back. It ended with exit status 0 after 7,152 s (1 h 59 min), alone on the
-machine but for two equivalence runs of a few seconds each.
+and read them back. It ended with exit status 0 after 8,942 s (2 h 29 min). For its first
+25 minutes a test of the simulation line of the next commit's test command ran beside it
+(make test-line-sim, 1,500 s); after that it was alone on the machine.
 
-The release run rebuilt layout g6 (runs/clock_gating.rst): slack, power, clock report and
-the worst-path tables equal those of sign-off run t6 on build g6 to the last digit, and the
+Why release 1.2 was run twice
+-----------------------------
+
+The first release run, in a fresh clone of commit fb01a23 on the same day (run release-1.2,
+7,152 s), also gave SIGNOFF PASS with the release bars, and its own checks and view check
+passed. But commit fb01a23 still carries CI's old routed equivalence job, which compares
+the routed netlist with the RTL and gives no answer on this layout (exit 2,
+runs/clock_gating.rst), so the test command fails on that commit. Commit e28b47f carries
+the job that replaced it (the routed netlist against the placed one, tools/README.rst), and
+CI passed on it in 3,178 s. e28b47f differs from fb01a23 in files that no stage of
+``make release`` reads: README.rst, doc/design_review.rst, runs/, tools/README.rst,
+tools/equivalence.mk, tools/equivalence_route.yaml, and the list of the test-layout target
+in verify.mk. Release 1.2 is therefore named by e28b47f, and the figures below are this
+run's.
+
+The two runs agree. The final DEF, netlist and database of this run are the same files, byte
+for byte, as those of the first; the GDS differs only in the dates of its library header and
+of its 393 structure headers (every other of its 19,845,039 records is equal). Every figure
+of the whole sign-off run is equal (setup, hold, power, cells, wire length, areas, bench
+figures), except the time of the RTL simulation, and every check passed in both with the
+same items. The rtl check's note moved: it rests 870 of 43,942 compare points on 20,000
+random cycles in this run, against 303 in the first on the same netlist, because its proof
+ends each point at a time limit and this run was slower (the drc check took 5,673 s against
+4,604 s). The 870 are registers of the multipliers of u_est.u_butterfly (325), of u_upd's
+u_mult_re and u_mult_im (258) and of u_upd.u_cordic (3), the output registers of the five
+filters (58 in u_fir_s, 56 in each difference filter), and two SRAM address inputs
+(u_dly_s0 addr1[7], u_dly_d3 addr1[5]); the random runs found no difference. The own
+checks and the view check printed the same lines, but for the order of the view check's
+lines, which run side by side.
+
+Both runs rebuilt layout g6 (runs/clock_gating.rst): slack, power, clock report and the
+worst-path tables equal those of sign-off run t6 on build g6 to the last digit, and the
 sign-off figures equal those of the record run of commit 30c9107 that renewed
-runs/signoff.csv. Commit fb01a23 differs from 30c9107 only in files that no stage reads:
-README.rst, doc/design_review.rst, tools/README.rst and runs/ (runs/signoff.csv among them,
-which the record check reads).
+runs/signoff.csv.
 
 .. image:: release_1_2.png
    :width: 100%
 
-The picture is the routed layout of this run (cells and macros, filler cells left out,
-drawn by scripts/flow_picture.tcl at 2,400 pixels from ``6_final.def`` and scaled down to
-1,400 with 16 colours). The eight delay-line SRAMs stand in two rows of four on either side,
+The picture is the routed layout of release 1.2 (cells and macros, filler cells left out,
+drawn by scripts/flow_picture.tcl at 2,400 pixels from ``6_final.def`` of the first release
+run, the same file as this run's, and scaled down to 1,400 with 16 colours). The eight delay-line SRAMs stand in two rows of four on either side,
 the estimator's four SRAMs in the middle, and the filters' and estimator's logic between
 them.
 
@@ -98,30 +127,29 @@ characters):
 .. code-block:: text
 
    signoff run signoff/gesso_tcc.toml -D build=build/flow --release  --out build/flow/signoff/whole
-   signoff 1.6d: gesso_tcc (block, sky130hd); logs in /var/cache/gesso-rel13/flow/signoff/whole
+   signoff 1.6d: gesso_tcc (block, sky130hd); logs in /var/cache/gesso-rel14/flow/signoff/whole
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
    PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  structure    6 of 6 items passed, 134 s
-   PASS  bench        18 of 18 items passed, 288 s
-   PASS  antenna      1 of 1 items passed, 401 s
-           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of sky130_sram_1kbyte_1rw1r_32x256_8
-   PASS  coverage     8 of 8 items passed, 473 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 137 s
+   PASS  bench        18 of 18 items passed, 346 s
+   PASS  coverage     8 of 8 items passed, 470 s
            note: 20 points in constant functions, or in code that constants switch off, are not counted
            note: 1 of 719 points left out, in coef_updater: state only ever holds the thirteen codes of its type, so the default arm that returns another code to IDLE is never taken
            note: 2 of 719 points left out, in coef_updater: only the updater's own taps_ready arms a swap, and it leaves IDLE only while swap_busy is low, so swap_busy stays low until its last tap write
            note: 1 of 719 points left out, in cordic: arctan is only taken in a shift cycle, where step runs from 0 to 19, because the rotation ends when step reaches 20
            note: 4 of 719 points left out, in spectrum_estimator: snapshot words stay within 2^14 in each component and the transform does not grow them, so a bin adds at most 2^21 per frame, and 256 frames stay below 2^29
-   PASS  crossings    9 of 9 items passed, 560 s
+   PASS  placement    4 of 4 items passed, 552 s
+   PASS  grid         7 of 7 items passed, 1106 s
+   PASS  crossings    9 of 9 items passed, 1185 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  placement    4 of 4 items passed, 577 s
-   PASS  grid         7 of 7 items passed, 887 s
-   PASS  macros       7 of 7 items passed, 1031 s
-   PASS  mutants      2 of 2 items passed, 1168 s
+   PASS  antenna      1 of 1 items passed, 1239 s
+           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of sky130_sram_1kbyte_1rw1r_32x256_8
+   PASS  mutants      2 of 2 items passed, 1239 s
            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 6 (all): rtl/coef_updater.sv:462: u_upd.state[1] stuck at 1 in 'if (!difference_filter) begin', in the logic of u_upd.launch (Yosys's $eq, pin A, bit 1 of 4)
            note: survivor 7 (all): rtl/spectrum_estimator.sv:175: u_est.snap_sel stuck at 0 as the condition of 'captured[snap_sel]', in the logic of u_est.issue_fft
@@ -129,42 +157,43 @@ characters):
            note: survivor 98 (control): rtl/spectrum_estimator.sv:180: u_est.count is never reset
            note: survivor 101 (control): rtl/spectrum_estimator.sv:81: '!enable || abandon' stuck at 0 in '(state == TRANSFORM || state == CROSS) && (!enable || abandon)', in the logic of u_est.halt
            note: survivor 108 (control): rtl/dsp_settings.sv:411: 'swap_hold != 5'd0' stuck at 1 as the condition of 'else if (swap_hold != 5'd0) swap_hold_next = swap_hold - 5'd1;', in the logic of u_set.swap_hold_next
-   PASS  parasitics   3 of 3 items passed, 1196 s
-   PASS  electrical   28 of 28 items passed, 1233 s
+   PASS  equiv        6 of 6 items passed, 1244 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  macros       7 of 7 items passed, 1276 s
+   PASS  parasitics   3 of 3 items passed, 1481 s
+   PASS  electrical   28 of 28 items passed, 1486 s
            note: 684 listed macro pins are held to the SDC's limits in place of their own
            note: antenna diodes count as capacitance, and not as fanout
-   PASS  slack        69 of 69 items passed, 1261 s
+   PASS  slack        69 of 69 items passed, 1524 s
            note: paths that touch sky130_sram_1kbyte_1rw1r_32x256_8 are estimates: the timing views are typical only
-   PASS  corners      15 of 15 items passed, 1286 s
-   PASS  equiv        6 of 6 items passed, 1358 s
-           note: compared only with scan_en = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  gatesim      24 of 24 items passed, 1416 s
-   PASS  power        6 of 6 items passed, 1480 s
+   PASS  corners      15 of 15 items passed, 1608 s
+   PASS  power        6 of 6 items passed, 1805 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: the power of sky130_sram_1kbyte_1rw1r_32x256_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  ir           2 of 2 items passed, 1732 s
+   PASS  gatesim      24 of 24 items passed, 1846 s
+   PASS  ir           2 of 2 items passed, 2104 s
            note: static, with ideal supplies: VDD at the 90 points of power.sources; VSS at the 92 points of power.sources
-   PASS  exceptions   3 of 3 items passed, 1843 s
-   PASS  clocks       24 of 24 items passed, 1844 s
-   PASS  constrained  26 of 26 items passed, 1844 s
+   PASS  exceptions   3 of 3 items passed, 2216 s
+   PASS  clocks       24 of 24 items passed, 2217 s
+   PASS  constrained  26 of 26 items passed, 2218 s
            note: timed by set_max_delay alone, with no port budget: rst_n, rst_ring_n
-   PASS  sdc          32 of 32 items passed, 1845 s
-   PASS  rtl          7 of 7 items passed, 2093 s
+   PASS  sdc          32 of 32 items passed, 2218 s
+   PASS  rtl          7 of 7 items passed, 2526 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-           note: not a full proof: 303 of 43942 compare points rest on 20000 random cycles (u_est.u_butterfly.u_mult_im_im.product[24], u_est.u_butterfly.u_mult_im_re.product[24], u_est.u_butterfly.u_mult_re_im.product[29] and 300 more)
-   PASS  routing      6 of 6 items passed, 2236 s
+           note: not a full proof: 870 of 43942 compare points rest on 20000 random cycles (u_dly_s0.u_sram.u_macro/addr1[7], u_dly_d3.u_sram.u_macro/addr1[5], u_est.u_butterfly.combined_im[19] and 867 more)
+   PASS  routing      6 of 6 items passed, 2739 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  lvs          10 of 10 items passed, 2869 s
+   PASS  lvs          10 of 10 items passed, 3397 s
            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8 (the kit's)
-   PASS  drc          3 of 3 items passed, 4604 s
+   PASS  drc          3 of 3 items passed, 5673 s
            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8 (the kit's)
            note: density was not checked
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       10 of 10 items passed, 70 s
+   PASS  faults       10 of 10 items passed, 76 s
            note: the project is over 3 GB, so its copies lack 46 built files of over 1 MB; a fault's needs = [paths] adds some
    PASS  record       20 of 20 items passed, 0 s
    figures: bench_throughput_pct=100 bench_latency_cycles=11 bench_switch_count=20 bench_switch_min_phase_ns=4.545 bench_switch_resume_cycles=17 synth_cells=75523 die_area_um2=6.76e+06 core_area_um2=6.4153e+06 cell_area_um2=1.2912e+06 wire_length_um=7.3183e+06 power_mw=272.27 period_ns=9.09 setup_slack_ns=0.18486 hold_slack_ns=0.09
@@ -185,7 +214,7 @@ whole run:
 .. code-block:: text
 
    PASS coverage fault: the check fails the copy in which sync_bit is never reached
-   PASS  ir           2 of 2 items passed, 1211 s
+   PASS  ir           2 of 2 items passed, 1531 s
    build/flow/ir_currents/VDD.current.csv: 387304 segments
      met4       worst 2.184 mA
      met5       worst 5.315 mA
@@ -292,9 +321,10 @@ uncommented exception, timing models that differ from the flat timing) failed as
 What was not run in the release run
 -----------------------------------
 
-The equivalence runs of the flow (``make equiv equiv-route``), the SRAM gate area check and
-the unit benches are part of CI, not of the release. The routed equivalence run of
-commit fb01a23 gives no answer (exit 2, runs/clock_gating.rst); its replacement, which
-proves the routed netlist against the placed one with the gate copies allowed, came in
-commit fd40918, which changes no file that a stage of the release reads, and gave exit 0
-on layout g6, the layout that this run rebuilt (tools/README.rst).
+The equivalence runs of the flow (``make equiv equiv-route equiv-route-fault``), the SRAM
+gate area check and the unit benches are part of CI, not of the release. CI ran them on
+commit e28b47f, the release commit, and passed: the routed netlist proved equal to the
+placed one register by register with the gate copies allowed (tools/README.rst), and the
+same run failed, as it should, on a gate copy moved to another enable. The old job, which
+compared the routed netlist with the RTL and gave no answer on layout g6 (exit 2,
+runs/clock_gating.rst), is the one that the first release commit, fb01a23, still carried.

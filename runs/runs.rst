@@ -566,10 +566,20 @@ their delay, are tabulated from a sign-off run's timing reports by
      - not read
      - 0 (sign-off drc)
      - 1.29124e6 of cells (sign-off figure)
-   * - release 1.2, make release from a clean checkout of the gated RTL's layout (:doc:`release_1_2`, :doc:`worst_paths_release_1_2`)
+   * - release 1.2, first release run, make release from a clean checkout of the gated RTL's layout (:doc:`release_1_2`, :doc:`worst_paths_release_1_2`)
      - 2026-12-24
      - fb01a23 (RTL a9fee86)
      - GDS, SIGNOFF PASS under the release bars (31 checks), own checks and views checked; 272.3 mW, 105.9 mW clock network and registers
+     - +0.185 / +2.40 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.098
+     - 521 after repair
+     - 0 (router and KLayout deck)
+     - 1.29124e6 of cells (sign-off figure)
+   * - release 1.2, make release from a clean checkout of e28b47f, on which CI passes (:doc:`release_1_2`, :doc:`worst_paths_release_1_2`)
+     - 2026-12-24
+     - e28b47f (RTL a9fee86)
+     - GDS, SIGNOFF PASS under the release bars (31 checks), own checks and views checked; the same DEF, netlist and database as the first release run, and the same figures
      - +0.185 / +2.40 / +2.98 (sign-off, ss)
      - 0.000
      - 0.098
