@@ -233,7 +233,7 @@ ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: route-check views view-check signoff signoff-run signoff-floorplan four-state release ir-currents current-check worst-paths
+.PHONY: route-check views view-check signoff signoff-run power-func-b power-func-b-fault signoff-floorplan four-state release ir-currents current-check worst-paths
 
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
@@ -321,6 +321,36 @@ release:
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/whole
+
+# FUNC_B POWER
+# The sign-off power check in func_b, with the bench's workload run at clk_b's 12.5 ns: the
+# bench runs clk_dsp from clk_a, and +period_ns=12.5 (ahead of the 9.09 ns that the check
+# appends, so it is the one the bench takes) gives clk_dsp func_b's period. The check counts
+# each clock's registers without the mode's case analysis, finds clk_a and clk_b tied, and
+# fails its period item for clk_a, so its exit status is not taken: scripts/power_func_b.py
+# reads its report, passes the figure only when that item alone failed and the mode's own
+# timing (scripts/clock_reach.tcl) gives clk_b the registers, and exits 1 otherwise.
+# power-func-b-fault gives the script the reach of func_a, where clk_a has the registers,
+# and must see it fail.
+POWER_B := $(BUILD)/signoff/power_func_b
+REACH_ENV = DESIGN_DB=$(RESULTS)/6_final.odb GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
+POWER_B_CHECK = python3 scripts/power_func_b.py --report $(POWER_B)/report.json \
+  --run-cmd $(POWER_B)/activity/run.log.cmd
+
+power-func-b: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D power_mode=func_b \
+	  -D "power_run=test=workload +period_ns=12.5" --only power --out $(POWER_B) || true
+	for mode in func_a func_b; do \
+	  $(REACH_ENV) MODE_SDC=constraints/$$mode.sdc $(OPENROAD_EXE) -exit -no_splash scripts/clock_reach.tcl \
+	    > $(REPORTS)/clock_reach_$$mode.txt 2>&1 || exit 1; \
+	done
+	$(POWER_B_CHECK) --reach $(REPORTS)/clock_reach_func_b.txt
+
+power-func-b-fault:
+	if $(POWER_B_CHECK) --reach $(REPORTS)/clock_reach_func_a.txt > $(REPORTS)/power_func_b_fault.txt; then \
+	  echo "power_func_b.py passed the reach of func_a"; exit 1; fi
+	grep 'which reaches the most registers' $(REPORTS)/power_func_b_fault.txt
+	echo "power_func_b.py fails on the reach of func_a, as it should"
 
 # SUPPLY CURRENTS
 # The average current of every via4 cut and strap, from the segment currents of the ir

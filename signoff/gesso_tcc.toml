@@ -3,11 +3,13 @@ design = "design.json"
 patience = 3
 
 # The build folder of the layout under judgement; make passes its own with -D build=...
-# The power and ir checks take the mode in power_mode, so that another mode's power can be
-# measured on the same layout with -D power_mode=...
+# The power and ir checks take the mode in power_mode and the bench run in power_run,
+# so that another mode's power can be measured on the same layout: func_b's clk_dsp runs
+# at 12.5 ns, which the bench gives the workload run with +period_ns=12.5 (make power-func-b).
 [vars]
 build = "build/flow"
 power_mode = "func_a"
+power_run = "test=workload"
 
 [files]
 synth = "$build/synth/gesso_tcc.v"
@@ -113,7 +115,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # The points are written by scripts/integration_pins.py --feed from the final DEF.
 [power]
 mode = "$power_mode"
-workload = "test=workload"
+workload = "$power_run"
 sources.VDD = [
   ["met5", 26.30, 54.40],
   ["met5", 5174.00, 54.40],
