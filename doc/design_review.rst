@@ -179,6 +179,11 @@ specification's table of the new gates, the RTL change and the clock tree script
      - moderate
      - Release 1.2 was made again, in a fresh clone of commit e28b47f, which carries the routed job against the placed netlist and differs from fb01a23 only in files that no stage of the release reads; the release is named by e28b47f.
      - release run of e28b47f: SIGNOFF PASS under the release bars, own checks and view check pass, the same final DEF, netlist and database as the first run; CI passed on e28b47f in 3,178 s (runs/release_1_2.rst)
+   * - R35
+     - func_b's power was given only as an estimate: the workload run keeps the clock select at A, so the power check run in func_b took clk_dsp at clk_a's 9.09 ns. Given the run at 12.5 ns, the check fails its period item for clk_a, since it counts each clock's registers without the mode's case analysis and finds clk_a and clk_b tied.
+     - minor
+     - The workload run is given +period_ns=12.5 ahead of the check's own period, through the configuration's power_run variable, so the check measures func_b on the signed-off layout. The period item stays open as a 'tool:' row in signoff/pending, and scripts/power_func_b.py stands in for it with the mode's own clock reach (clk_a 2 register clock pins, clk_b 14,127).
+     - make power-func-b: 231.8 mW on release 1.1, 214.8 mW on release 1.2; make power-func-b-fault fails on func_a's clock reach (runs/power_func_b.rst)
 
 Not adopted
 -----------

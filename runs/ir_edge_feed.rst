@@ -9,7 +9,7 @@ grid cannot cross the block and can meet the straps only at those ends.
 
 We ran sign-off's ir check on the final layout, a copy of the clean build of commit
 3bf1cb3 (``build/final-copy``), with a configuration variant of its own,
-``signoff/gesso_tcc_edge_feed.toml`` (in release 1.0, tag v1.0; release 1.1 removed it,
+``signoff/gesso_tcc_edge_feed.toml`` (in release 1.0, commit ab12cab; release 1.1 removed it,
 since its main configuration takes the same strap-end feed, runs/grid_eco.rst). It includes ``signoff/gesso_tcc.toml`` with its
 limits unchanged and adds ``[power]`` sources at both ends of every strap, 1 um in from the
 end, 182 points in all. The points are written by ``scripts/integration_pins.py --feed``

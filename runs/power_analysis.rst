@@ -576,6 +576,10 @@ that simulation, so the func_b constraints change nothing, and the activity file
 two runs are equal. A func_b figure needs a workload with clk_dsp on clk_b, which the
 testbench does not have.
 
+func_b was measured later with the same check, the workload run given clk_dsp at 12.5 ns
+(runs/power_func_b.rst): 231.75 mW for release 1.1 (clock network 40.51, registers 52.75,
+logic 44.34, SRAM 94.15 mW), within 0.5 mW of the estimate below, which stays as it was made.
+
 As an estimate only, every dynamic figure scaled by 9.09/12.5 (one sample a cycle, the same
 toggles a cycle) gives for func_b: clock network 40.2, registers 52.5, logic 45.4, SRAM
 93.2 (33.1 from Liberty and the fixed 60.0) mW, 231.3 mW in all. The fixed 5 mW a SRAM is
@@ -586,7 +590,7 @@ What was not measured
 
 - Glitch power: the sign-off activity comes from a simulation without cell delays.
 - Any corner but tt at 25 C, and the shift mode. func_b was run, but on func_a's activity,
-  as above.
+  as above (measured later, runs/power_func_b.rst).
 - The SRAMs' own power beyond their Liberty view and the fixed 5 mW each, so the SRAM
   figures are estimates.
 - The bound is computed on the release 1.1 layout, not measured on a gated one. No tree was

@@ -104,10 +104,13 @@ holds the specification's fixed 5 mW per SRAM.
      - 75,523
 
 Both rails at one cell drop at most 1.243%, the sum of the two rails' worst drops, against
-3%. func_b's power is not measured apart: the power check takes its activity from the
-bench's workload, which runs clk_dsp from clk_a, so run in func_b it gives func_a's figures;
-scaled to clk_b's 12.5 ns, release 1.2 would take about 214 mW (runs/power_analysis.rst
-gives the method), an estimate only. Every figure that moved by more than noise is
+3%. func_b's power was not measured in this run: the power check takes its activity from the
+bench's workload, which runs clk_dsp from clk_a at 9.09 ns, so run in func_b it gives
+func_a's figures. Measured later on this run's build with the workload run at 12.5 ns
+(runs/power_func_b.rst, make power-func-b), release 1.2 takes 214.8 mW in func_b (77.5 mW
+clock network and registers), against 231.8 mW (93.3 mW) for release 1.1; the power check
+fails its period item for clk_a there, a fault of the check that stands in signoff/pending
+as a 'tool:' row, so that figure is measured, not signed off. Every figure that moved by more than noise is
 explained in runs/clock_gating.rst: the registers' power fell with the gating, the clock
 network's with the 67 column drivers taken out, insertion rose by up to 0.024 ns with the
 gate copies and skew by 0.10 ns with the slew repair's larger branch inverters.

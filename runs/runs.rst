@@ -586,6 +586,26 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 521 after repair
      - 0 (router and KLayout deck)
      - 1.29124e6 of cells (sign-off figure)
+   * - rel11-b, func_b power on release 1.1's layout (:doc:`power_func_b`)
+     - 2026-12-24
+     - 0f3af36 (RTL 88e7dbc), rebuilt in a clean clone
+     - GDS and grid ECO; power check alone in func_b with the workload at 12.5 ns: 231.8 mW, period item of clk_a failed (tool row); in func_a 295.56 mW, as the release
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rel14-b, func_b power on release 1.2's layout (:doc:`power_func_b`)
+     - 2026-12-24
+     - e28b47f (RTL a9fee86), the release run's build
+     - power check alone in func_b with the workload at 12.5 ns: 214.8 mW, period item of clk_a failed (tool row)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
