@@ -321,6 +321,33 @@ uncommented exception, timing models that differ from the flat timing) failed as
    FAIL view check: 6 failures, 24 passes
    PASS views fault: the check fails the damaged views with every planted fault
 
+The release run repeated on commit 52b6e72
+------------------------------------------
+
+Commit 52b6e72 adds the measurement of func_b's power (runs/power_func_b.rst): the sign-off
+configuration takes the power check's bench run from the variable power_run, whose default
+is the run that it named before, and signoff/pending gains the 'tool:' row power_func_b.
+Both are read by the whole sign-off run, so ``make release THREADS=8`` was run again in a
+fresh clone of 52b6e72 beside the locked limits, with an empty build folder and an empty
+HOME (run release-1.2-c, 2 h 32 min, exit 0). It gives SIGNOFF PASS under the release bars,
+31 checks passed and none failed (frozen, rebuilt and levels had nothing to judge), and the
+same figures line as the run of e28b47f, character for character::
+
+   figures: bench_throughput_pct=100 bench_latency_cycles=11 bench_switch_count=20
+     bench_switch_min_phase_ns=4.545 bench_switch_resume_cycles=17 synth_cells=75523
+     die_area_um2=6.76e+06 core_area_um2=6.4153e+06 cell_area_um2=1.2912e+06
+     wire_length_um=7.3183e+06 power_mw=272.27 period_ns=9.09 setup_slack_ns=0.18486
+     hold_slack_ns=0.09844 timed_endpoints=1.2738e+05 exceptions=26 excepted_endpoints=25121
+     max_delays_ns=70.59
+   SIGNOFF PASS gesso_tcc: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its final DEF and database are the same files as those of the run of e28b47f (sha256
+ebfac68b... and 3970d9d9...). Every check line is the same, in another order (the checks
+run side by side); faults 10 of 10, record 20 of 20, the rtl check's note again 870 of
+43,942 points on random cycles, the drc check 6,128 s. The own checks, the current check
+and the view check (28 passes, and the damaged views fail) printed the same lines. The tool
+row matched no failed item, since the whole run measures power in func_a.
+
 What was not run in the release run
 -----------------------------------
 

@@ -606,6 +606,16 @@ their delay, are tabulated from a sign-off run's timing reports by
      - not read
      - not read
      - not read
+   * - release-1.2-c, make release from a clean checkout of 52b6e72, which adds the func_b measurement and its tool row (:doc:`release_1_2`)
+     - 2026-12-24
+     - 52b6e72 (RTL a9fee86)
+     - GDS, SIGNOFF PASS under the release bars (31 checks), own checks and views checked; the same DEF and database and the same figures line as the run of e28b47f
+     - +0.185 / +2.40 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.098
+     - 521 after repair
+     - 0 (router and KLayout deck)
+     - 1.29124e6 of cells (sign-off figure)
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
