@@ -1,8 +1,11 @@
 # CLOCK CROSSINGS
-# Every path between two pin clocks enters a two-stage synchronizer, or is a handshake word
-# held stable while its request is synchronized (clk_ring and the data path), or a leg
-# enable of a clock multiplexer (clk_a, clk_b and clk_scan). The bound of one clk_a period
-# lets a held word settle before the second stage samples its request. Hold does not apply.
+# Every path between two pin clocks enters a two-stage synchronizer, or is an answer word
+# held stable while its acknowledge is synchronized (the data path to clk_ring), or a leg
+# enable of a clock multiplexer (clk_a, clk_b and clk_scan). The request words into the
+# data path have synchronizers of their own and are loaded a clk_ring cycle before their
+# request rises. The bound of one clk_a period keeps each request word ahead of its request
+# and lets an answer word settle before the second stage samples its acknowledge. Hold does
+# not apply.
 foreach launch {clk_a clk_b clk_ring clk_scan} {
   foreach capture {clk_a clk_b clk_ring clk_scan} {
     if {$launch eq $capture} continue

@@ -43,6 +43,7 @@ module dsp_settings
   // UPDATER
   output logic recompute_req,
   input  logic recompute_ack,
+  output logic commit_held,          // written, not yet copied to staged
   input  logic taps_ready,
   input  logic upd_we,
   input  logic [4:0] upd_sel,
@@ -167,12 +168,18 @@ module dsp_settings
   marks_t marks;
 
   // REQUEST CAPTURE
-  // The fields are copied in the cycle in which the synchronized request is
-  // first seen, and the access works from the copies, so every path from the
-  // ring node ends at these registers. A request withdrawn after its capture
-  // still takes effect, and its tag goes back with the acknowledge so that the
-  // node can refuse it for a later request.
+  // Each word bit has its own synchronizer beside the request's, so the
+  // request and the words sampled at one edge arrive together, however long
+  // clk_dsp stopped between the two stages. The ring node loads the words a
+  // clk_ring cycle before it raises the request and keeps them until its
+  // next request, through its own reset. The access works from a copy taken
+  // in the cycle in which the synchronized request is first seen. A request
+  // withdrawn after it was sampled still takes effect, and its tag goes back
+  // with the acknowledge so that the node can refuse it for a later request.
+  localparam int WORDS_W = 1 + 16 + 32 + 1;
+
   logic req_seen;
+  logic [WORDS_W-1:0] req_words;
   logic start;
   logic decoding;                    // copies loaded, decode in this cycle
   logic executing;                   // selects loaded, access in this cycle
@@ -189,6 +196,13 @@ module dsp_settings
     .q     (req_seen)
   );
 
+  sync_bit #(.WIDTH(WORDS_W)) u_words_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({req_write, req_addr, req_wdata, req_tag}),
+    .q     (req_words)
+  );
+
   assign start = req_seen & ~ack & ~decoding & ~executing & ~answering;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,12 +216,7 @@ module dsp_settings
     end else begin
       decoding <= start;
       executing <= decoding;
-      if (start) begin
-        access_write <= req_write;
-        access_addr <= req_addr;
-        access_wdata <= req_wdata;
-        access_tag <= req_tag;
-      end
+      if (start) {access_write, access_addr, access_wdata, access_tag} <= req_words;
     end
   end
 
@@ -362,21 +371,23 @@ module dsp_settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
-      ack_rdata <= 32'h0000_0000;
-      ack_unknown <= 1'b0;
-      ack_tag <= 1'b0;
       est_enable <= 1'b0;
     end else begin
-      if (answering && req_seen) begin
-        ack <= 1'b1;
-        ack_rdata <= access_write ? 32'h0000_0000 : read_word;
-        ack_unknown <= unknown;
-        ack_tag <= access_tag;
-      end else if (!req_seen) begin
-        ack <= 1'b0;
-      end
+      if (answering && req_seen) ack <= 1'b1;
+      else if (!req_seen) ack <= 1'b0;
 
       if (ring_write && control_hit) est_enable <= access_wdata[0];
+    end
+  end
+
+  // The answer's words have no reset. The node can still take them for a few
+  // clk_ring cycles after rst_n has cleared the acknowledge, so they keep the
+  // last answer until the next one.
+  always_ff @(posedge clk) begin
+    if (answering && req_seen) begin
+      ack_rdata <= access_write ? 32'h0000_0000 : read_word;
+      ack_unknown <= unknown;
+      ack_tag <= access_tag;
     end
   end
 
@@ -385,7 +396,6 @@ module dsp_settings
   // swapped in and the updater is idle, so the staged copy stays fixed from
   // the start of a computation until every filter has swapped.
   logic commit_write;
-  logic commit_held;                 // written, not yet copied to staged
   logic commit_staged;               // copied, its set not yet active
   logic carry;
   logic computing;

@@ -181,6 +181,7 @@ module gesso_tcc
   logic [BANDS-1:0][31:0] band_null;
   logic recompute_req;
   logic recompute_ack;
+  logic commit_held;
   logic taps_ready;
   logic upd_we;
   logic [4:0] upd_sel;
@@ -234,6 +235,7 @@ module gesso_tcc
     .band_null     (band_null),
     .recompute_req (recompute_req),
     .recompute_ack (recompute_ack),
+    .commit_held   (commit_held),
     .taps_ready    (taps_ready),
     .upd_we        (upd_we),
     .upd_sel       (upd_sel),
@@ -485,8 +487,10 @@ module gesso_tcc
     .mon_q        (mon_q),
     .kick_i       (kick_i),
     .kick_q       (kick_q),
+    .kick_valid   (kick_valid),
     .csum_i       (csum_i),
     .csum_q       (csum_q),
+    .csum_valid   (csum_valid),
     .kind         (est_kind),
     .count        (est_count),
     .busy         (est_busy),
@@ -505,6 +509,7 @@ module gesso_tcc
     .recompute_req (recompute_req),
     .recompute_ack (recompute_ack),
     .kind_ready    (kind_ready),
+    .commit_held   (commit_held),
     .kind          (est_kind),
     .kind_release  (kind_release),
     .acc_rd_en     (acc_rd_en),

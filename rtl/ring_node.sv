@@ -92,7 +92,7 @@ module ring_node
 
   // HANDSHAKE
   logic ack_sync;
-  logic waiting;                     // request due, previous acknowledge still high
+  logic waiting;                     // words loaded, request not yet raised
   logic read_start;
   logic write_start;
   logic access_start;
@@ -116,7 +116,7 @@ module ring_node
   assign deadline = write_access ? (count == WRITE_DEADLINE) : (count == READ_DEADLINE);
   assign ack_seen = req & ack_sync & (ack_tag == req_tag);
   assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline | short_run);
-  assign raise = (access_start | waiting) & ~give_up & ~ack_sync;
+  assign raise = waiting & ~give_up & ~ack_sync;
 
   // REQUEST TAG
   // A withdrawn request can still be answered once clk_dsp resumes, however
@@ -138,6 +138,20 @@ module ring_node
         unanswered <= 1'b1;
         unanswered_tag <= req_tag;
       end
+    end
+  end
+
+  // REQUEST WORDS
+  // The data path samples these beside the request at every clk_dsp edge.
+  // They are loaded a cycle before the request rises and kept until the next
+  // request, so they have no reset: a ring reset must not change them while
+  // the data path can still take the request.
+  always_ff @(posedge clk) begin
+    if (access_start) req_write <= write_access;
+    if (read_start) req_addr <= {frame[2], in_data_q};
+    if (write_start) begin
+      req_addr <= {frame[2], frame[3]};
+      req_wdata <= {frame[4], frame[5], frame[6], in_data_q};
     end
   end
 
@@ -231,9 +245,6 @@ module ring_node
       dropped <= 8'h00;
       waiting <= 1'b0;
       req <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= 16'h0000;
-      req_wdata <= 32'h0000_0000;
       failed <= 1'b0;
       unknown <= 1'b0;
       read_data <= 32'h0000_0000;
@@ -260,13 +271,6 @@ module ring_node
       // crossing
       waiting <= (access_start | waiting) & ~raise & ~give_up;
       req <= (req | raise) & ~ack_seen & ~give_up;
-
-      if (access_start) req_write <= write_access;
-      if (read_start) req_addr <= {frame[2], in_data_q};
-      if (write_start) begin
-        req_addr <= {frame[2], frame[3]};
-        req_wdata <= {frame[4], frame[5], frame[6], in_data_q};
-      end
 
       failed <= failed_next;
       unknown <= unknown_next;

@@ -16,8 +16,10 @@ module spectrum_estimator
   input  logic [DIFF_W-1:0] mon_q,
   input  logic [KICK_W-1:0] kick_i,
   input  logic [KICK_W-1:0] kick_q,
+  input  logic kick_valid,
   input  logic [CSUM_W-1:0] csum_i,
   input  logic [CSUM_W-1:0] csum_q,
+  input  logic csum_valid,
   output logic [2:0] kind,
   output logic [7:0] count,
   output logic busy,
@@ -84,6 +86,8 @@ module spectrum_estimator
   // INPUT SELECTION
   // Samples are held as 12-bit I and Q and scaled on their way into the
   // snapshot: pickup and monitor differences by 16, kicker and sum by 8.
+  // Invalid samples are stored as zero. The pickup and monitor differences
+  // are zero when invalid already, the kicker and sum samples are not.
   logic [23:0] source_a;
   logic [23:0] source_b;
   logic [23:0] sample_a;
@@ -99,8 +103,8 @@ module spectrum_estimator
 
   always_comb begin
     if (kind[0]) begin
-      source_a = {kick_q, kick_i};
-      source_b = {csum_q, csum_i};
+      source_a = kick_valid ? {kick_q, kick_i} : 24'h000000;
+      source_b = csum_valid ? {csum_q, csum_i} : 24'h000000;
     end else begin
       source_a = {pick_sel_q[DIFF_W-1], pick_sel_q, pick_sel_i[DIFF_W-1], pick_sel_i};
       source_b = {mon_q[DIFF_W-1], mon_q, mon_i[DIFF_W-1], mon_i};

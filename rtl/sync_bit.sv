@@ -1,17 +1,19 @@
-// Two-stage synchronizer for one level signal.
-module sync_bit (
+// Two-stage synchronizer, one chain for each bit.
+module sync_bit #(
+  parameter int WIDTH = 1
+) (
   input  logic clk,
   input  logic rst_n,
-  input  logic d,
-  output logic q
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
 );
 
-  logic first;
+  logic [WIDTH-1:0] first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first <= 1'b0;
-      q <= 1'b0;
+      first <= '0;
+      q <= '0;
     end else begin
       first <= d;
       q <= first;

@@ -189,13 +189,13 @@ module node_tb;
     dsp_rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
-    // request timing: a read rises after byte 3, a write after byte 7
+    // request timing: a read rises a cycle after byte 3, a write a cycle after byte 7
     register_value = 32'h0BAD_CAFE;
     fork
       access(1'b0, 16'h0123, 32'h0, rdata, status);
       begin
         @(posedge req);
-        #1 check(ring_edge - 1 == frame_edge + 4, "read request raised at c+4");
+        #1 check(ring_edge - 1 == frame_edge + 5, "read request raised at c+5");
       end
     join
     check(status == 8'h01 && rdata == 32'h0BAD_CAFE, "read returns the acknowledged word");
@@ -209,7 +209,7 @@ module node_tb;
       ack_after = after;
       register_value = 32'h1111_0000 + 32'(after);
       access(1'b0, 16'h0200, 32'hFFFF_FFFF, rdata, status);
-      if (after <= 7) check(status == 8'h01 && rdata == register_value, $sformatf("read, ack %0d cycles after the request", after));
+      if (after <= 6) check(status == 8'h01 && rdata == register_value, $sformatf("read, ack %0d cycles after the request", after));
       else check(status == 8'h03 && rdata == 32'h0, $sformatf("read, ack %0d cycles after the request fails", after));
       check(!req, "request low after the deadline");
       repeat (3) @(negedge clk);
@@ -219,7 +219,7 @@ module node_tb;
     for (int after = 5; after <= 8; after++) begin
       ack_after = after;
       access(1'b1, 16'h0200, 32'h2222_0000 + 32'(after), rdata, status);
-      if (after <= 7) check(status == 8'h01, $sformatf("write, ack %0d cycles after the request", after));
+      if (after <= 6) check(status == 8'h01, $sformatf("write, ack %0d cycles after the request", after));
       else check(status == 8'h03, $sformatf("write, ack %0d cycles after the request fails", after));
       repeat (3) @(negedge clk);
     end

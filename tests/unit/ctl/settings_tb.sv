@@ -73,7 +73,8 @@ module settings_tb;
     .delay_sum (delay_sum), .sum_weight (sum_weight), .pick_weight (pick_weight),
     .frac_delay (frac_delay), .band_gain (band_gain), .target_phase (target_phase),
     .band_phase (band_phase), .band_null (band_null),
-    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .taps_ready (taps_ready),
+    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .commit_held (),
+    .taps_ready (taps_ready),
     .upd_we (upd_we), .upd_sel (upd_sel), .upd_data (upd_data), .taps_active (taps_active),
     .est_kind (3'd6), .est_count (8'h17), .est_busy (1'b0), .upd_busy (upd_busy),
     .update_count (update_count)
@@ -432,7 +433,7 @@ module settings_tb;
       #3 req = 1'b1;
       repeat (offset) @(posedge clk);
       #1 rst_n = 1'b0;
-      #1 check(!ack && !ack_tag && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing
+      #1 check(!ack && !est_enable && !recompute_req && !u_set.decoding && !u_set.executing
                && !u_set.answering,
                $sformatf("reset %0d edges into a write clears the handshake", offset));
       req = 1'b0;
