@@ -25,7 +25,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R3
      - With cut-through forwarding a read's data left 80 ns after its address, against a 100 to 150 ns round trip into clk_dsp.
      - serious
-     - Store-and-forward nodes give a read 360 ns. A late read is forwarded with status bit 1.
+     - Store-and-forward nodes give a read 320 ns. A late read is forwarded with status bit 1.
      - bench run ring (reads in both settings and during a switch)
    * - R4
      - All banks swapping on one edge mixed the old difference response with the new null for about six kicker samples.

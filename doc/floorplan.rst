@@ -84,7 +84,7 @@ pickup slice and 100 um to the centre.
      - 22%
    * - centre
      - 1,685 to 3,565
-     - u_est, u_upd, u_fir_s, u_comb, u_set, both clock gates, u_sumw
+     - u_est, u_upd, u_fir_s, u_comb, u_set, the estimator and updater clock gates, u_sumw
      - 402,553
      - 32%
    * - pickup 2

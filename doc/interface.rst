@@ -110,7 +110,7 @@ Ports
      - 1
      - clk_scan
      - west
-     - 1 shifts the chains, and holds both clock gates open
+     - 1 shifts the chains, and holds every clock gate open
    * - scan_in, scan_out
      - in, out
      - 8
@@ -155,9 +155,9 @@ A frame is nine bytes on consecutive clk_ring cycles with ring_in_valid high, se
 
 A node takes in the whole frame before it sends it on. Cycles are numbered by the clk_ring rising edge: c is the edge that samples byte 0 at ring_in, and byte j is driven on ring_out from edge c + 10 + j, so the next node samples it at edge c + 11 + j. Its hop count leaves decremented (0 becomes 255). A node executes a frame that arrives with hop count 0. It then ORs its own status bits into byte 8, and for a read it replaces bytes 4 to 7 with the register's value, or with zero when the read failed or the address is unknown. Frames with any other hop count pass unchanged but for byte 0.
 
-A frame must start at least 20 cycles after the previous one started. A frame that starts earlier, a run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped. Dropped frames are not forwarded and are counted in RING_STATUS. After rst_ring_n is released the node waits for ring_in_valid low, and it accepts a frame whose byte 0 arrives at the third clk_ring rising edge after the release or later.
+A frame must start at least 20 cycles after the previous one started. The 20 cycles count from the start of the last run that the node took in. A run that starts earlier is dropped and does not restart them, and a run shorter than nine bytes ends them. A run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped as well. Dropped frames are not forwarded and are counted in RING_STATUS. A write in a run that is dropped for its length can still take effect. A run that starts before the third clk_ring rising edge after the release of rst_ring_n, such as the tail of a frame that the reset cut, is dropped and counted. The node accepts a frame whose byte 0 arrives at that edge or later.
 
-Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request once byte 3 has arrived and must have its acknowledge by cycle c + 13. A write raises its request once byte 7 has arrived and must have its acknowledge by cycle c + 17. That allows 360 ns, against a round trip of about 185 ns (245 ns during a clock switch). When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. A withdrawn request may still take effect if the data path had taken it in before its clock stopped, and the host sees that on readback. Its acknowledge is never taken for a later request. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared by rst_n and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
+Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once, and a write to one takes effect at edge c + 11. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request at edge c + 5 and must have its acknowledge by cycle c + 13. A write raises its request at edge c + 9 and must have its acknowledge by cycle c + 17. That allows 320 ns, against a round trip of about 185 ns (245 ns during a clock switch). The request's words (write bit, address, data and tag) are loaded one cycle before the request rises and kept until the next request, through rst_ring_n. The data path keeps the answer's words (read data, unknown-address bit and tag) from its acknowledge until its next answer, and the node takes them only after it has seen the acknowledge. When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. A withdrawn request that the data path sampled before its clock stopped is still carried out with its own address, data and tag, and the host sees that on readback. Its acknowledge is never taken for a later request. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared by rst_n and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
 
 Register map
 ------------
@@ -282,13 +282,13 @@ Every committed setting has a pending, a staged and an active copy. A ring write
 
 Requests that meet:
 
-- A commit while a set is being computed or waits for its boundary, or while the updater processes a measurement, is held and carried out once that set is active. Further commits while one is held are merged with it. COMMIT bit 0 reads 1 from the commit write until its set is active.
+- A commit while a set is being computed or waits for its boundary, or while the updater processes a measurement, is held and carried out once that set is active. The updater starts no measurement while a commit is held, so a finished kind waits for the commit's set and is then measured, or discarded as below. Further commits while one is held are merged with it. A held commit copies the values marked when it is carried out, writes made after it included. COMMIT bit 0 reads 1 from the commit write until its set is active, and a group of writes meant for the next commit is written once bit 0 reads 0.
 - A ring write to a pending value during a computation changes only the pending copy, and it waits for the next commit.
 - A measurement update changes the staged BAND_PHASE or NULL values that belong to its kind and then recomputes all taps. A commit that carries a marked BAND_PHASE or NULL overwrites the updater's value, since the commit comes later.
 - A read of TAP, BAND_PHASE or NULL in the cycle of a bank swap returns either the old or the new value, each word whole. Reading a whole set is not atomic across frames.
-- A ring access while rst_n is asserted, or while clk_dsp is stopped for longer than the frame allows, fails with status bit 1 and changes nothing.
+- A ring access while rst_n is asserted, or while clk_dsp is stopped for longer than the frame allows, fails with status bit 1. It changes nothing unless the data path sampled its request before the clock stopped.
 - A clock switch, or a set whose boundary changes any integer delay or MON_OFFSET, ends the estimator's current accumulation. The kind restarts at the next frame, whose first frame overwrites the accumulators.
-- Such a set also discards a kind whose frames are all accumulated but whose measurement the updater has not yet begun to process, as happens when the kind finishes while the set waits for its boundary. The kind restarts in the same way, and the measurement update count in EST_STATUS does not advance. The updater therefore never applies a measurement to a set whose integer delays or MON_OFFSET differ from those under which it was accumulated.
+- Such a set also discards a kind whose frames are all accumulated but whose measurement the updater has not yet begun to process, as happens when the kind finishes while the set waits for its boundary or while a commit is held. The kind restarts in the same way, and the measurement update count in EST_STATUS does not advance. The updater therefore never applies a measurement to a set whose integer delays or MON_OFFSET differ from those under which it was accumulated.
 
 Resets
 ------
@@ -302,11 +302,11 @@ Resets
      - Minimum length
    * - rst_n
      - data path, settings, estimator, updater, both clock multiplexers (clk_dsp stops), CLOCK_SELECT, the data path end of the ring handshake
-     - ring node and frames in flight; SRAM contents, which are never read before they are rewritten
+     - ring node and frames in flight, the answer's words; SRAM contents, which are never read before they are rewritten
      - 160 ns
    * - rst_ring_n
      - ring node, frames in flight, dropped-frame count, the ring end of the handshake
-     - all settings, CLOCK_SELECT, the data path
+     - all settings, CLOCK_SELECT, the data path, the request's words
      - 160 ns
 
 160 ns is four clk_ring periods, which covers the two-stage synchronizers of every clock that a reset must clear and the return of either handshake to idle. Both resets are asserted asynchronously and released through a two-stage synchronizer in each clock that they reach. While rst_n is asserted the plate inputs are not sampled and every ring access to the data path fails. After its release clk_dsp restarts on clk_a within four clk_a cycles, and the data path takes its first plate sample at most eight clk_a cycles after the release.
@@ -314,4 +314,4 @@ Resets
 Clock switch
 ------------
 
-A write to CLOCK_SELECT switches clk_dsp between clk_a and clk_b. The running leg is disabled after at most two of its own cycles, and the new leg is enabled after at most two of its cycles. Each enable changes while its clock is low, so no phase of clk_dsp is shorter than the shorter half period of the two sources. Both source clocks must run during a switch. Plate samples offered while clk_dsp is stopped are not taken. The kicker stream resumes with valid samples within 64 cycles of the new clock once the plate inputs are valid on it.
+A write to CLOCK_SELECT switches clk_dsp between clk_a and clk_b. The running leg is disabled after at most two of its own cycles, and the new leg is enabled after at most two of its cycles. Each enable changes while its clock is low, so no phase of clk_dsp is shorter than the shorter half period of the two sources. Both source clocks must run during a switch. At other times the clock that is not selected may stop, and so may the selected one, which stops clk_dsp. Ring accesses to the data path then fail as Settings says until clk_dsp runs again. Plate samples offered while clk_dsp is stopped are not taken. The kicker stream resumes with valid samples within 64 cycles of the new clock plus the largest integer delay in use, once the plate inputs are valid on it.

@@ -83,7 +83,7 @@ Spectrum estimator
 The estimator works in frames of 8,192 clk_dsp cycles, counted from reset. It measures eight kinds in turn, kind 0 to 7, and each kind is accumulated over EST_FRAMES + 1 frames. Even kind 2K pairs pickup K's difference, taken at its filter input (stage 3), with the monitor difference (stage 2). Odd kinds pair the kicker output with the combined sum at the sum filter input (stage 7). The order pickup 0, sum, pickup 1, sum and so on re-measures the null after every phase change.
 
 Windows
-   In a frame that starts in cycle F, snapshot A holds 256 samples from cycle F + oa and snapshot B 256 samples from cycle F + ob. For a pickup kind A is the pickup and B the monitor, with oa = 0 and ob = MON_OFFSET, so that the monitor sees the same particles. For a sum kind A is the kicker and B the combined sum, with ob = 0 and oa = 4, so that each kicker sample is paired with the sum sample that produced it. Samples are stored as 16-bit I and Q (imaginary in the upper half of the word), scaled by 16 for the 11-bit differences and by 8 for the 12-bit kicker and sum. Invalid samples are stored as zero.
+   In a frame that starts in cycle F, snapshot A holds 256 samples from cycle F + oa and snapshot B 256 samples from cycle F + ob. F is the first cycle of the frame, in which apply is 1 when a set becomes active, so the first three pickup samples of the first frame after a delay change still pass the old delay. For a pickup kind A is the pickup and B the monitor, with oa = 0 and ob = MON_OFFSET, so that the monitor sees the same particles. For a sum kind A is the kicker and B the combined sum, with ob = 0 and oa = 4, so that each kicker sample is paired with the sum sample that produced it. Samples are stored as 16-bit I and Q (imaginary in the upper half of the word), scaled by 16 for the 11-bit differences and by 8 for the 12-bit kicker and sum. Invalid samples are stored as zero.
 
 Transform
    Each snapshot is transformed in place by a 256-point radix-2 decimation-in-time FFT. Samples are written at the bit-reversed address. In stage s (0 to 7), each butterfly takes the words i0 and i1 = i0 + 2^s and the twiddle w = W^(j 2^(7-s)), where j is i0 mod 2^s and W^k = exp(-j 2 pi k / 256). Twiddles come from a 128-entry table of round(32767 cos) and round(-32767 sin). With t = x1 w rounded as (p + 2^14) >>> 15 in each component, the butterfly writes (x0 + t) >>> 1 and (x0 - t) >>> 1. The result is the spectrum divided by 256, in natural order, and no component overflows.
@@ -92,12 +92,12 @@ Cross spectrum
    For each bin m the estimator forms P = A[m] conj(B[m]), each component shifted right by 8, and writes P into the accumulators u_acc_re and u_acc_im in the first frame of a kind and adds it, saturating at 32 bits, in later frames.
 
 Frame rules
-   Capture, both transforms and the accumulation end within about 5,000 cycles of the frame start. When the last frame of a kind has been added, the estimator raises kind_ready and waits until the updater has read the accumulators, and the next kind starts at the next frame boundary after that. A clock switch, or a set whose boundary changes an integer delay or MON_OFFSET, abandons the kind: the current frame is dropped and the kind restarts with an overwriting frame. Such a set also abandons a kind that has raised kind_ready and that the updater has not yet begun to read, because its measurement belongs to the old delays. Clearing CONTROL bit 0 stops the estimator and returns it to kind 0.
+   Capture, both transforms and the accumulation end within about 5,000 cycles of the frame start. When the last frame of a kind has been added, the estimator raises kind_ready and waits until the updater has read the accumulators, and the next kind starts at the next frame boundary after that. A new EST_FRAMES applies to the kind in progress, which ends with the next frame that it adds if it already holds that many. A clock switch, or a set whose boundary changes an integer delay or MON_OFFSET, abandons the kind: the current frame is dropped and the kind restarts with an overwriting frame. A kind whose last frame was added before the switch is kept. Such a set also abandons a kind that has raised kind_ready and that the updater has not yet begun to read, because its measurement belongs to the old delays. Clearing CONTROL bit 0 stops the estimator and returns it to kind 0. A kind whose frames are all added is still applied. The estimator then returns to kind 0 with no frames, or goes on with the next kind if bit 0 was set again before the updater took it.
 
 Coefficient updater
 -------------------
 
-For a finished kind the updater adds the accumulator bins of each band into C_b, bin m belonging to band floor((m' + 128) BANDS / 256) with m' the signed bin number (m, or m - 256 for m of 128 and above). It takes theta_b = angle(C_b) with a CORDIC and skips a band whose C_b is zero.
+For a finished kind the updater adds the accumulator bins of each band into C_b, bin m belonging to band floor((m' + 128) BANDS / 256) with m' the signed bin number (m, or m - 256 for m of 128 and above). It takes theta_b = angle(C_b) with a CORDIC and skips a band whose C_b is zero. theta_b is within 1 unit of 1/65536 turn of the exact angle, and each component of the null step within 2 units of NULL_STEP cos theta_b and NULL_STEP sin theta_b.
 
 - Pickup kind K: BAND_PHASE[K][b] becomes TARGET_PHASE[b] - theta_b, so the filtered pickup lines up with the monitor plus the target phase.
 - Sum kind: NULL[b] moves by NULL_STEP in the direction theta_b, each component saturated. Since C_b is proportional to the null's distance from the value that decorrelates the kicker from the sum, this fixed step walks the null to within one step of zero residual correlation.
@@ -179,12 +179,12 @@ Crossings
      - Scheme
    * - clk_ring
      - clk_dsp
-     - request and its address, data and write bit
-     - four-phase handshake: the request through a two-stage synchronizer, the rest held stable while it is high
+     - request and its write bit, address, data and tag
+     - four-phase handshake: every bit through a two-stage synchronizer of its own, the request taken with the words sampled at the same clk_dsp edge
    * - clk_dsp
      - clk_ring
-     - acknowledge, read data, unknown-address bit
-     - the same, in the other direction
+     - acknowledge and its read data, unknown-address bit and tag
+     - four-phase handshake: the acknowledge through a two-stage synchronizer, the words held from the acknowledge until the next answer
    * - clk_ring
      - clk_a, clk_b
      - CLOCK_SELECT
@@ -198,7 +198,7 @@ Crossings
      - reset release
      - two-stage reset synchronizer, bypassed when scan_mode is 1
 
-The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n, raises no request and fails the access.
+The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. The request and the acknowledge are reset, while the words are kept through a reset of the side that sends them, because the other side can still take them after that reset has cleared the request or the acknowledge. The ring node loads the request's words a clk_ring cycle before it raises the request. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n, raises no request and fails the access.
 
 Scan
 ----
@@ -224,7 +224,7 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - clk, rst_in_n, scan_mode; rst_out_n
    * - sync_bit
      - u_sel_sync and inside units
-     - clk, rst_n, d; q, two flops
+     - clk, rst_n, d; q, two flops for each bit
    * - clock_gate
      - u_cg_est, u_cg_upd, and the gates of held registers in u_set and each channel_fir
      - clk, enable, test_enable; gclk
@@ -233,7 +233,7 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - clk, rst_n, w_en, w_addr, w_data, w_mask, r_en, r_addr, r_bypass, r_bypass_data; r_data. With r_bypass set, the read register loads r_bypass_data instead of the macro's word, so a delay line's bypass and masking sit before the register. rst_n clears only the read register. A write sampled at edge e is in the array before edge e + 1. A read sampled at edge e has its word in r_data after edge e + 1, registered beside the macro from the falling-edge output
    * - ring_node
      - u_ring
-     - frame handling, ring status, the ring end of the crossing (req, req_write, req_addr, req_wdata; ack, ack_rdata, ack_unknown) and the local register port (loc_we, loc_addr, loc_wdata; loc_rdata, loc_hit)
+     - frame handling, ring status, the ring end of the crossing (req, req_write, req_addr, req_wdata, req_tag; ack, ack_rdata, ack_unknown, ack_tag) and the local register port (loc_we, loc_addr, loc_wdata; loc_rdata, loc_hit)
    * - ring_regs
      - u_ring_regs
      - ID and CLOCK_SELECT on clk_ring, reset by rst_n
@@ -255,7 +255,7 @@ upd_sel 0 to 15 addresses BAND_PHASE[upd_sel / 4][upd_sel mod 4] and 16 to 19 ad
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 613f9a0 (rtl/ unchanged since), with BANDS = 3. The outline
+The RTL was frozen as of commit 613f9a0, with BANDS = 3. The outline
 was fixed with it: 5,200 x 1,300 um (6.76 mm2, 4:1), which the placement of this RTL fills
 to 56% (55.9% measured, see the floorplan document). A later change to rtl/ needs a reason
 from a report, a review or a failing test, and is made with the outline unchanged.
@@ -265,3 +265,9 @@ u_set and the five filters. The reason is the power analysis of release 1.1
 (runs/power_analysis.rst): those registers are clocked every cycle although they load a few
 times a frame, and the clock network and registers take 127.5 mW of 295.6 mW at the
 workload. Function, ports and outline are unchanged.
+
+Release 1.3 changes the RTL for four faults of release 1.2, each shown by a failing test:
+the order of a held commit and a finished kind, invalid kicker and sum samples in the
+snapshots, the request words after a stop of clk_dsp, and the handshake words through a
+reset of the side that sends them. The ring timing of a data path access moves by one
+clk_ring cycle (Register ring in the interface document). Ports and outline are unchanged.

@@ -41,22 +41,23 @@ output_ns = [0.0, 18.0]
 
 # CROSSINGS
 # The ring and the data path meet through a four-phase handshake (see the specification's
-# Crossings section). Each request and acknowledge passes a two-stage synchronizer, and
-# the words that go with it are held stable while it is high.
+# Crossings section). The request and the acknowledge each pass a two-stage synchronizer.
+# The request's words have synchronizers of their own beside it, and the answer's words are
+# held while the acknowledge is high.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.req", "u_set.ack", "u_ring_regs.clock_select"]
 reason = "handshake request and acknowledge, and CLOCK_SELECT into the switch detector, each through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_ring.req_write", "u_ring.req_wdata", "u_ring.req_tag", "u_ring.req_addr"]
-reason = "held by the ring node while its request is high; the data path takes them only after the synchronized request"
+reason = "each bit through a two-stage synchronizer beside the request's; the ring node loads them a clk_ring cycle before it raises the request and keeps them, without a reset, until its next request, so the data path takes the words sampled at the same edge as the request it acts on"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_set.ack_unknown", "u_set.ack_rdata", "u_set.ack_tag"]
-reason = "held by the data path while its acknowledge is high; the ring node takes them only after the synchronized acknowledge"
+reason = "held by the data path from the acknowledge until its next answer, without a reset, so rst_n does not change them; the ring node takes them only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
