@@ -174,8 +174,7 @@ module dsp_settings
   // clk_ring cycle before it raises the request and keeps them until its
   // next request, through its own reset. The access works from a copy taken
   // in the cycle in which the synchronized request is first seen. A request
-  // withdrawn after it was sampled still takes effect, and its tag goes back
-  // with the acknowledge so that the node can refuse it for a later request.
+  // withdrawn after it was sampled still takes effect.
   localparam int WORDS_W = 1 + 16 + 32 + 1;
 
   logic req_seen;
@@ -359,21 +358,28 @@ module dsp_settings
   // RING ACCESS
   // A write is carried out two cycles after the capture, and the acknowledge
   // follows one cycle later for reads and writes alike. The acknowledge rises
-  // with its result only while the request is still seen, and stays high
-  // until the request falls. An access whose request has gone by then is not
-  // answered, so no short acknowledge can meet the node's next request.
+  // with its result only while the request seen then carries the words of
+  // the access, and stays high until the request falls. An access whose
+  // request has gone by then is not answered, so no short acknowledge can
+  // meet the node's next request. An access taken from before a stop of
+  // clk_dsp is not answered for a later request either, unless that request
+  // is the same access, and the later request is taken next.
   logic ring_write;
+  logic same_request;
+  logic answer;
   marks_t write_select;
 
   assign ring_write = executing & access_write;
   assign write_select = ring_write ? select : '0;
+  assign same_request = req_words == {access_write, access_addr, access_wdata, access_tag};
+  assign answer = answering & req_seen & same_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
       est_enable <= 1'b0;
     end else begin
-      if (answering && req_seen) ack <= 1'b1;
+      if (answer) ack <= 1'b1;
       else if (!req_seen) ack <= 1'b0;
 
       if (ring_write && control_hit) est_enable <= access_wdata[0];
@@ -384,7 +390,7 @@ module dsp_settings
   // clk_ring cycles after rst_n has cleared the acknowledge, so they keep the
   // last answer until the next one.
   always_ff @(posedge clk) begin
-    if (answering && req_seen) begin
+    if (answer) begin
       ack_rdata <= access_write ? 32'h0000_0000 : read_word;
       ack_unknown <= unknown;
       ack_tag <= access_tag;

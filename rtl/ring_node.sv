@@ -114,7 +114,9 @@ module ring_node
   assign write_start = (count == WRITE_SLOT) & in_valid_q & execute & write_access & ~local_access;
   assign access_start = read_start | write_start;
   assign deadline = write_access ? (count == WRITE_DEADLINE) : (count == READ_DEADLINE);
-  assign ack_seen = req & ack_sync & (ack_tag == req_tag);
+  // No answer is taken while the data path is seen in reset, since rst_n
+  // clears the request tag while the acknowledge can still be synchronized.
+  assign ack_seen = req & ack_sync & dsp_rst_n & (ack_tag == req_tag);
   assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline | short_run);
   assign raise = waiting & ~give_up & ~ack_sync;
 
