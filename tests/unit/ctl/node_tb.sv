@@ -84,6 +84,47 @@ module node_tb;
     req_last <= req;
   end
 
+  // The data path may take the request words from the edge that loads them,
+  // one edge before the request rises, until two edges after the request
+  // falls, so they must hold in between. A tag cleared by the data path reset
+  // is left out, because the data path end is in reset as well.
+  realtime edge_time[2] = '{0.0, 0.0};
+  realtime word_changes[$];
+  int word_windows = 0;
+
+  always @(posedge clk) begin
+    edge_time[1] = edge_time[0];
+    edge_time[0] = $realtime;
+  end
+
+  always @(req_write or req_addr or req_wdata) word_changes.push_back($realtime);
+
+  always @(req_tag) begin
+    if (dsp_rst_n) word_changes.push_back($realtime);
+  end
+
+  initial begin
+    realtime window_start;
+    realtime window_end;
+    forever begin
+      @(posedge req);
+      window_start = edge_time[1];
+      @(negedge req);
+      repeat (2) @(posedge clk);
+      window_end = $realtime;
+      #1;
+      foreach (word_changes[i]) begin
+        if (word_changes[i] > window_start && word_changes[i] <= window_end) begin
+          $display("ERROR request words changed at %0t, between the edge before the request rose (%0t) and two edges after it fell (%0t)",
+                   word_changes[i], window_start, window_end);
+          errors++;
+        end
+      end
+      word_changes.delete();
+      word_windows++;
+    end
+  end
+
   // DATA PATH END
   // The acknowledge rises a set number of cycles after the edge that raised
   // the request, also when the node has withdrawn it by then, and falls a set
@@ -176,6 +217,9 @@ module node_tb;
   logic first_tag;
   logic [7:0] frame_bytes[9];
   int first_edge;
+  int first_windows;
+
+  localparam int REQUEST_CYCLES = 9;   // request up from c+5 to c+13 for a read, c+9 to c+17 for a write
 
   // WATCHDOG
   initial begin
@@ -361,6 +405,34 @@ module node_tb;
     raised_tags.delete();
     access(1'b0, 16'h0200, 32'h0, rdata, status);
     check(status == 8'h01 && raised_tags.size() == 1 && raised_tags[0] == 1'b1, "first request after the data path reset");
+
+    // ring reset in each cycle of a read's and a write's request, with the words held
+    ack_enable = 1'b0;
+    first_windows = word_windows;
+    for (int write = 0; write < 2; write++) begin
+      for (int cycle = 0; cycle < REQUEST_CYCLES; cycle++) begin
+        frame_bytes = '{8'h00, {7'h00, 1'(write)}, 8'h01, 8'hA5, 8'h5A, 8'hC3, 8'h3C, 8'h96, 8'h00};
+        fork
+          drive_frame(frame_bytes, first_edge);
+          begin
+            @(posedge req);
+            repeat (cycle) @(posedge clk);
+            #3 check(req, $sformatf("request up %0d cycles after it rose, write %0d", cycle, write));
+            rst_n = 1'b0;
+          end
+        join
+        repeat (4) @(negedge clk);
+        check(!req && req_addr == 16'h01A5 && req_write == 1'(write),
+              $sformatf("ring reset %0d cycles into the request keeps the words, write %0d", cycle, write));
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+      end
+    end
+    check(word_windows == first_windows + 2 * REQUEST_CYCLES, "every request of the ring reset sweep checked");
+    ack_enable = 1'b1;
+    register_value = 32'h0F0F_7777;
+    access(1'b0, 16'h0200, 32'h0, rdata, status);
+    check(status == 8'h01 && rdata == 32'h0F0F_7777, "read after the ring reset sweep");
 
     if (errors == 0) $display("node_tb PASS");
     else $fatal(1, "node_tb FAIL with %0d errors", errors);

@@ -61,6 +61,44 @@ module ring_tb;
   logic xack_unknown;
   logic xack_tag;
 
+  // CROSSING WIRES
+  // With skew set, each word bit of both handshakes reaches the far side
+  // after its own delay, rising by 1 ns from bit to bit from 0.5 to 8.5 ns,
+  // inside the crossing's 9 ns bound. A word cleared by a reset then arrives
+  // bit by bit, as it would across the die.
+  bit skew = 1'b0;
+  logic [49:0] request_near;
+  logic [49:0] request_late;
+  logic [49:0] request_far;
+  logic [33:0] answer_near;
+  logic [33:0] answer_late;
+  logic [33:0] answer_far;
+  logic dsp_req_write;
+  logic [15:0] dsp_req_addr;
+  logic [31:0] dsp_req_wdata;
+  logic dsp_req_tag;
+  logic [31:0] node_ack_rdata;
+  logic node_ack_unknown;
+  logic node_ack_tag;
+
+  assign request_near = {xreq_write, xreq_addr, xreq_wdata, xreq_tag};
+  assign answer_near = {xack_rdata, xack_unknown, xack_tag};
+
+  for (genvar i = 0; i < 50; i++) begin : g_request_wire
+    localparam realtime DELAY = 0.5 + real'(i % 9);
+    always @(request_near[i]) request_late[i] <= #(DELAY) request_near[i];
+  end
+
+  for (genvar i = 0; i < 34; i++) begin : g_answer_wire
+    localparam realtime DELAY = 0.5 + real'(i % 9);
+    always @(answer_near[i]) answer_late[i] <= #(DELAY) answer_near[i];
+  end
+
+  assign request_far = skew ? request_late : request_near;
+  assign answer_far = skew ? answer_late : answer_near;
+  assign {dsp_req_write, dsp_req_addr, dsp_req_wdata, dsp_req_tag} = request_far;
+  assign {node_ack_rdata, node_ack_unknown, node_ack_tag} = answer_far;
+
   ring_node u_ring (
     .clk (clk_ring), .rst_n (rst_node_n), .dsp_rst_n (rst_set_n),
     .in_data (ring_in_data), .in_valid (ring_in_valid),
@@ -69,7 +107,7 @@ module ring_tb;
     .loc_rdata (loc_rdata), .loc_hit (loc_hit),
     .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
     .req_tag (xreq_tag),
-    .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag)
+    .ack (xack), .ack_rdata (node_ack_rdata), .ack_unknown (node_ack_unknown), .ack_tag (node_ack_tag)
   );
 
   ring_regs u_ring_regs (
@@ -117,8 +155,8 @@ module ring_tb;
 
   dsp_settings u_set (
     .clk (clk_dsp), .rst_n (rst_dsp_n), .test_enable (1'b0),
-    .req (xreq), .req_write (xreq_write), .req_addr (xreq_addr), .req_wdata (xreq_wdata),
-    .req_tag (xreq_tag),
+    .req (xreq), .req_write (dsp_req_write), .req_addr (dsp_req_addr), .req_wdata (dsp_req_wdata),
+    .req_tag (dsp_req_tag),
     .ack (xack), .ack_rdata (xack_rdata), .ack_unknown (xack_unknown), .ack_tag (xack_tag),
     .dsp_select (dsp_select), .frame_start (frame_start), .apply (apply), .abandon (abandon), .discard (),
     .swap_busy (swap_busy), .est_enable (est_enable), .est_frames (est_frames),
@@ -162,12 +200,14 @@ module ring_tb;
     if (abandon) abandons <= abandons + 1;
   end
 
-  // The request fields must hold while the request is high.
+  // The request fields must hold while the request is high. The node's copy
+  // of rst_n clears the tag while the data path is in reset as well.
   logic [49:0] held_request;
   logic req_last = 1'b0;
 
   always @(posedge clk_ring) begin
-    if (xreq && req_last && held_request != {xreq_tag, xreq_write, xreq_addr, xreq_wdata}) begin
+    if (xreq && req_last && held_request != {xreq_tag, xreq_write, xreq_addr, xreq_wdata}
+        && (rst_set_n || held_request[48:0] != {xreq_write, xreq_addr, xreq_wdata})) begin
       $display("ERROR request fields changed while the request was high");
       errors++;
     end
@@ -176,11 +216,15 @@ module ring_tb;
   end
 
   // An acknowledge that the node takes must answer the access that the data
-  // path carried out for this very request.
+  // path carried out for this very request. The access is noted when its
+  // acknowledge rises, since rst_n clears the copy but not the answer.
+  logic [48:0] answered_access;
+
+  always @(posedge xack) answered_access = {u_set.access_write, u_set.access_addr, u_set.access_wdata};
+
   always @(posedge clk_ring) begin
-    if (u_ring.ack_seen
-        && {u_set.access_write, u_set.access_addr, u_set.access_wdata} != {xreq_write, xreq_addr, xreq_wdata}) begin
-      $display("ERROR acknowledge of access %h taken for request %h (at %0t)", u_set.access_addr, xreq_addr, $time);
+    if (u_ring.ack_seen && answered_access != {xreq_write, xreq_addr, xreq_wdata}) begin
+      $display("ERROR acknowledge of access %h taken for request %h (at %0t)", answered_access[47:32], xreq_addr, $time);
       errors++;
     end
   end
@@ -297,6 +341,21 @@ module ring_tb;
   int first;
   logic [7:0] bytes[];
   logic stale_tag;
+  logic [31:0] null_held;
+  int landed;
+  int dropped_writes;
+  int answer_edges;
+  bit hit;
+
+  localparam int ANSWER_EDGE = 6;      // clk_dsp edges from the request's first sample to its acknowledge
+  localparam realtime CLK_A_PERIOD = 9.09;
+
+  // Every clock edge falls on a 5 ps grid. A step timed from a clk_dsp edge
+  // is kept 1 ps off that grid, because a task resuming on a clk_ring edge
+  // was seen to miss that edge when another task woke from a delay at the
+  // same instant.
+  localparam realtime SETTLE = 1.001;
+  localparam logic [15:0] NULL_2 = A_NULL + 16'd2;
 
   // Stops clk_a once the data path has captured the next request, which
   // leaves that access between capture and answer.
@@ -324,9 +383,151 @@ module ring_tb;
     join
   endtask
 
+  logic [31:0] gain_held[2];           // BAND_GAIN[0] and [1] as the data path holds them
+
+  // Reads BAND_GAIN[0], stops clk_a after the given clk_dsp edge from the
+  // one that first samples the read's request, writes BAND_GAIN[0] while the
+  // clock is still stopped, and restarts clk_a at the given clk_ring edge
+  // counted from the read's byte 0. The third transfer writes or reads
+  // BAND_GAIN[1]. A commit follows, and both registers are read back once
+  // the set is active.
+  task automatic stopped_answer(input int stop_edge, input int restart_edge, input bit third_write,
+                                input logic [31:0] withdrawn_value, input logic [31:0] third_value);
+    logic [31:0] read_data;
+    logic [7:0] read_status;
+    logic [31:0] withdrawn_data;
+    logic [7:0] withdrawn_status;
+    logic [31:0] third_data;
+    logic [7:0] third_status;
+    logic [31:0] rdata;
+    logic [7:0] status;
+    string run;
+    int start_edge;
+
+    run = $sformatf("stop at edge %0d, restart at c+%0d, third transfer a ", stop_edge, restart_edge);
+    if (third_write) run = {run, "write"};
+    else run = {run, "read"};
+    fork
+      begin
+        access(1'b0, A_BAND_GAIN, 32'h0, read_data, read_status);
+        access(1'b1, A_BAND_GAIN, withdrawn_value, withdrawn_data, withdrawn_status);
+        access(third_write, A_BAND_GAIN + 16'd1, third_value, third_data, third_status);
+      end
+      begin
+        @(posedge ring_in_valid);
+        start_edge = ring_edge;
+        @(posedge u_set.u_req_sync.first);
+        repeat (stop_edge - 1) @(posedge clk_dsp);
+        #(SETTLE) clk_a_run = 1'b0;
+        check(xack == (stop_edge >= ANSWER_EDGE), $sformatf("acknowledge %b when clk_a stops, %s", xack, run));
+        while (ring_edge < start_edge + restart_edge) @(negedge clk_ring);
+        check(!xreq || xreq_addr == A_BAND_GAIN + 16'd1, $sformatf("withdrawn write down before the restart, %s", run));
+        clk_a_run = 1'b1;
+      end
+    join
+
+    if (read_status == DONE) check(read_data == gain_held[0], $sformatf("read done with %h, %s", read_data, run));
+    else check(read_status == FAILED && read_data == 32'h0, $sformatf("read status %h data %h, %s", read_status, read_data, run));
+    check(withdrawn_status == FAILED, $sformatf("write with clk_a stopped status %h, %s", withdrawn_status, run));
+    if (third_write) begin
+      check(third_status == DONE || third_status == FAILED, $sformatf("third write status %h, %s", third_status, run));
+      if (third_status == DONE) gain_held[1] = third_value & 32'h0000_0FFF;
+    end else if (third_status == DONE) begin
+      check(third_data == gain_held[1], $sformatf("third read done with %h, expected %h, %s", third_data, gain_held[1], run));
+    end else begin
+      check(third_status == FAILED && third_data == 32'h0, $sformatf("third read status %h data %h, %s", third_status, third_data, run));
+    end
+    idle(4);
+    check(!xreq && !xack, $sformatf("handshake idle, %s", run));
+
+    expect_write(A_COMMIT, 32'h1, DONE);
+    wait_commit_done();
+    access(1'b0, A_BAND_GAIN, 32'h0, rdata, status);
+    check(status == DONE && rdata == gain_held[0],
+          $sformatf("BAND_GAIN[0] reads %h status %h, expected %h, %s", rdata, status, gain_held[0], run));
+    gain_held[0] = rdata;
+    access(1'b0, A_BAND_GAIN + 16'd1, 32'h0, rdata, status);
+    check(status == DONE && rdata == gain_held[1],
+          $sformatf("BAND_GAIN[1] reads %h status %h, expected %h, third status %h, %s", rdata, status, gain_held[1], third_status, run));
+    gain_held[1] = rdata;
+  endtask
+
+  // Writes NULL[2] and asserts rst_ring_n for 160 ns, either the given
+  // number of ns after the edge that samples byte 0, or that many ns before
+  // the clk_dsp edge at which the data path copies the request.
+  task automatic reset_during_write(input int reset_ns, input bit before_copy, input logic [31:0] value);
+    logic [7:0] write_bytes[];
+    logic [31:0] pending_before;
+    int marks_before;
+    bit enable_before;
+    string run;
+    int first_edge;
+
+    run = $sformatf("rst_ring_n %0d ns %s", reset_ns, before_copy ? "before the copy edge" : "after byte 0");
+    pending_before = u_set.pending.band_null[2];
+    marks_before = $countones(u_set.marks) - int'(u_set.marks.band_null[2]);
+    enable_before = est_enable;
+    write_bytes = new[9];
+    write_bytes = '{8'h00, 8'h01, NULL_2[15:8], NULL_2[7:0], value[31:24], value[23:16], value[15:8], value[7:0], 8'h00};
+    fork
+      drive_run(write_bytes, first_edge);
+      begin
+        if (before_copy) begin
+          @(posedge u_set.u_req_sync.first);
+          @(posedge clk_dsp);
+          #(CLK_A_PERIOD - 9.0 + SETTLE - 1.0);  // whole ns before the copy edge, off the grid
+          repeat (9 - reset_ns) #1;
+          check(u_set.start, $sformatf("copy at the next clk_dsp edge, %s", run));
+        end else begin
+          @(posedge ring_in_valid);
+          @(posedge clk_ring);
+          repeat (reset_ns) #1;
+        end
+        rst_ring_n = 1'b0;
+        #160;
+        rst_ring_n = 1'b1;
+      end
+    join
+    idle(6);
+
+    check(!xreq && !xack, $sformatf("handshake idle, %s", run));
+    check(u_set.pending.band_null[2] == pending_before || u_set.pending.band_null[2] == value,
+          $sformatf("NULL[2] pending %h, expected %h or %h, %s", u_set.pending.band_null[2], pending_before, value, run));
+    check($countones(u_set.marks) - int'(u_set.marks.band_null[2]) == marks_before && est_enable == enable_before
+          && !u_set.commit_open, $sformatf("no other register written, %s", run));
+    if (u_set.pending.band_null[2] == value) begin
+      null_held = value;
+      landed++;
+    end else begin
+      dropped_writes++;
+    end
+  endtask
+
+  // Reads TAP[3][2] and asserts rst_n for 160 ns at the given clk_dsp edge
+  // after its acknowledge rose. Returns whether the acknowledge was still up.
+  task automatic reset_during_answer(input int reset_edge, output bit hit);
+    logic [31:0] read_data;
+    logic [7:0] read_status;
+
+    fork
+      access(1'b0, A_TAP_BASE + 16'd14, 32'h0, read_data, read_status);
+      begin
+        @(posedge xack);
+        repeat (reset_edge) @(posedge clk_dsp);
+        #(SETTLE) hit = xack;
+        rst_n = 1'b0;
+        idle(4);
+        rst_n = 1'b1;
+      end
+    join
+    idle(4);
+    check(read_status == DONE && read_data == 32'hA000_0032 || read_status == FAILED && read_data == 32'h0,
+          $sformatf("read with rst_n %0d edges into its answer status %h data %h", reset_edge, read_status, read_data));
+  endtask
+
   // WATCHDOG
   initial begin
-    #2_000_000;
+    #20_000_000;
     $fatal(1, "ring_tb timed out");
   end
 
@@ -452,8 +653,8 @@ module ring_tb;
       stale_tag = u_set.access_tag;
       check(stale_tag == 1'(round), $sformatf("stale tag %0d", round));
       read_tap_resuming(rdata, status);
-      check(status == FAILED && rdata == 32'h0,
-            $sformatf("read meeting a stale acknowledge with tag %0d fails, status %h data %h", round, status, rdata));
+      check(status == DONE && rdata == 32'hA000_0032,
+            $sformatf("read after a stale access with tag %0d returns its own register, status %h data %h", round, status, rdata));
       check(!est_enable, "withdrawn write takes effect once the clock resumes");
       idle(4);
       check(!xreq && !xack, "handshake idle after the stale acknowledge");
@@ -474,8 +675,8 @@ module ring_tb;
       access(1'b0, A_CONTROL, 32'h0, rdata, status);
       check(status == FAILED && xreq_tag != stale_tag, "second request with the clock stopped fails");
       read_tap_resuming(rdata, status);
-      check(status == FAILED && rdata == 32'h0,
-            $sformatf("third request refuses the stale acknowledge with tag %0d, status %h data %h", round, status, rdata));
+      check(status == DONE && rdata == 32'hA000_0032,
+            $sformatf("third request is answered for itself after a stale access with tag %0d, status %h data %h", round, status, rdata));
       idle(4);
       check(!xreq && !xack && !est_enable, "handshake idle, withdrawn write done");
       expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
@@ -582,8 +783,8 @@ module ring_tb;
       check(est_enable, "held write not yet done");
       repeat (2) @(posedge clk_ring);
       read_tap_resuming(rdata, status);
-      check(status == FAILED && rdata == 32'h0,
-            $sformatf("first request after the ring reset refuses the stale acknowledge with tag %0d, status %h", round, status));
+      check(status == DONE && rdata == 32'hA000_0032,
+            $sformatf("first request after the ring reset is answered for itself after a stale access with tag %0d, status %h", round, status));
       idle(4);
       check(!xreq && !xack && !est_enable, "handshake idle after the ring reset, withdrawn write done");
       expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
@@ -659,6 +860,57 @@ module ring_tb;
     end
     idle(25);
     expect_read(A_RING_STATUS, 32'h0000_FF00, DONE);
+
+    // clock stopped under a read, a write withdrawn while it stays stopped, restart around the next transfer
+    expect_write(A_BAND_GAIN, 32'h0000_0123, DONE);
+    expect_write(A_BAND_GAIN + 16'd1, 32'h0000_0234, DONE);
+    expect_write(A_COMMIT, 32'h1, DONE);
+    wait_commit_done();
+    gain_held = '{32'h0000_0123, 32'h0000_0234};
+    expect_read(A_BAND_GAIN, 32'h0000_0123, DONE);
+    expect_read(A_BAND_GAIN + 16'd1, 32'h0000_0234, DONE);
+    for (int third = 0; third < 2; third++) begin
+      for (int stop_edge = 1; stop_edge <= ANSWER_EDGE; stop_edge++) begin
+        for (int restart_edge = 42; restart_edge <= 53; restart_edge++) begin
+          stopped_answer(stop_edge, restart_edge, third == 0, 32'hFFFF_F800 | 32'(stop_edge * 16 + restart_edge - 42),
+                         32'hFFFF_FC00 | 32'(third * 128 + stop_edge * 16 + restart_edge - 42));
+        end
+      end
+    end
+
+    // ring reset in each cycle of a write, with skewed crossing wires
+    check(request_late == request_near && answer_late == answer_near, "crossing wires settled");
+    skew = 1'b1;
+    check($countones(u_set.marks) == 0 && !u_set.commit_open, "no write pending before the ring reset sweep");
+    null_held = u_set.pending.band_null[2];
+    landed = 0;
+    dropped_writes = 0;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        reset_during_write(40 * cycle + 10 * phase + 5, 1'b0, 32'h5A00_0000 | 32'(cycle * 4 + phase) << 8 | 32'hC3);
+      end
+    end
+    for (int lead = 1; lead <= 8; lead++) begin
+      reset_during_write(lead, 1'b1, 32'hA500_003C | 32'(lead) << 8);
+    end
+    $display("ring_tb ring reset sweep: %0d writes landed, %0d dropped", landed, dropped_writes);
+    check(landed > 0 && dropped_writes > 0, "ring reset sweep ends writes both ways");
+    expect_write(A_COMMIT, 32'h1, DONE);
+    wait_commit_done();
+    expect_read(NULL_2, null_held, DONE);
+
+    // block reset in each cycle of a read's answer
+    answer_edges = 0;
+    hit = 1'b1;
+    while (hit) begin
+      reset_during_answer(answer_edges, hit);
+      if (hit) answer_edges++;
+    end
+    $display("ring_tb block reset swept over %0d clk_dsp edges of a read's answer", answer_edges);
+    check(answer_edges >= 8, "block reset sweep covers the answer");
+    check(request_late == request_near && answer_late == answer_near, "crossing wires settled");
+    skew = 1'b0;
+    expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
 
     $display("ring_tb longest round trip %0d clk_ring cycles on clk_a, %0d on clk_b", round_trip[0], round_trip[1]);
     check(round_trip[0] > 0 && round_trip[1] > 0, "accesses acknowledged in both clock settings");

@@ -144,6 +144,47 @@ module settings_tb;
     end
   end
 
+  // ANSWER WORDS
+  // The ring node can take the answer's words until its synchronizer has
+  // seen the acknowledge fall, up to three clk_ring periods after the fall,
+  // so they must hold from the rise until then. A new answer loads them at
+  // its own rise, which ends the window early.
+  localparam realtime ANSWER_HOLD = 120.0;
+
+  realtime answer_changes[$];
+  realtime answer_rises[$];
+  int answer_windows = 0;
+
+  always @(ack_rdata or ack_unknown or ack_tag) answer_changes.push_back($realtime);
+
+  always @(posedge ack) answer_rises.push_back($realtime);
+
+  task automatic check_answer_hold(input realtime rise, input realtime fall);
+    realtime window_end;
+    #(ANSWER_HOLD);
+    window_end = fall + ANSWER_HOLD;
+    foreach (answer_rises[i]) begin
+      if (answer_rises[i] > fall && answer_rises[i] < window_end) window_end = answer_rises[i];
+    end
+    foreach (answer_changes[i]) begin
+      if (answer_changes[i] > rise && answer_changes[i] < window_end) begin
+        $display("ERROR answer words changed at %0t, acknowledge up at %0t, down at %0t", answer_changes[i], rise, fall);
+        errors++;
+      end
+    end
+    answer_windows++;
+  endtask
+
+  always @(negedge ack) begin
+    if (answer_rises.size() > 0) begin
+      automatic realtime rise = answer_rises[$];
+      automatic realtime fall = $realtime;
+      fork
+        check_answer_hold(rise, fall);
+      join_none
+    end
+  end
+
   // RING END
   // Plays the ring node: fields change only while the request is low. The
   // request is raised before a rising edge, which samples it into the first
@@ -202,6 +243,42 @@ module settings_tb;
     while (swap_busy || taps_ready) @(negedge clk);
   endtask
 
+  // Reads with tag 1 and takes the answer two clk_ring periods after it
+  // rose, as the node does, and asserts rst_n for 160 ns at the given edge
+  // of the answer (none when negative). Returns the edges that the
+  // acknowledge was up.
+  task automatic answer_read(input logic [15:0] addr, input int reset_edge, output int up_edges);
+    @(negedge clk);
+    req_write = 1'b0;
+    req_addr = addr;
+    req_wdata = 32'h0;
+    req_tag = 1'b1;
+    #3 req = 1'b1;
+    @(posedge ack);
+    #1 check(ack_tag && ack_unknown == (addr == 16'h0300)
+          && ack_rdata == (addr == 16'h0300 ? 32'h0 : 32'hC000_0032),
+          $sformatf("answer of %h", addr));
+    up_edges = 0;
+    fork
+      #80 req = 1'b0;
+      begin
+        while (ack && up_edges != reset_edge) begin
+          @(posedge clk);
+          #1 up_edges++;
+        end
+        if (reset_edge >= 0) begin
+          check(ack, $sformatf("acknowledge up %0d edges after it rose", reset_edge));
+          rst_n = 1'b0;
+          #160;
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    wait (!ack);
+    repeat (2) @(negedge clk);
+  endtask
+
   function automatic logic [15:0] pickup(input int k, input int offset);
     return A_PICKUP_BASE + 16'(16 * k + offset);
   endfunction
@@ -213,6 +290,9 @@ module settings_tb;
   bit withdrawn_ack;
   logic stale_tag;
   int edges;
+  logic [15:0] read_addr;
+  int answer_edges;
+  int first_windows;
 
   // WATCHDOG
   initial begin
@@ -293,12 +373,14 @@ module settings_tb;
       @(posedge clk);
       #1 edges++;
     end
-    check(ack && ack_tag == stale_tag && ack_rdata == 32'h0,
-          "stale access answered with its own tag and result");
+    // The stale write is carried out but not answered, since the request up
+    // now is another access, which is taken next and answered for itself.
+    check(ack && ack_tag == req_tag && ack_tag != stale_tag && ack_rdata == 32'hC000_0032,
+          "stale access not answered, the request up answered with its own tag and result");
     check(!est_enable, "stale write takes effect");
     repeat (10) begin
       @(posedge clk);
-      #1 check(ack && ack_tag == stale_tag, "stale acknowledge held while the request is high");
+      #1 check(ack && ack_tag == req_tag, "acknowledge held while the request is high");
     end
     @(negedge clk);
     req = 1'b0;
@@ -307,7 +389,7 @@ module settings_tb;
       @(posedge clk);
       #1 edges++;
     end
-    check(!ack && edges <= 3, "stale acknowledge falls once the request is seen low");
+    check(!ack && edges <= 3, "acknowledge falls once the request is seen low");
     expect_read(A_TAP_BASE + 16'd14, 32'hC000_0032);
     expect_read(A_CONTROL, 32'h0);
 
@@ -458,6 +540,21 @@ module settings_tb;
     expect_write(A_COMMIT, 32'h1);
     repeat (2) @(negedge clk);
     check(delay_diff[0] == 8'h00 && delay_sum[2] == 8'h00, "reset clears pending values and marks");
+
+    // reset in each cycle of a read's answer, which must keep the answer's words
+    for (int unknown_read = 0; unknown_read < 2; unknown_read++) begin
+      read_addr = unknown_read == 1 ? 16'h0300 : A_TAP_BASE + 16'd14;
+      answer_read(read_addr, -1, answer_edges);
+      check(answer_edges >= 10, $sformatf("answer of %h up for %0d edges", read_addr, answer_edges));
+      first_windows = answer_windows;
+      for (int edge_index = 0; edge_index < answer_edges; edge_index++) begin
+        answer_read(read_addr, edge_index, edges);
+        expect_read(A_TAP_BASE + 16'd9, 32'hC000_0021);
+      end
+      #(ANSWER_HOLD);
+      check(answer_windows >= first_windows + 2 * answer_edges,
+            $sformatf("every answer of %h checked", read_addr));
+    end
 
     if (errors == 0) $display("settings_tb PASS");
     else $fatal(1, "settings_tb FAIL with %0d errors", errors);
