@@ -346,6 +346,8 @@ module ring_tb;
   int dropped_writes;
   int answer_edges;
   bit hit;
+  int windows;
+  bit window;
 
   localparam int ANSWER_EDGE = 6;      // clk_dsp edges from the request's first sample to its acknowledge
   localparam realtime CLK_A_PERIOD = 9.09;
@@ -523,6 +525,189 @@ module ring_tb;
     idle(4);
     check(read_status == DONE && read_data == 32'hA000_0032 || read_status == FAILED && read_data == 32'h0,
           $sformatf("read with rst_n %0d edges into its answer status %h data %h", reset_edge, read_status, read_data));
+  endtask
+
+  // STALE SAMPLES
+  // Stops clk_a after the given clk_dsp edge, counted from the one that
+  // first samples the request. Reports whether only the first synchronizer
+  // stage then holds the request, with the given address and tag.
+  task automatic stop_after_sample(input int stop_edge, input logic [15:0] addr, input logic tag, output bit first_only);
+    @(posedge u_set.u_req_sync.first);
+    repeat (stop_edge - 1) @(posedge clk_dsp);
+    #(SETTLE) clk_a_run = 1'b0;
+    first_only = u_set.u_req_sync.first[0] && !u_set.req_seen
+                 && u_set.u_words_sync.first[48:33] == addr && u_set.u_words_sync.first[0] == tag;
+  endtask
+
+  // Starts a read of CONTROL and restarts clk_a the given number of clk_ring
+  // cycles after its request rises. Returns the request's tag.
+  task automatic read_control_resuming(input int restart_cycles, output logic tag,
+                                       output logic [31:0] rdata, output logic [7:0] status);
+    fork
+      access(1'b0, A_CONTROL, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        tag = xreq_tag;
+        repeat (restart_cycles) #40;
+        #(SETTLE) clk_a_run = 1'b1;
+      end
+    join
+  endtask
+
+  // After a read of CONTROL with tag 1, a read of FRAME is sampled once
+  // before clk_a stops, and rst_ring_n cuts it the given number of ns after
+  // its request rose. Before c + 6 that leaves the node with no record of an
+  // unanswered request, so a read of CONTROL fails and the next one takes
+  // the stale tag again. clk_a restarts under that read.
+  task automatic ring_reset_after_sample(input int stop_edge, input int reset_ns, input int restart_cycles,
+                                         output bit window);
+    logic [7:0] result[9];
+    bit forwarded;
+    bit first_only;
+    bit no_record;
+    logic stale_tag;
+    logic retry_tag;
+    logic [31:0] rdata;
+    logic [7:0] status;
+    bit stopped_first;
+    string run;
+
+    run = $sformatf("ring reset after one sample, stop at edge %0d, rst_ring_n at %0d ns, restart after %0d cycles",
+                    stop_edge, reset_ns, restart_cycles);
+    expect_write(A_CONTROL, 32'h1, DONE);
+    next_tag(1'b1);
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    fork
+      frame(8'h00, 8'h00, A_FRAME, 32'h0, 8'h00, result, forwarded);
+      begin
+        @(posedge xreq);
+        stale_tag = xreq_tag;
+        fork
+          stop_after_sample(stop_edge, A_FRAME, 1'b0, first_only);
+          begin
+            repeat (reset_ns - 1) #1;
+            #(SETTLE) rst_ring_n = 1'b0;
+            stopped_first = !clk_a_run;
+            #200 rst_ring_n = 1'b1;
+          end
+        join
+      end
+    join
+    no_record = !u_ring.unanswered;
+    check(!forwarded && !xreq, $sformatf("FRAME read cut by the ring reset is dropped, %s", run));
+
+    access(1'b0, A_CONTROL, 32'h0, rdata, status);
+    check(status == FAILED && rdata == 32'h0, $sformatf("read with clk_a stopped status %h data %h, %s", status, rdata, run));
+
+    read_control_resuming(restart_cycles, retry_tag, rdata, status);
+    check(status == DONE && rdata == 32'h1 || status == FAILED && rdata == 32'h0,
+          $sformatf("CONTROL read on the restart status %h data %h, %s", status, rdata, run));
+    window = first_only && stopped_first && no_record && retry_tag == stale_tag;
+
+    idle(4);
+    check(!xreq && !xack, $sformatf("handshake idle, %s", run));
+    expect_read(A_CONTROL, 32'h1, DONE);
+  endtask
+
+  // After a read of CONTROL with tag 1, clk_a stops. A read of CONTROL is
+  // never sampled, and a read of FRAME is sampled once before clk_a stops
+  // again. Both fail, and the next read of CONTROL takes the FRAME read's tag.
+  // clk_a restarts under that read.
+  task automatic two_stops(input int stop_edge, input int restart_cycles, output bit window);
+    bit never_sampled;
+    bit first_only;
+    logic stale_tag;
+    logic retry_tag;
+    logic [31:0] rdata;
+    logic [7:0] status;
+    string run;
+
+    run = $sformatf("two clock stops, stop at edge %0d, restart after %0d cycles", stop_edge, restart_cycles);
+    expect_write(A_CONTROL, 32'h1, DONE);
+    next_tag(1'b1);
+    expect_read(A_CONTROL, 32'h1, DONE);
+    clk_a_run = 1'b0;
+
+    access(1'b0, A_CONTROL, 32'h0, rdata, status);
+    never_sampled = !u_set.u_req_sync.first[0] && !u_set.req_seen;
+    check(status == FAILED && rdata == 32'h0, $sformatf("read never sampled status %h data %h, %s", status, rdata, run));
+
+    fork
+      access(1'b0, A_FRAME, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        stale_tag = xreq_tag;
+        #(SETTLE) clk_a_run = 1'b1;
+        stop_after_sample(stop_edge, A_FRAME, 1'b1, first_only);
+      end
+    join
+    check(status == FAILED && rdata == 32'h0, $sformatf("FRAME read sampled before the stop status %h data %h, %s", status, rdata, run));
+
+    read_control_resuming(restart_cycles, retry_tag, rdata, status);
+    check(status == DONE && rdata == 32'h1 || status == FAILED && rdata == 32'h0,
+          $sformatf("CONTROL read on the restart status %h data %h, %s", status, rdata, run));
+    window = never_sampled && first_only && retry_tag == stale_tag;
+
+    idle(4);
+    check(!xreq && !xack, $sformatf("handshake idle, %s", run));
+    expect_read(A_CONTROL, 32'h1, DONE);
+  endtask
+
+  // After a read of CONTROL with tag 1, a read of FRAME is sampled once
+  // before clk_a stops and fails. clk_a restarts under a read of CONTROL,
+  // and rst_n is asserted for 200 ns the given number of ns after the node's
+  // acknowledge synchronizer rises. rst_n clears the request tag to the
+  // stale one, so any answer still up must not be taken.
+  task automatic reset_under_stale_answer(input int stop_edge, input int reset_ns, output bit window);
+    bit first_only;
+    bit answer_up;
+    logic stale_tag;
+    logic retry_tag;
+    logic [31:0] rdata;
+    logic [7:0] status;
+    int rise_edge;
+    string run;
+
+    run = $sformatf("block reset under a stale answer, stop at edge %0d, rst_n %0d ns after the acknowledge",
+                    stop_edge, reset_ns);
+    expect_write(A_CONTROL, 32'h1, DONE);
+    next_tag(1'b1);
+    expect_read(A_CONTROL, 32'h1, DONE);
+
+    fork
+      access(1'b0, A_FRAME, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        stale_tag = xreq_tag;
+        stop_after_sample(stop_edge, A_FRAME, 1'b0, first_only);
+      end
+    join
+    check(status == FAILED && rdata == 32'h0, $sformatf("FRAME read sampled before the stop status %h data %h, %s", status, rdata, run));
+
+    answer_up = 1'b0;
+    fork
+      access(1'b0, A_CONTROL, 32'h0, rdata, status);
+      begin
+        @(posedge xreq);
+        rise_edge = ring_edge;
+        retry_tag = xreq_tag;
+        #(SETTLE) clk_a_run = 1'b1;
+        wait (u_ring.ack_sync || ring_edge > rise_edge + 8);
+        repeat (reset_ns - 1) #1;
+        #(SETTLE);
+        answer_up = xreq && u_ring.ack_sync;
+        rst_n = 1'b0;
+        #200 rst_n = 1'b1;
+      end
+    join
+    check(status == DONE && rdata == 32'h1 || status == FAILED && rdata == 32'h0,
+          $sformatf("CONTROL read under rst_n status %h data %h, %s", status, rdata, run));
+    window = first_only && answer_up && retry_tag != stale_tag;
+
+    idle(4);
+    check(!xreq && !xack, $sformatf("handshake idle, %s", run));
+    expect_read(A_CONTROL, 32'h0, DONE);
   endtask
 
   // WATCHDOG
@@ -911,6 +1096,53 @@ module ring_tb;
     check(request_late == request_near && answer_late == answer_near, "crossing wires settled");
     skew = 1'b0;
     expect_read(A_TAP_BASE + 16'd14, 32'hA000_0032, DONE);
+
+    // ring reset after one sample of a read, clock stopped
+    // A stop after the first edge with rst_ring_n before c + 6 must leave
+    // the stale read in the first stage alone and its tag taken again. The
+    // other runs are checked for their result only.
+    windows = 0;
+    for (int stop_edge = 1; stop_edge <= 2; stop_edge++) begin
+      for (int reset_ns = 20; reset_ns <= 50; reset_ns += 15) begin
+        for (int restart_cycles = 0; restart_cycles <= 3; restart_cycles++) begin
+          ring_reset_after_sample(stop_edge, reset_ns, restart_cycles, window);
+          windows += int'(window);
+          if (stop_edge == 1 && reset_ns < 40) begin
+            check(window, $sformatf("ring reset after one sample reaches its window, stop at edge %0d, rst_ring_n at %0d ns, restart after %0d cycles",
+                                    stop_edge, reset_ns, restart_cycles));
+          end
+        end
+      end
+    end
+    $display("ring_tb ring reset after one sample: %0d of 24 runs in the window", windows);
+
+    // two clock stops, the second after one sample of a read
+    windows = 0;
+    for (int stop_edge = 1; stop_edge <= 2; stop_edge++) begin
+      for (int restart_cycles = 0; restart_cycles <= 3; restart_cycles++) begin
+        two_stops(stop_edge, restart_cycles, window);
+        windows += int'(window);
+        if (stop_edge == 1) begin
+          check(window, $sformatf("two clock stops reach their window, stop at edge %0d, restart after %0d cycles",
+                                  stop_edge, restart_cycles));
+        end
+      end
+    end
+    $display("ring_tb two clock stops: %0d of 8 runs in the window", windows);
+
+    // block reset while a stale answer can be up
+    windows = 0;
+    for (int stop_edge = 1; stop_edge <= 2; stop_edge++) begin
+      for (int reset_ns = 5; reset_ns <= 45; reset_ns += 10) begin
+        reset_under_stale_answer(stop_edge, reset_ns, window);
+        windows += int'(window);
+        if (stop_edge == 1 && reset_ns < 40) begin
+          check(window, $sformatf("block reset under a stale answer reaches its window, stop at edge %0d, rst_n %0d ns after the acknowledge",
+                                  stop_edge, reset_ns));
+        end
+      end
+    end
+    $display("ring_tb block reset under a stale answer: %0d of 10 runs in the window", windows);
 
     $display("ring_tb longest round trip %0d clk_ring cycles on clk_a, %0d on clk_b", round_trip[0], round_trip[1]);
     check(round_trip[0] > 0 && round_trip[1] > 0, "accesses acknowledged in both clock settings");
