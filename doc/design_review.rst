@@ -185,6 +185,60 @@ specification's table of the new gates, the RTL change and the clock tree script
      - The workload run is given +period_ns=12.5 ahead of the check's own period, through the configuration's power_run variable, so the check measures func_b on the signed-off layout. The period item stays open as a 'tool:' row in signoff/pending, and scripts/power_func_b.py stands in for it with the mode's own clock reach (clk_a 2 register clock pins, clk_b 14,127).
      - make power-func-b: 231.8 mW on release 1.1, 214.8 mW on release 1.2; make power-func-b-fault fails on func_a's clock reach (runs/power_func_b.rst)
 
+Release 1.3
+-----------
+
+The RTL repairs of release 1.3 (the order of a held commit and a finished kind, invalid
+kicker and sum samples, the request words after a stop of clk_dsp, and the handshake words
+through a reset) were reviewed in the same way before their layout, from the requirements,
+the specification and the RTL change. R36 to R39 are the faults that the repairs mend, R40
+to R42 what the review found in the repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A commit held behind a set was carried in the cycle after swap_busy fell, in which the updater also started on a finished kind, so the kind accumulated under the old delays was applied in one set with a new delay or MON_OFFSET, and the same set was applied twice.
+     - serious
+     - The updater starts no measurement while a commit is held. The commit is carried first, and its set discards the kind at its boundary when it changes a delay or MON_OFFSET.
+     - top-level bench run est_commit_order
+   * - R37
+     - With one plate held invalid, every kicker and combined-sum sample is invalid, but the estimator stored their values, and the null walked by NULL_STEP on samples that the kicker does not act on.
+     - moderate
+     - The estimator stores an invalid kicker or sum sample as zero, as it does the pickup and monitor samples.
+     - top-level bench run est_invalid_sum
+   * - R38
+     - With clk_a stopped between the two stages of the request synchronizer, the data path copied the words of a later, withdrawn write after the restart and answered it with the tag of a write after that, so a withdrawn write landed and a write reported done was lost.
+     - serious
+     - Every request word has a two-stage synchronizer beside the request's, and the access copies the words of the same edge as its request. The ring node loads them a clk_ring cycle before the request and keeps them until its next request.
+     - ring bench: clk_a stopped after each of six edges and resumed at each of twelve, 144 runs
+   * - R39
+     - rst_ring_n cleared the request words while the data path's synchronizer still showed the request, and rst_n cleared the answer words while the node's synchronizer still showed the acknowledge, so a transfer could land in another register or return a word that no register held.
+     - serious
+     - Neither the request words nor the answer words have a reset.
+     - node and settings benches: the words held through a reset in each cycle of a transfer; ring bench: both resets at every point of a write and of a read's answer
+   * - R40
+     - With a one-bit tag, a request sampled before one stop of clk_dsp and answered after it could carry the tag of the request that is up then (two requests across two stops, or a ring reset in the cycle after a request rose), and the node took the answer for it.
+     - moderate
+     - The data path raises the acknowledge only while the request it samples carries the same write bit, address, data and tag as the access it carried out. An access taken in before the stop is carried out unanswered, and the request that is up is taken next.
+     - ring bench cases of both sequences
+   * - R41
+     - rst_n clears the node's request tag while its acknowledge synchronizer can still show an answer, so during rst_n a stale answer could match the cleared tag.
+     - moderate
+     - The node takes no answer while its copy of rst_n is asserted.
+     - ring bench case of the sequence
+   * - R42
+     - A kind abandoned at a boundary restarts in the same frame, so the first frame of a sum kind after a change of the sum delays holds a few combined-sum and kicker samples that passed the old delays (7 and 9 of 256 by the review's count).
+     - minor
+     - None. The restart is release 1.2's, and the samples are a few of 256 in one frame of the kind. The specification gives the pickup case only.
+     - not covered by a test; listed as a known weakness
+
 Not adopted
 -----------
 
