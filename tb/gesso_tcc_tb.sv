@@ -49,6 +49,8 @@ module gesso_tcc_tb;
   logic [PICKUPS:0][9:0] a_i;
   logic [PICKUPS:0][9:0] a_q;
   logic [PICKUPS:0] a_valid;
+  logic [PICKUPS:0] launched_a_valid;
+  logic [PICKUPS:0] plate_a_off = '0;   // plate a out of service, its valid held at 0
   logic [PICKUPS:0][9:0] b_i;
   logic [PICKUPS:0][9:0] b_q;
   logic [PICKUPS:0] b_valid;
@@ -108,11 +110,13 @@ module gesso_tcc_tb;
     .select_scan (scan_mode),
     .a_i         (a_i),
     .a_q         (a_q),
-    .a_valid     (a_valid),
+    .a_valid     (launched_a_valid),
     .b_i         (b_i),
     .b_q         (b_q),
     .b_valid     (b_valid)
   );
+
+  assign a_valid = launched_a_valid & ~plate_a_off;
 
   scoreboard u_score (
     .clk_a      (clk_a),
@@ -165,7 +169,7 @@ module gesso_tcc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    if (test_name == "est_control") limit_us = 2500.0;
+    if (test_name == "est_control") limit_us = 4000.0;
     u_score.enable_record = 1;
     case (test_name)
       "workload":   run_workload();
@@ -178,8 +182,16 @@ module gesso_tcc_tb;
       "delays":     run_delays();
       "commit":     run_commit();
       "estimator":  run_estimator();
-      "est_control": run_est_control();
+      // est_control goes on with the ordering and invalid-sample runs, since
+      // the sign-off bench takes twelve runs at most.
+      "est_control": begin
+        run_est_control();
+        run_est_commit_order();
+        run_est_invalid_sum();
+      end
       "est_delays": run_est_delays();
+      "est_commit_order": run_est_commit_order();
+      "est_invalid_sum": run_est_invalid_sum();
       default:      fail({"unknown run ", test_name});
     endcase
     finish_run();

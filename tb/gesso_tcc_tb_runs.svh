@@ -1116,3 +1116,204 @@ task automatic run_est_delays();
   start_up(200);
   est_delay_sets();
 endtask
+
+// A HELD COMMIT AND A FINISHED KIND THAT WAIT TOGETHER
+// Pickup weights and nulls stay zero as in est_control, so the kicker stays
+// zero and the sets here are not announced to the scoreboard.
+localparam int VIEWS = 6;
+logic [31:0] view_status [VIEWS];
+logic [31:0] view_commit [VIEWS];
+logic [31:0] view_late_commit [VIEWS];
+logic [31:0] view_step [VIEWS];
+logic [31:0] view_offset [VIEWS];
+logic [31:0] view_delay [VIEWS];
+logic [31:0] view_phase [VIEWS][PICKUPS][BANDS];
+logic [31:0] view_null [VIEWS][BANDS];
+
+// The reads start early in the frame, before a measurement taken up at the
+// boundary can finish, so the update count belongs to the active set too.
+task automatic read_view(int index, int frame);
+  logic [31:0] position;
+  wait_frame_cycle(frame, 150);
+  read_reg(A_EST_STATUS, view_status[index]);
+  read_reg(A_COMMIT, view_commit[index]);
+  read_reg(A_NULL_STEP, view_step[index]);
+  read_reg(A_MON_OFFSET, view_offset[index]);
+  read_reg(pickup_address(1, P_DELAY_DIFF), view_delay[index]);
+  for (int pickup = 0; pickup < PICKUPS; pickup++)
+    for (int band = 0; band < BANDS; band++)
+      read_reg(pickup_address(pickup, P_BAND_PHASE + band), view_phase[index][pickup][band]);
+  for (int band = 0; band < BANDS; band++) read_reg(A_NULL + 16'(band), view_null[index][band]);
+  read_reg(A_FRAME, position);
+  if (position[31:16] != frame)
+    fail($sformatf("view %0d: FRAME 0x%08h, the reads did not stay within frame %0d", index, position, frame));
+  $display("est_commit_order: frame f + %0d: EST_STATUS 0x%08h, COMMIT 0x%08h, NULL_STEP 0x%04h, MON_OFFSET 0x%02h, DELAY_DIFF[1] 0x%02h, BAND_PHASE[0][0] 0x%04h",
+           index, view_status[index], view_commit[index], view_step[index], view_offset[index], view_delay[index],
+           view_phase[index][0][0]);
+endtask
+
+task automatic run_est_commit_order();
+  logic [31:0] data;
+  logic [31:0] position;
+  int frame;
+  int active_view;
+  localparam logic [31:0] NEW_STEP = 32'h0000_0400;
+  localparam logic [31:0] NEW_OFFSET = 32'h0000_0010;
+  localparam logic [31:0] NEW_DELAY = 32'h0000_0003;
+  u_plates.mode = PLATES_RANDOM;
+  u_plates.amplitude = 255;
+  start_up(200);
+
+  // kind 0 is captured in frame f, the first whole frame with CONTROL set
+  read_reg(A_FRAME, position);
+  wait_frame_cycle(position[31:16] + 1, 200);
+  write_reg(A_CONTROL, 32'h1);
+  frame = position[31:16] + 2;
+
+  // a set that changes NULL_STEP alone waits for the end of frame f
+  wait_frame_cycle(frame, 200);
+  write_reg(A_NULL_STEP, NEW_STEP);
+  write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+  read_view(0, frame);
+  if (view_status[0] != 32'h0 || view_commit[0][0] != 1'b1)
+    fail($sformatf("frame f: EST_STATUS 0x%08h and COMMIT 0x%08h, expected kind 0 in its first frame and the NULL_STEP set in progress",
+                   view_status[0], view_commit[0]));
+
+  // kind 0 finishes while that set waits, and the delay commit is held behind it
+  wait_est_status(32'hFFFF_FF07, 32'h0000_0100, "kind 0 never finished its frame");
+  read_reg(A_NULL_STEP, data);
+  if (data != view_step[0]) fail("the NULL_STEP set became active before kind 0 finished, so the case was not reached");
+  write_reg(A_MON_OFFSET, NEW_OFFSET);
+  write_reg(pickup_address(1, P_DELAY_DIFF), NEW_DELAY);
+  write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+  read_reg(A_COMMIT, view_late_commit[0]);
+  read_reg(A_FRAME, position);
+  if (position[31:16] != frame)
+    fail($sformatf("the delay commit ended at FRAME 0x%08h, after frame f, so the case was not reached", position));
+
+  for (int index = 1; index < VIEWS; index++) begin
+    read_view(index, frame + index);
+    wait_frame_cycle(frame + index, 6000);
+    read_reg(A_COMMIT, view_late_commit[index]);
+  end
+  if (view_step[1] != NEW_STEP) fail("the NULL_STEP set was not active in frame f + 1, so the case was not reached");
+
+  // the frame from which the commit's values are active
+  active_view = -1;
+  for (int index = 1; index < VIEWS; index++)
+    if (active_view < 0 && (view_offset[index] == NEW_OFFSET || view_delay[index] == NEW_DELAY)) active_view = index;
+  if (active_view < 0) begin
+    fail("MON_OFFSET and DELAY_DIFF[1] of the held commit never became active");
+    return;
+  end
+  $display("est_commit_order: the held commit is active from frame f + %0d, update count %0d before and %0d after",
+           active_view, view_status[active_view - 1][31:16], view_status[active_view][31:16]);
+  if (view_offset[active_view] != NEW_OFFSET || view_delay[active_view] != NEW_DELAY)
+    fail("MON_OFFSET and DELAY_DIFF[1] became active at different boundaries");
+
+  // No measurement starts while a commit is held, so the held commit's set
+  // follows the NULL_STEP set at the next boundary.
+  if (active_view != 2)
+    fail($sformatf("the held commit became active in frame f + %0d, expected f + 2 ahead of the finished kind", active_view));
+
+  // COMMIT bit 0 until the values are active, and not after
+  if (!view_late_commit[0][0]) fail("frame f: COMMIT bit 0 clear right after the delay commit");
+  for (int index = 1; index < active_view; index++)
+    if (!view_commit[index][0] || !view_late_commit[index][0])
+      fail($sformatf("frame f + %0d: COMMIT bit 0 clear while the held commit is not active (0x%08h early, 0x%08h late)",
+                     index, view_commit[index], view_late_commit[index]));
+  if (view_commit[active_view][0] || view_late_commit[active_view][0])
+    fail($sformatf("frame f + %0d: COMMIT bit 0 still set with the commit's values active (0x%08h early, 0x%08h late)",
+                   active_view, view_commit[active_view], view_late_commit[active_view]));
+
+  // Nothing is left to compute once the set is active, and no kind can have
+  // finished this early in the frame, so a busy updater is computing the
+  // same set again.
+  if (view_commit[active_view][1])
+    fail($sformatf("frame f + %0d: the updater is busy early in the frame after the held commit became active (COMMIT 0x%08h)",
+                   active_view, view_commit[active_view]));
+
+  // the set that changed the delays carries no measurement
+  if (view_status[active_view][31:16] != view_status[active_view - 1][31:16])
+    fail($sformatf("the set with the new MON_OFFSET and DELAY_DIFF[1] also counts a measurement (update count %0d to %0d)",
+                   view_status[active_view - 1][31:16], view_status[active_view][31:16]));
+  for (int pickup = 0; pickup < PICKUPS; pickup++)
+    for (int band = 0; band < BANDS; band++)
+      if (view_phase[active_view][pickup][band] != view_phase[active_view - 1][pickup][band])
+        fail($sformatf("the set with the new MON_OFFSET and DELAY_DIFF[1] also changes BAND_PHASE[%0d][%0d] (0x%04h to 0x%04h)",
+                       pickup, band, view_phase[active_view - 1][pickup][band], view_phase[active_view][pickup][band]));
+  for (int band = 0; band < BANDS; band++)
+    if (view_null[active_view][band] != view_null[active_view - 1][band])
+      fail($sformatf("the set with the new MON_OFFSET and DELAY_DIFF[1] also changes NULL[%0d] (0x%08h to 0x%08h)",
+                     band, view_null[active_view - 1][band], view_null[active_view][band]));
+
+  // the estimator goes on under the new delays
+  if (view_status[VIEWS - 1][31:16] == view_status[active_view][31:16])
+    fail($sformatf("no measurement followed the held commit by frame f + %0d (EST_STATUS 0x%08h)", VIEWS - 1,
+                   view_status[VIEWS - 1]));
+  write_reg(A_CONTROL, 32'h0);
+endtask
+
+// INVALID KICKER AND SUM SAMPLES IN THE SUM KINDS
+// Plate a of pickup 3 is out of service, so every combined sum and every
+// kicker sample is invalid, both snapshots of a sum kind must be zero, and
+// the nulls must stay as committed. Pickup weights stay zero, so the band
+// phases that the pickup kinds update leave the taps alone.
+task automatic run_est_invalid_sum();
+  logic [31:0] data;
+  logic [31:0] position;
+  bit reached;
+  bit changed;
+  u_plates.mode = PLATES_RANDOM;
+  u_plates.amplitude = 255;
+  plate_a_off[PICKUPS - 1] = 1'b1;
+  start_up(200);
+  for (int pickup = 0; pickup < PICKUPS; pickup++)
+    write_reg(pickup_address(pickup, P_SUM_WEIGHT), 32'h0000_0300 + 32'(pickup * 32'h40));
+  for (int band = 0; band < BANDS; band++)
+    write_reg(A_NULL + 16'(band), 32'h041F_0147 + 32'(band) * 32'h0135_FF21);
+  write_reg(A_NULL_STEP, 32'h0000_1000);
+  commit_set(0, "invalid sum set");
+  write_reg(A_CONTROL, 32'h1);
+
+  // every kind once: the nulls stay, and the pickups with valid plates move their phases
+  for (int update = 1; update <= 2 * PICKUPS; update++) begin
+    int kind;
+    wait_updates(update, reached);
+    if (!reached) break;
+    read_reg(A_FRAME, position);
+    wait_frame_cycle(position[31:16] + 1, 100);
+    kind = update - 1;
+
+    // The scoreboard reports a moved null first, as kicker samples that
+    // match no set, so the nulls are printed as well.
+    for (int band = 0; band < BANDS; band++) begin
+      read_reg(A_NULL + 16'(band), data);
+      if (kind % 2 == 1)
+        $display("est_invalid_sum: kind %0d measured, NULL[%0d] 0x%08h, committed 0x%08h", kind, band, data,
+                 active[slot(A_NULL + 16'(band))]);
+      if (data != active[slot(A_NULL + 16'(band))])
+        fail($sformatf("NULL[%0d] reads 0x%08h after kind %0d, committed 0x%08h", band, data, kind,
+                       active[slot(A_NULL + 16'(band))]));
+    end
+
+    if (kind % 2 == 0) begin
+      changed = 0;
+      for (int band = 0; band < BANDS; band++) begin
+        read_reg(pickup_address(kind / 2, P_BAND_PHASE + band), data);
+        if (data != active[slot(pickup_address(kind / 2, P_BAND_PHASE + band))]) changed = 1;
+      end
+      if (changed) $display("est_invalid_sum: kind %0d measured, BAND_PHASE[%0d] changed", kind, kind / 2);
+      else $display("est_invalid_sum: kind %0d measured, BAND_PHASE[%0d] as committed", kind, kind / 2);
+      if (kind / 2 < PICKUPS - 1 && !changed)
+        fail($sformatf("pickup kind %0d left every BAND_PHASE[%0d] as committed", kind, kind / 2));
+      if (kind / 2 == PICKUPS - 1 && changed)
+        fail($sformatf("pickup kind %0d changed BAND_PHASE[%0d], whose plate a is out of service", kind, kind / 2));
+    end
+  end
+  read_reg(A_EST_STATUS, data);
+  if (data[2:0] != 0) fail($sformatf("EST_STATUS 0x%08h after every kind once, expected kind 0 again", data));
+  write_reg(A_CONTROL, 32'h0);
+endtask
