@@ -79,7 +79,15 @@ Runs
   PASS``, with an instance table equal byte for byte to that of rel14-b. ``make
   power-func-b-fault`` on the same build exits 0, since the script failed as it should.
 
-Both figures come from the check's total item; the parts come from ``scripts/power_groups.py``
+- r28-b, release 1.3: ``make power-func-b`` on build r28 (commit dee5ddd), whose final DEF
+  and database are those of release 1.3's release run. The check again fails period/clk_a
+  alone, with the sign-off command of the same version, and the target ends with
+  ``REACH most register clock pins in func_b: clk_b (14227, 12.500 ns)`` and ``POWER FUNC_B
+  214.5 mW on the run test=workload +period_ns=12.5, corner tt_025C_1v80: PASS``. Its parts
+  (scripts/power_groups.py): clock network 36.75, registers 41.22 (77.97 together), logic
+  42.39, SRAMs 94.12 mW.
+
+Each figure comes from the check's total item; the parts come from ``scripts/power_groups.py``
 on each run's instance table.
 
 .. list-table:: func_b at tt, the bench's workload with clk_dsp at 12.5 ns (mW)

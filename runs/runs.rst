@@ -617,5 +617,46 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router and KLayout deck)
      - 1.29124e6 of cells (sign-off figure)
 
+   * - base, make final of 25be053 on a new machine (:doc:`rtl_repairs_1_3`)
+     - 2026-12-25
+     - 25be053 (RTL a9fee86)
+     - GDS; the same final DEF as release 1.2's run (sha256 ebfac68b...)
+     - not read
+     - not read
+     - not read
+     - 521 after repair
+     - 0 (router)
+     - not read
+   * - r26, the first repaired RTL (:doc:`rtl_repairs_1_3`)
+     - 2026-12-25
+     - 0eb3057
+     - GDS; sign-off slack, electrical, clocks, crossings and power pass
+     - +0.193 / +2.36 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.065
+     - 669 after repair
+     - 0 (router)
+     - not read
+   * - r27, answers only for the request's own words (:doc:`rtl_repairs_1_3`)
+     - 2026-12-25
+     - 20f9eb3
+     - GDS; sign-off crossings fails (rst_n through a consensus term of the reset bypass), slack, electrical, clocks and power pass
+     - +0.126 / +2.45 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.087
+     - 256 after repair
+     - 0 (router)
+     - not read
+   * - r28, the reset bypass as one a22o cell (:doc:`rtl_repairs_1_3`)
+     - 2026-12-25
+     - dee5ddd
+     - GDS; sign-off slack, electrical, clocks, crossings and power pass; runs/signoff.csv renewed from it
+     - +0.339 / +2.59 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.096
+     - 558 after repair
+     - 0 (router)
+     - 1.28651e6 of cells (sign-off figure)
+
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
