@@ -288,7 +288,7 @@ Requests that meet:
 - A read of TAP, BAND_PHASE or NULL in the cycle of a bank swap returns either the old or the new value, each word whole. Reading a whole set is not atomic across frames.
 - A ring access while rst_n is asserted, or while clk_dsp is stopped for longer than the frame allows, fails with status bit 1. It changes nothing unless the data path sampled its request before the clock stopped.
 - A clock switch, or a set whose boundary changes any integer delay or MON_OFFSET, ends the estimator's current accumulation. The kind restarts at the next frame, whose first frame overwrites the accumulators.
-- Such a set also discards a kind whose frames are all accumulated but whose measurement the updater has not yet begun to process, as happens when the kind finishes while the set waits for its boundary or while a commit is held. The kind restarts in the same way, and the measurement update count in EST_STATUS does not advance. The updater therefore never applies a measurement to a set whose integer delays or MON_OFFSET differ from those under which it was accumulated.
+- Such a set also discards a kind whose frames are all accumulated but whose measurement the updater has not yet begun to process, as happens when the kind finishes while the set waits for its boundary or while a commit is held. The kind restarts with an overwriting frame one frame later than after an abandon, with the second frame after the set's boundary, and the measurement update count in EST_STATUS does not advance. The updater therefore never applies a measurement to a set whose integer delays or MON_OFFSET differ from those under which it was accumulated.
 
 Resets
 ------

@@ -147,3 +147,23 @@ The overflow moves between 256 and 669 tracks with each netlist, and the detaile
 every layout has no violation. Insertion on r28 is 3.947 ns, 53 ps inside the limit: its
 latest sink is a gated register of u_fir_d0's current bank, behind a gate copy at the west
 end.
+
+What went unchecked
+-------------------
+
+- In the simulator's four-state mode the top-level bench's ring run fails with 52 errors on
+  the RTL from 20f9eb3 on (it passes on 0eb3057): every read of a data path register fails
+  with status bit 1 until the first data path write after power-up. The data path compares
+  the words it samples with its copy, and the ring node's data word has no reset and is
+  loaded only by writes, so in four states the comparison is unknown. In silicon both hold
+  samples of the same flip-flops. The sign-off bench runs in two states, and our four-state
+  check makes no ring access, so neither sees it. It is listed in the README, not mended.
+- A kind discarded by a set restarts one frame later than an abandoned one, since the
+  discard falls in the cycle of the frame start, when the estimator is still in its ready
+  state. The interface document now says so (Settings); the bench runs print it
+  (EST_STATUS 0 in the two frames after the boundary) but do not check it.
+- The unit bench cases of the review's sequences run on clk_a only, and the stopped-clock
+  sweep stops clk_a after each of six clk_dsp edges, not at every point between them.
+- R42 of the review (the first frame of a sum kind after a change of the sum delays holds a
+  few samples of the old delays) is not covered by a test.
+
