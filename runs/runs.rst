@@ -658,5 +658,16 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router)
      - 1.28651e6 of cells (sign-off figure)
 
+   * - release-1.3, make release from a clean checkout of d5cb3f0 (:doc:`release_1_3`)
+     - 2026-12-25
+     - d5cb3f0 (RTL dee5ddd)
+     - GDS, SIGNOFF PASS under the release bars (31 checks), own checks and views checked; the same DEF and database as r28
+     - +0.163 / +2.66 / +2.97 (our clock report); +0.339 func_a (sign-off, ss)
+     - 0.000
+     - 0.096 (sign-off)
+     - 558 after repair
+     - 0 (router and KLayout deck)
+     - 1.2865e6 of cells (sign-off figure)
+
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
