@@ -208,7 +208,8 @@ sram-pins: $(RESULTS)/6_final.odb
 	done
 
 # Insertion and skew of clk_dsp in each mode, from each clock pin to every register and SRAM
-# clock pin, with slack, on the last layout that exists.
+# clock pin, with slack, on the last layout that exists, with the flow's extraction, or with
+# the parasitics of each corner of a sign-off run when SIGNOFF_OUT names its folder.
 CLOCK_STAGE = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 # It fails when a mode misses a limit at ss, or when its report lacks the checks.
 clocks:
@@ -217,6 +218,7 @@ clocks:
 	status=0; \
 	for mode in $(MODES); do \
 	  MODE=$$mode DESIGN_DB=$(CLOCK_STAGE) DESIGN_SPEF=$(wildcard $(RESULTS)/6_final.spef) \
+	  SIGNOFF_SPEF_DIR=$(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/parasitics) \
 	  GESSO_BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/flow_clock_report.tcl > $(REPORTS)/clocks_$$mode.txt 2>&1 || status=1; \
 	  grep -E '^(SLACK|CLOCK|SRAM|CHECK)' $(REPORTS)/clocks_$$mode.txt; \
@@ -307,7 +309,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) -k test-coverage ir-currents signoff-run $(SIGNOFF_OWN_CHECKS)
+	$(MAKE) -k test-coverage ir-currents signoff-run $(SIGNOFF_OWN_CHECKS) SIGNOFF_OUT=$(BUILD)/signoff/whole
 
 worst-paths:
 	python3 scripts/worst_paths.py --timing $(BUILD)/signoff/whole/timing > $(REPORTS)/worst_paths.rst

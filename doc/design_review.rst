@@ -192,7 +192,8 @@ The RTL repairs of release 1.3 (the order of a held commit and a finished kind, 
 kicker and sum samples, the request words after a stop of clk_dsp, and the handshake words
 through a reset) were reviewed in the same way before their layout, from the requirements,
 the specification and the RTL change. R36 to R39 are the faults that the repairs mend, R40
-to R42 what the review found in the repairs.
+to R42 what the review found in the repairs, and R43 a fault of our own clock report found
+after the release run.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +239,11 @@ to R42 what the review found in the repairs.
      - minor
      - None. The restart is release 1.2's, and the samples are a few of 256 in one frame of the kind. The specification gives the pickup case only.
      - not covered by a test; listed as a known weakness
+   * - R43
+     - The clock report judged the 4.0 ns insertion with the flow's extraction, which gives the clock nets less delay at ss than sign-off's. With the parasitics of the release run's whole sign-off, insertion is 4.322 ns in func_a (release 1.2's layout: 4.224 ns), while the port registers' mean arrival in sign-off's own clocks check, 4.043 ns, already lay above the reported 3.947 ns.
+     - serious
+     - The clock report reads a sign-off run's parasitics in make signoff and make release. The tree is not rebuilt in release 1.3, so the target stays open in signoff/pending.
+     - make clocks with the release run's parasitics: FAIL on insertion in every mode (runs/release_1_3.rst)
 
 Not adopted
 -----------

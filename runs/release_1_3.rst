@@ -188,8 +188,9 @@ whole run:
      via4 junctions 5492, cuts over 2.49 mA: 0, worst 0.984 mA a cut (3 cuts) at (5042.77, 965.60)
    PASS current
 
-After the whole run, our clock report, floorplan check, route check, scan shift, four-state
-check and current check (excerpt):
+After the whole run, our clock report (with the flow's extraction, as the Makefile then
+ran it), floorplan check, route check, scan shift, four-state check and current check
+(excerpt):
 
 .. code-block:: text
 
@@ -208,6 +209,54 @@ check and current check (excerpt):
 The views were written from the final database and read back: ``PASS view check: 28 passes,
 no failure``, and ``PASS views fault: the check fails the damaged views with every planted
 fault`` (the FAIL lines before it in the log are those of the damaged copy).
+
+Insertion with sign-off's parasitics
+------------------------------------
+
+The mean clock arrival at the port registers in the clocks check of this run, 4.043 ns at ss
+in func_a, lies above the 3.947 ns of insertion that our clock report gave for the latest
+sink. The report reads the flow's own extraction for every corner, while sign-off extracts
+each corner with the kit's rules, which give the clock nets more delay at ss. Run on the
+same database with the parasitics of each corner of this run's whole sign-off (``make
+clocks SIGNOFF_OUT=build/flow/signoff/whole``), the report gives the same setup and hold as
+sign-off (+0.339 and +0.095 ns), and::
+
+   CLOCK func_a ss clk_a    sinks 14223  insertion 4.322 ns  earliest 3.792  mean 4.044  skew 0.530 ns
+   CHECK func_a ss insertion 4.322 ns, at most 4.0: FAIL
+   CHECK func_b ss insertion 4.284 ns, at most 4.0: FAIL
+   CHECK shift  ss insertion 4.053 ns, at most 4.0: FAIL
+   CHECK func_a ss skew      0.530 ns, at most 0.6: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extraction
+     - Insertion at ss, func_a / func_b / shift (ns)
+     - Skew at ss (ns)
+   * - release 1.2 (build base, same DEF as its release run)
+     - flow
+     - 3.863 / 3.833 / 3.558
+     - 0.457
+   * - release 1.2 (build base)
+     - sign-off (``--only parasitics`` on that build)
+     - 4.224 in func_a (the other modes not run)
+     - 0.515
+   * - release 1.3 (r28, this run's layout)
+     - flow
+     - 3.947 / 3.918 / 3.665
+     - 0.487
+   * - release 1.3
+     - this run's sign-off
+     - 4.322 / 4.284 / 4.053
+     - 0.530
+
+So the insertion target was judged with the wrong extraction in every release, and release
+1.2's layout misses it too. ``make clocks`` now takes a sign-off run's parasitics when
+SIGNOFF_OUT names its folder, and make signoff and make release pass it the whole run's,
+so their own checks fail on this layout. The miss stands in signoff/pending (row
+clk_dsp_insertion). The latest sink with sign-off's extraction is u_set/filter_read[13];
+shortening the tree by 0.33 ns needs a new layout, which was not made.
 
 What was not run here
 ---------------------

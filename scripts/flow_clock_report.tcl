@@ -11,8 +11,15 @@ read_liberty -corner ff $sram_lib
 read_db $::env(DESIGN_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# A sign-off run's parasitics, one extraction for each corner, take the place of the flow's
+# single one: the flow reads the clock nets up to a quarter faster than the sign-off
+# extraction at ss, which judges the limits.
 proc parasitics {} {
-  if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
+  if {[info exists ::env(SIGNOFF_SPEF_DIR)] && $::env(SIGNOFF_SPEF_DIR) ne ""} {
+    foreach {corner file} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
+      read_spef -corner $corner $::env(SIGNOFF_SPEF_DIR)/$file.spef
+    }
+  } elseif {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
     foreach corner {ss tt ff} { read_spef -corner $corner $::env(DESIGN_SPEF) }
   } else {
     estimate_parasitics -placement
