@@ -258,6 +258,15 @@ so their own checks fail on this layout. The miss stands in signoff/pending (row
 clk_dsp_insertion). The latest sink with sign-off's extraction is u_set/filter_read[13];
 shortening the tree by 0.33 ns needs a new layout, which was not made.
 
+The clock path to that sink at ss with this run's parasitics (``report_checks
+-format full_clock_expanded`` on the final database) reads 0.198 ns at the pin, 0.354 and
+0.428 ns through the two multiplexer joins, 0.659 ns through the two root inverters, three
+branch stages, a column driver and a leaf, and two delay pads of the balance passes on the
+way, clk_dsp_pad_routed1_5 (0.339 ns) and clk_dsp_pad_254 (0.317 ns). The balance padded
+this sub-tree up to the latest sink that the flow's extraction showed, and with sign-off's
+extraction the padded sub-tree became the latest. A balance against the sign-off
+extraction's view of the clock nets, and less padding, is where a next layout would start.
+
 What was not run here
 ---------------------
 
