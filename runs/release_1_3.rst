@@ -264,8 +264,12 @@ The clock path to that sink at ss with this run's parasitics (``report_checks
 branch stages, a column driver and a leaf, and two delay pads of the balance passes on the
 way, clk_dsp_pad_routed1_5 (0.339 ns) and clk_dsp_pad_254 (0.317 ns). The balance padded
 this sub-tree up to the latest sink that the flow's extraction showed, and with sign-off's
-extraction the padded sub-tree became the latest. A balance against the sign-off
-extraction's view of the clock nets, and less padding, is where a next layout would start.
+extraction the padded sub-tree became the latest. The cause of the two views is the rule
+file: the routed balance (flow/clock_eco.tcl), the slew repair (flow/slew_eco.tcl) and the
+flow's final extraction read the platform's rcx_patterns.rules, while sign-off extracts ss
+with the kit's rules.openrcx.sky130A.max.calibre (the views script already uses the kit's
+calibre files). Balancing and repairing against the max rules, with less padding, is where a
+next layout would start; no such layout was made.
 
 What was not run here
 ---------------------
