@@ -268,8 +268,32 @@ extraction the padded sub-tree became the latest. The cause of the two views is 
 file: the routed balance (flow/clock_eco.tcl), the slew repair (flow/slew_eco.tcl) and the
 flow's final extraction read the platform's rcx_patterns.rules, while sign-off extracts ss
 with the kit's rules.openrcx.sky130A.max.calibre (the views script already uses the kit's
-calibre files). Balancing and repairing against the max rules, with less padding, is where a
-next layout would start; no such layout was made.
+calibre files). A trial layout (exp29) took that first step after the release: commit 0e3b120 with
+flow/clock_eco.tcl and flow/slew_eco.tcl extracting with the max calibre rules in place of
+the platform's (a change of the trial's clone, not committed), ``make final THREADS=8``,
+the parasitics check of sign-off alone, and ``make clocks`` with those parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Insertion at ss, func_a / func_b / shift (ns)
+     - Skew at ss (ns)
+     - Setup func_a ss (ns)
+   * - r28 (release 1.3)
+     - 4.322 / 4.284 / 4.053
+     - 0.530
+     - +0.339
+   * - exp29, balance and slew repair on the max rules
+     - 4.219 / 4.181 / 3.950
+     - 0.411
+     - +0.297
+
+The balance on the right extraction takes 0.10 ns off the insertion and 0.12 ns off the
+skew, but leaves func_a and func_b 0.22 and 0.18 ns over the limit. The rest lies in the
+tree's own latest path: the two multiplexer joins take 0.78 ns and the root inverters 0.66
+ns before the first branch. Meeting 4.0 ns needs a shorter tree above the branches, which is
+work for a next layout, and exp29 is not part of the release.
 
 What was not run here
 ---------------------

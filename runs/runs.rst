@@ -669,5 +669,16 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router and KLayout deck)
      - 1.2865e6 of cells (sign-off figure)
 
+   * - exp29, the routed balance and slew repair on the kit's max calibre rules, a trial after the release (:doc:`release_1_3`)
+     - 2026-12-25
+     - 0e3b120 with two extraction lines changed in its clone (RTL dee5ddd)
+     - GDS; clk_dsp insertion with sign-off's parasitics 4.219 / 4.181 / 3.950 ns at ss, skew 0.411 ns (r28: 4.322, 0.530)
+     - +0.297 / +2.68 / +2.98 (our clock report with sign-off's parasitics, ss)
+     - 0.000
+     - 0.095
+     - 558 after repair
+     - 0 (router)
+     - not read
+
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
