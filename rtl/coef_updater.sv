@@ -7,7 +7,7 @@ module coef_updater
   input  logic recompute_req,
   output logic recompute_ack,
   input  logic kind_ready,
-  input  logic commit_held,          // a commit waits to be carried
+  input  logic commit_first,         // a held commit goes before the waiting kind
   input  logic [2:0] kind,
   output logic kind_release,
   output logic acc_rd_en,
@@ -350,14 +350,14 @@ module coef_updater
           filter <= '0;
           tap <= '0;
           waiting <= 1'b0;
-          // A held commit goes first. Its carry and a measurement's start
-          // would otherwise fall in one cycle, and the measurement would be
-          // applied to the staged copy of the new delays.
+          // The settings decide whether a held commit or the waiting kind
+          // goes first, so a carry and a measurement's start never fall in
+          // one cycle.
           if (!swap_busy && recompute_req) begin
             recompute_ack <= 1'b1;
             measuring <= 1'b0;
             state <= GAIN;
-          end else if (!swap_busy && kind_ready && !commit_held) begin
+          end else if (!swap_busy && kind_ready && !commit_first) begin
             measuring <= 1'b1;
             kind_taken <= kind;
             state <= READ;

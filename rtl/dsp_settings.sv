@@ -43,7 +43,8 @@ module dsp_settings
   // UPDATER
   output logic recompute_req,
   input  logic recompute_ack,
-  output logic commit_held,          // written, not yet copied to staged
+  output logic commit_first,         // a commit is held and goes before any waiting kind
+  input  logic kind_ready,
   input  logic taps_ready,
   input  logic upd_we,
   input  logic [4:0] upd_sel,
@@ -298,6 +299,7 @@ module dsp_settings
   // of each filter, which come from across the die, are ORed into a register
   // of their own, and the last cycle ORs those with the local word.
   logic commit_open;
+  logic commit_held;                 // written, not yet copied to staged
   logic [12:0] cycle_count;
   logic [15:0] frame_count;
   logic [31:0] local_word;
@@ -400,8 +402,12 @@ module dsp_settings
   // COMMIT SEQUENCE
   // A commit is carried out only while no set is computed, armed or being
   // swapped in and the updater is idle, so the staged copy stays fixed from
-  // the start of a computation until every filter has swapped.
+  // the start of a computation until every filter has swapped. A held commit
+  // and a finished kind are served in the order in which they arose: a kind
+  // that was waiting at the commit write is measured first, and a kind that
+  // finishes while the commit is held waits for the commit's set.
   logic commit_write;
+  logic kind_ahead;                  // the waiting kind finished before the held commit
   logic commit_staged;               // copied, its set not yet active
   logic carry;
   logic computing;
@@ -416,7 +422,8 @@ module dsp_settings
 
   assign commit_write = ring_write & commit_hit & access_wdata[0];
   assign commit_open = commit_held | commit_staged;
-  assign carry = commit_held & ~recompute_req & ~computing & ~taps_ready & ~swap_busy & ~upd_busy;
+  assign commit_first = commit_held & ~kind_ahead;
+  assign carry = commit_first & ~recompute_req & ~computing & ~taps_ready & ~swap_busy & ~upd_busy;
 
   assign computing_next = carry | (computing & ~(taps_ready & (~recompute_req | recompute_ack)));
   assign apply_set = (armed | taps_ready) & (cycle_count == LAST_CYCLE);
@@ -435,6 +442,7 @@ module dsp_settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_held <= 1'b0;
+      kind_ahead <= 1'b0;
       commit_staged <= 1'b0;
       recompute_req <= 1'b0;
       computing <= 1'b0;
@@ -443,6 +451,7 @@ module dsp_settings
       swap_busy <= 1'b0;
     end else begin
       commit_held <= (commit_held | commit_write) & ~carry;
+      kind_ahead <= kind_ready & (kind_ahead | ~commit_held);
 
       if (carry) commit_staged <= 1'b1;
       else if (apply_set && !computing_next && !recompute_req) commit_staged <= 1'b0;

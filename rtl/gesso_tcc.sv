@@ -181,7 +181,9 @@ module gesso_tcc
   logic [BANDS-1:0][31:0] band_null;
   logic recompute_req;
   logic recompute_ack;
-  logic commit_held;
+  logic commit_first;
+  logic kind_ready;
+  logic kind_release;
   logic taps_ready;
   logic upd_we;
   logic [4:0] upd_sel;
@@ -235,7 +237,8 @@ module gesso_tcc
     .band_null     (band_null),
     .recompute_req (recompute_req),
     .recompute_ack (recompute_ack),
-    .commit_held   (commit_held),
+    .commit_first  (commit_first),
+    .kind_ready    (kind_ready),
     .taps_ready    (taps_ready),
     .upd_we        (upd_we),
     .upd_sel       (upd_sel),
@@ -449,8 +452,6 @@ module gesso_tcc
   );
 
   // ESTIMATOR AND UPDATER CLOCK GATES
-  logic kind_ready;
-  logic kind_release;
 
   clock_gate u_cg_est (
     .clk         (clk_dsp),
@@ -509,7 +510,7 @@ module gesso_tcc
     .recompute_req (recompute_req),
     .recompute_ack (recompute_ack),
     .kind_ready    (kind_ready),
-    .commit_held   (commit_held),
+    .commit_first  (commit_first),
     .kind          (est_kind),
     .kind_release  (kind_release),
     .acc_rd_en     (acc_rd_en),

@@ -110,24 +110,33 @@ module ring_node
     .q     (ack_sync)
   );
 
+  // DATA PATH RESET VIEW
+  // dsp_rst_n falls at once when rst_n is asserted, so every decision takes
+  // it through two flip-flops. They have no reset, to keep the tag state
+  // below through rst_ring_n.
+  logic [1:0] dsp_live_stages;
+  logic dsp_live;
+
+  always_ff @(posedge clk) dsp_live_stages <= {dsp_live_stages[0], dsp_rst_n};
+
+  assign dsp_live = dsp_live_stages[1];
+
   assign read_start = (count == READ_SLOT) & in_valid_q & execute & ~write_access & ~local_access;
   assign write_start = (count == WRITE_SLOT) & in_valid_q & execute & write_access & ~local_access;
   assign access_start = read_start | write_start;
   assign deadline = write_access ? (count == WRITE_DEADLINE) : (count == READ_DEADLINE);
-  // No answer is taken while the data path is seen in reset, since rst_n
-  // clears the request tag while the acknowledge can still be synchronized.
-  assign ack_seen = req & ack_sync & dsp_rst_n & (ack_tag == req_tag);
-  assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_rst_n | deadline | short_run);
+  assign ack_seen = req & ack_sync & dsp_live & (ack_tag == req_tag);
+  assign give_up = (access_start | waiting | req) & ~ack_seen & (~dsp_live | deadline | short_run);
   assign raise = waiting & ~give_up & ~ack_sync;
 
   // REQUEST TAG
   // A withdrawn request can still be answered once clk_dsp resumes, however
   // many requests later. New requests therefore take the tag opposite to the
   // first unanswered one until some acknowledge is seen again. The tag state is
-  // reset with the data path end, not by rst_ring_n, so an answer owed from
-  // before a ring reset is refused as well.
-  always_ff @(posedge clk or negedge dsp_rst_n) begin
-    if (!dsp_rst_n) begin
+  // cleared while the data path is seen in reset, not by rst_ring_n, so an
+  // answer owed from before a ring reset is refused as well.
+  always_ff @(posedge clk) begin
+    if (!dsp_live) begin
       req_tag <= 1'b0;
       unanswered <= 1'b0;
       unanswered_tag <= 1'b0;
@@ -150,7 +159,10 @@ module ring_node
   // the data path can still take the request.
   always_ff @(posedge clk) begin
     if (access_start) req_write <= write_access;
-    if (read_start) req_addr <= {frame[2], in_data_q};
+    if (read_start) begin
+      req_addr <= {frame[2], in_data_q};
+      req_wdata <= 32'h0000_0000;
+    end
     if (write_start) begin
       req_addr <= {frame[2], frame[3]};
       req_wdata <= {frame[4], frame[5], frame[6], in_data_q};
@@ -164,9 +176,11 @@ module ring_node
 
   assign local_slot = execute & local_access & (count == LOCAL_SLOT);
   assign status_access = {frame[2], frame[3]} == A_RING_STATUS;
-  assign status_word = {16'h0000, dropped, 7'h00, ~dsp_rst_n};
+  assign status_word = {16'h0000, dropped, 7'h00, ~dsp_live};
 
   assign loc_we = local_slot & write_access & ~status_access;
+
+  logic local_written;               // a local register took this frame's write
   assign loc_addr = {frame[2], frame[3]};
   assign loc_wdata = {frame[4], frame[5], frame[6], frame[7]};
 
@@ -201,12 +215,16 @@ module ring_node
         unknown_next = write_access;
         if (!write_access) read_data_next = status_word;
       end else begin
-        // Local writes land in registers that rst_n clears, so they fail while it is asserted.
         unknown_next = ~loc_hit;
-        failed_next = write_access & loc_hit & ~dsp_rst_n;
+        failed_next = write_access & loc_hit & ~dsp_live;
         if (!write_access && loc_hit) read_data_next = loc_rdata;
       end
     end
+
+    // Local writes land in registers that rst_n clears. The view of the reset
+    // lags it by up to three cycles, so a write fails if the view shows the
+    // reset at any edge up to its status byte.
+    if (local_written && !dsp_live) failed_next = 1'b1;
   end
 
   // OUTPUT BYTE
@@ -246,6 +264,7 @@ module ring_node
       for (int i = 0; i < 9; i++) frame[i] <= 8'h00;
       dropped <= 8'h00;
       waiting <= 1'b0;
+      local_written <= 1'b0;
       req <= 1'b0;
       failed <= 1'b0;
       unknown <= 1'b0;
@@ -269,6 +288,9 @@ module ring_node
       end
 
       if ((early || short_run || long_run) && dropped != 8'hFF) dropped <= dropped + 8'h01;
+
+      if (local_slot) local_written <= loc_we & loc_hit;
+      else if (count == LAST_OUT) local_written <= 1'b0;
 
       // crossing
       waiting <= (access_start | waiting) & ~raise & ~give_up;

@@ -14,6 +14,9 @@ module ring_regs
   output logic clock_select
 );
 
+  logic [1:0] select_stages;
+  logic select_seen;
+
   // DECODE
   // ID answers reads only, so the node reports a write to it as not writable.
   logic id_hit;
@@ -26,7 +29,7 @@ module ring_regs
   always_comb begin
     rdata = 32'h0000_0000;
     if (id_hit) rdata = ID_VALUE;
-    if (select_hit) rdata = {31'h0000_0000, clock_select};
+    if (select_hit) rdata = {31'h0000_0000, select_seen};
   end
 
   // CLOCK SELECT
@@ -34,5 +37,12 @@ module ring_regs
     if (!rst_n) clock_select <= 1'b0;
     else if (we && select_hit) clock_select <= wdata[0];
   end
+
+  // READBACK
+  // rst_n clears clock_select at once, so the node reads it through two
+  // flip-flops and never loads a value that is changing at its edge.
+  always_ff @(posedge clk) select_stages <= {select_stages[0], clock_select};
+
+  assign select_seen = select_stages[1];
 
 endmodule

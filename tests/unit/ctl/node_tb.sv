@@ -315,8 +315,10 @@ module node_tb;
         @(posedge req);
         repeat (2) @(posedge clk);
         #3 dsp_rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #1 check(req, "request kept while the reset passes the node's two flip-flops");
         @(posedge clk);
-        #1 check(!req, "request withdrawn at the first edge of the data path reset");
+        #1 check(!req, "request withdrawn at the third edge of the data path reset");
       end
     join
     check(status == 8'h03, "write fails when the data path enters reset");
@@ -397,8 +399,12 @@ module node_tb;
     ack_enable = 1'b0;
     access(1'b0, 16'h0200, 32'h0, rdata, status);
     check(status == 8'h03 && u_ring.unanswered, "unanswered read");
+    @(negedge clk);
     dsp_rst_n = 1'b0;
-    #1 check(!req_tag && !u_ring.unanswered, "data path reset clears the tag state");
+    repeat (2) @(posedge clk);
+    #1 check(u_ring.unanswered, "tag state kept while the reset passes the node's two flip-flops");
+    @(posedge clk);
+    #1 check(!req_tag && !u_ring.unanswered, "data path reset clears the tag state at its third edge");
     repeat (4) @(negedge clk);
     dsp_rst_n = 1'b1;
     ack_enable = 1'b1;

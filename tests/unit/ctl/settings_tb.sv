@@ -73,7 +73,7 @@ module settings_tb;
     .delay_sum (delay_sum), .sum_weight (sum_weight), .pick_weight (pick_weight),
     .frac_delay (frac_delay), .band_gain (band_gain), .target_phase (target_phase),
     .band_phase (band_phase), .band_null (band_null),
-    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .commit_held (),
+    .recompute_req (recompute_req), .recompute_ack (recompute_ack), .commit_first (), .kind_ready (1'b0),
     .taps_ready (taps_ready),
     .upd_we (upd_we), .upd_sel (upd_sel), .upd_data (upd_data), .taps_active (taps_active),
     .est_kind (3'd6), .est_count (8'h17), .est_busy (1'b0), .upd_busy (upd_busy),

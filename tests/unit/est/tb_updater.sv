@@ -49,7 +49,7 @@ module tb_updater;
     .recompute_req (recompute_req),
     .recompute_ack (recompute_ack),
     .kind_ready    (kind_ready),
-    .commit_held   (1'b0),
+    .commit_first  (1'b0),
     .kind          (kind),
     .kind_release  (kind_release),
     .acc_rd_en     (acc_rd_en),

@@ -97,7 +97,7 @@ module tb_settings_gating;
     .sum_weight (gated.sum_weight), .pick_weight (gated.pick_weight), .frac_delay (gated.frac_delay),
     .band_gain (gated.band_gain), .target_phase (gated.target_phase), .band_phase (gated.band_phase),
     .band_null (gated.band_null),
-    .recompute_req (gated.recompute_req), .recompute_ack (recompute_ack), .commit_held (),
+    .recompute_req (gated.recompute_req), .recompute_ack (recompute_ack), .commit_first (), .kind_ready (1'b0),
     .taps_ready (taps_ready),
     .upd_we (upd_we), .upd_sel (upd_sel), .upd_data (upd_data), .taps_active (taps_active),
     .est_kind (est_kind), .est_count (est_count), .est_busy (est_busy), .upd_busy (upd_busy),
