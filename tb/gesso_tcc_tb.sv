@@ -169,7 +169,8 @@ module gesso_tcc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    if (test_name == "est_control") limit_us = 4000.0;
+    if (test_name == "est_control") limit_us = 6500.0;
+    if (test_name == "est_commit_stream") limit_us = 3000.0;
     u_score.enable_record = 1;
     case (test_name)
       "workload":   run_workload();
@@ -182,16 +183,18 @@ module gesso_tcc_tb;
       "delays":     run_delays();
       "commit":     run_commit();
       "estimator":  run_estimator();
-      // est_control goes on with the ordering and invalid-sample runs, since
-      // the sign-off bench takes twelve runs at most.
+      // est_control goes on with the ordering, invalid-sample and commit
+      // stream runs, since the sign-off bench takes twelve runs at most.
       "est_control": begin
         run_est_control();
         run_est_commit_order();
         run_est_invalid_sum();
+        run_est_commit_stream();
       end
       "est_delays": run_est_delays();
       "est_commit_order": run_est_commit_order();
       "est_invalid_sum": run_est_invalid_sum();
+      "est_commit_stream": run_est_commit_stream();
       default:      fail({"unknown run ", test_name});
     endcase
     finish_run();

@@ -1213,10 +1213,10 @@ task automatic run_est_commit_order();
   if (view_offset[active_view] != NEW_OFFSET || view_delay[active_view] != NEW_DELAY)
     fail("MON_OFFSET and DELAY_DIFF[1] became active at different boundaries");
 
-  // No measurement starts while a commit is held, so the held commit's set
-  // follows the NULL_STEP set at the next boundary.
-  if (active_view != 2)
-    fail($sformatf("the held commit became active in frame f + %0d, expected f + 2 ahead of the finished kind", active_view));
+  // The held commit may go ahead of the finished kind (f + 2) or follow the
+  // measurement's set (f + 3), but it never waits for a later request.
+  if (active_view > 3)
+    fail($sformatf("the held commit became active in frame f + %0d, expected f + 2 or f + 3", active_view));
 
   // COMMIT bit 0 until the values are active, and not after
   if (!view_late_commit[0][0]) fail("frame f: COMMIT bit 0 clear right after the delay commit");
@@ -1315,5 +1315,188 @@ task automatic run_est_invalid_sum();
   end
   read_reg(A_EST_STATUS, data);
   if (data[2:0] != 0) fail($sformatf("EST_STATUS 0x%08h after every kind once, expected kind 0 again", data));
+  write_reg(A_CONTROL, 32'h0);
+endtask
+
+// A COMMIT IN EVERY FRAME
+// Each frame of the stream writes NULL_STEP, one BAND_GAIN or one PICK_WEIGHT
+// at a random cycle and commits it, in about one frame in five twice. Held
+// commits and finished kinds must take turns, so the measurements go on.
+localparam int STREAM_FRAMES = 20;
+localparam int STREAM_EARLY = 800;         // commits before this cycle are written ahead of the reads
+
+// A commit waits at most for a set that is already computed or armed, then
+// for a kind that finished before it, then for its own set, so its values
+// are active from the third boundary after its write.
+localparam int COMMIT_BOUNDARIES = 3;
+
+// A kind that finishes while a commit is held is measured right after that
+// commit's set, which is active from the second boundary at the latest. The
+// same finished kind can therefore be read early in two frames, never three.
+localparam int FINISHED_READS = 2;
+
+// Measurements and commit sets take turns, so the update count advances in
+// every second or third frame. The bench fails a count that stands still
+// over four frames, or that advances fewer than STREAM_FRAMES / 4 times over
+// the stream. With the commits always served first, it advances once or not
+// at all.
+localparam int STALL_FRAMES = 4;
+
+logic [15:0] stream_address [STREAM_FRAMES];
+logic [31:0] stream_value [STREAM_FRAMES];
+int stream_frame [STREAM_FRAMES];
+bit stream_seen [STREAM_FRAMES];
+int stream_lag = 0;                        // most frames from a commit to its values read active
+logic [31:0] stream_status [STREAM_FRAMES];
+
+// The sets of the stream change the taps at nearly every boundary, faster
+// than the ring can read them back, so the scoreboard checks the kicker up
+// to the first boundary of the stream and then passes over it. Its history
+// lasts about eight frames, so it is moved on in every frame.
+task automatic skip_kicker();
+  u_score.hold(u_score.cycle);
+  u_score.resume(u_score.cycle);
+  u_score.hold(u_score.cycle);
+endtask
+
+task automatic stream_commit(int write, int frame);
+  logic [15:0] address;
+  logic [31:0] value;
+  case ($urandom_range(2))
+    0: address = A_NULL_STEP;
+    1: address = A_BAND_GAIN + 16'($urandom_range(BANDS - 1));
+    default: address = pickup_address($urandom_range(PICKUPS - 1), P_PICK_WEIGHT);
+  endcase
+  do value = $urandom() & field_mask(address);
+  while (value == pending[slot(address)]);
+  stream_address[write] = address;
+  stream_value[write] = value;
+  stream_frame[write] = frame;
+  stream_seen[write] = 0;
+  write_reg(address, value);
+  write_reg(A_COMMIT, 32'h1);
+  if ($urandom_range(4) == 0) write_reg(A_COMMIT, 32'h1);
+  stage_marked();
+endtask
+
+// A value counts as active once its register reads it or the value of a
+// later write, which a held commit may have merged.
+task automatic stream_look(int index, int frame, int writes);
+  logic [31:0] commit_word;
+  logic [31:0] status;
+  logic [31:0] data;
+  logic [31:0] position;
+  bit open;
+
+  read_reg(A_EST_STATUS, status);
+  read_reg(A_COMMIT, commit_word);
+  stream_status[index] = status;
+  open = 0;
+  for (int write = 0; write < writes; write++) begin
+    if (stream_seen[write]) continue;
+    read_reg(stream_address[write], data);
+    for (int later = write; later < writes; later++)
+      if (stream_address[later] == stream_address[write] && stream_value[later] == data) stream_seen[write] = 1;
+    if (stream_seen[write] && frame - stream_frame[write] > stream_lag) stream_lag = frame - stream_frame[write];
+    if (!stream_seen[write] && frame >= stream_frame[write] + COMMIT_BOUNDARIES) begin
+      fail($sformatf("frame %0d: 0x%04h reads 0x%08h, the value 0x%08h committed in frame %0d is not active",
+                     frame, stream_address[write], data, stream_value[write], stream_frame[write]));
+      stream_seen[write] = 1;
+    end
+    if (!stream_seen[write]) open = 1;
+    if (!stream_seen[write] && !commit_word[0])
+      fail($sformatf("frame %0d: COMMIT 0x%08h reads bit 0 clear while 0x%04h = 0x%08h of frame %0d is not active",
+                     frame, commit_word, stream_address[write], stream_value[write], stream_frame[write]));
+  end
+  read_reg(A_FRAME, position);
+  if (position[31:16] != frame)
+    fail($sformatf("stream frame %0d: FRAME 0x%08h, the reads did not stay within the frame", frame, position));
+  $display("est_commit_stream: frame %0d: EST_STATUS 0x%08h, COMMIT 0x%08h, %0s", frame, status, commit_word,
+           open ? "commits open" : "every commit active");
+
+  // kinds in order, one frame each
+  if (status[2:0] != status[18:16])
+    fail($sformatf("frame %0d: EST_STATUS 0x%08h, kind and update count disagree with every kind measured in turn",
+                   frame, status));
+  if (status[15:8] > 1)
+    fail($sformatf("frame %0d: EST_STATUS 0x%08h, more frames than EST_FRAMES allows", frame, status));
+
+  // no finished kind waits behind later commits
+  if (index >= FINISHED_READS && status[15:8] == 1) begin
+    int repeats;
+    repeats = 0;
+    for (int back = 1; back <= FINISHED_READS; back++)
+      if (stream_status[index - back] == status) repeats++;
+    if (repeats == FINISHED_READS)
+      fail($sformatf("frame %0d: EST_STATUS reads the same finished kind (0x%08h) for %0d frames", frame, status,
+                     FINISHED_READS + 1));
+  end
+
+  // measurements go on
+  if (index >= STALL_FRAMES && status[31:16] == stream_status[index - STALL_FRAMES][31:16])
+    fail($sformatf("frame %0d: the update count stays at %0d over %0d frames of commits", frame, status[31:16],
+                   STALL_FRAMES));
+endtask
+
+task automatic run_est_commit_stream();
+  logic [31:0] data;
+  logic [31:0] position;
+  int first;
+  int high;
+  int updates;
+  u_plates.mode = PLATES_RANDOM;
+  u_plates.amplitude = 255;
+  plate_a_off = '0;
+  stream_lag = 0;
+  start_up(200);
+  write_reg(A_CONTROL, 32'h1);
+  read_reg(A_FRAME, position);
+  first = position[31:16] + 1;
+
+  // one commit in every frame, at a random cycle
+  for (int index = 0; index < STREAM_FRAMES; index++) begin
+    int frame;
+    int at;
+    frame = first + index;
+    if (index > 0) skip_kicker();
+    at = $urandom_range(7600);
+    if (at < STREAM_EARLY) begin
+      wait_frame_cycle(frame, at);
+      stream_commit(index, frame);
+      stream_look(index, frame, index + 1);
+    end else begin
+      wait_frame_cycle(frame, 40);
+      stream_look(index, frame, index);
+      wait_frame_cycle(frame, at);
+      stream_commit(index, frame);
+    end
+  end
+  updates = stream_status[STREAM_FRAMES - 1][31:16] - stream_status[0][31:16];
+  $display("est_commit_stream: %0d measurement updates in %0d frames with a commit in each, values read active at most %0d frames after their commit",
+           updates, STREAM_FRAMES, stream_lag);
+  if (updates < STREAM_FRAMES / 4)
+    fail($sformatf("%0d measurement updates in %0d frames with a commit in each, expected at least %0d", updates,
+                   STREAM_FRAMES, STREAM_FRAMES / 4));
+
+  // the last commit completes, and every register holds its last write
+  wait_commit_done(high);
+  skip_kicker();
+  read_reg(A_FRAME, position);
+  if (position[31:16] > first + STREAM_FRAMES - 1 + COMMIT_BOUNDARIES)
+    fail($sformatf("COMMIT bit 0 cleared in frame %0d, the last commit was written in frame %0d", position[31:16],
+                   first + STREAM_FRAMES - 1));
+  for (int write = 0; write < STREAM_FRAMES; write++) begin
+    bit rewritten;
+    rewritten = 0;
+    for (int later = write + 1; later < STREAM_FRAMES; later++)
+      if (stream_address[later] == stream_address[write]) rewritten = 1;
+    if (!rewritten) expect_reg(stream_address[write], pending[slot(stream_address[write])], "after the stream");
+  end
+
+  // the combined sum is zero, so no sum kind may move a null
+  for (int band = 0; band < BANDS; band++) expect_reg(A_NULL + 16'(band), 32'h0, "NULL after the stream");
+  read_reg(A_EST_STATUS, data);
+  if (data[2:0] != data[18:16])
+    fail($sformatf("EST_STATUS 0x%08h after the stream, kind and update count disagree", data));
   write_reg(A_CONTROL, 32'h0);
 endtask
