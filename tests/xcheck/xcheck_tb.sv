@@ -20,6 +20,11 @@ module xcheck_tb;
   localparam int RING_DEPTH = 24;
   localparam int REPORTED = 20;
 
+  // Ring frames start 24 clk_ring cycles apart, above the minimum of 20, so
+  // that each returned frame has passed before the next one is sent.
+  localparam int RING_SETTLE = 64;                   // clk_ring cycles before the first frame
+  localparam int FRAME_SPACING = 24;
+
   // PORTS
   logic clk_a;
   logic clk_b;
@@ -191,6 +196,97 @@ module xcheck_tb;
     end
   end
 
+  // RING ACCESSES
+  // The data path answers a request only while the words that it samples
+  // match the access, so reads before the first data path write must come
+  // back known and executed as well.
+  bit ring_done;
+  int ring_accesses;
+  int ring_mismatches;
+
+  task automatic ring_access(input string name, input bit write, input logic [15:0] address,
+                             input logic [31:0] value);
+    logic [7:0] sent [9];
+    logic [7:0] expected [9];
+    logic [7:0] returned [9];
+    int count;
+    bit mismatch;
+    longint start_time;
+    string line;
+
+    sent[0] = 8'h00;
+    sent[1] = {7'h00, write};
+    sent[2] = address[15:8];
+    sent[3] = address[7:0];
+    {sent[4], sent[5], sent[6], sent[7]} = write ? value : 32'h0000_0000;
+    sent[8] = 8'h00;
+
+    expected = sent;
+    expected[0] = 8'hFF;
+    {expected[4], expected[5], expected[6], expected[7]} = value;
+    expected[8] = 8'h01;
+
+    // send and collect
+    // Bytes are driven and sampled at the falling edge, half a cycle from
+    // the node's own edges.
+    count = 0;
+    start_time = 0;
+    for (int cycle = 0; cycle < FRAME_SPACING; cycle++) begin
+      @(negedge clk_ring);
+      if (ring_out_valid === 1'b1) begin
+        if (count < 9) returned[count] = ring_out_data;
+        count++;
+      end
+      if (cycle == 0) start_time = $time;
+      ring_in_valid = cycle < 9;
+      ring_in_data = cycle < 9 ? sent[cycle] : 8'h00;
+    end
+
+    // compare
+    mismatch = count != 9;
+    for (int index = 0; index < 9; index++) begin
+      if (index < count && returned[index] !== expected[index]) mismatch = 1'b1;
+    end
+
+    line = $sformatf("xcheck ring %s %s at 0x%h, sent %0.3f ns, returned",
+                     write ? "write" : "read", name, address, start_time / 1000.0);
+    for (int index = 0; index < count && index < 9; index++) line = {line, $sformatf(" %h", returned[index])};
+    if (count != 9) line = {line, $sformatf(" (%0d bytes)", count)};
+    if (mismatch) begin
+      line = {line, ", expected"};
+      for (int index = 0; index < 9; index++) line = {line, $sformatf(" %h", expected[index])};
+      ring_mismatches++;
+      errors++;
+    end
+    $display("%s", line);
+    ring_accesses++;
+  endtask
+
+  task automatic ring_sequence();
+    repeat (RING_SETTLE) @(negedge clk_ring);
+
+    // reset values before any data path write
+    ring_access("NULL_STEP", 1'b0, 16'h0106, 32'h0000_0000);
+    ring_access("BAND_GAIN[0]", 1'b0, 16'h0150, 32'h0000_0000);
+    ring_access("EST_STATUS", 1'b0, 16'h0103, 32'h0000_0000);
+    ring_access("COMMIT", 1'b0, 16'h0101, 32'h0000_0000);
+    ring_access("TAP[4][0]", 1'b0, 16'h0210, 32'h0000_0000);
+    ring_access("ID", 1'b0, 16'h0000, 32'h7CC0_0301);
+    ring_access("RING_STATUS", 1'b0, 16'h0002, 32'h0000_0000);
+    ring_access("CONTROL", 1'b0, 16'h0100, 32'h0000_0000);
+
+    // write and read back
+    ring_access("CONTROL", 1'b1, 16'h0100, 32'h0000_0001);
+    ring_access("CONTROL", 1'b0, 16'h0100, 32'h0000_0001);
+
+    // The estimator is disabled again, so the rest of the run sees the
+    // same data path as without the ring accesses.
+    ring_access("CONTROL", 1'b1, 16'h0100, 32'h0000_0000);
+    ring_access("CONTROL", 1'b0, 16'h0100, 32'h0000_0000);
+
+    ring_done = 1'b1;
+  endtask
+
   // RESET AND RUN
   // Control outputs must be known when both resets have been held for their
   // minimum length, so the settling time is the reset itself.
@@ -203,6 +299,9 @@ module xcheck_tb;
     check_outputs();
     rst_n = 1'b1;
     rst_ring_n = 1'b1;
+    fork
+      ring_sequence();
+    join_none
     #RUN_LENGTH;
 
     if (!kick_armed) begin
@@ -213,12 +312,17 @@ module xcheck_tb;
       errors++;
       $display("ERROR: ring_out_data never checked, ring_out_valid was not known for %0d clk_ring cycles", RING_DEPTH);
     end
+    if (!ring_done) begin
+      errors++;
+      $display("ERROR: ring accesses not finished, %0d done", ring_accesses);
+    end
 
     // RESULTS
     $display("xcheck control outputs checked from %0.3f ns to %0.3f ns",
              RESET_LENGTH / 1000.0, (RESET_LENGTH + RUN_LENGTH) / 1000.0);
     if (kick_armed) $display("kick_i and kick_q checked from %0.3f ns", kick_armed_time / 1000.0);
     if (ring_armed) $display("ring_out_data checked from %0.3f ns", ring_armed_time / 1000.0);
+    $display("xcheck ring accesses %0d, mismatches %0d", ring_accesses, ring_mismatches);
     $display("errors %0d", errors);
     if (errors == 0) begin
       $display("PASS xcheck");
