@@ -303,7 +303,7 @@ view-check:
 # the end. The coverage counts come first, because the faults check of the whole run
 # reads the copy that test-coverage leaves in the build.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift four-state current-check
+SIGNOFF_OWN_CHECKS := clocks signoff-floorplan route-check scan-shift four-state current-check reset-paths
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -377,6 +377,29 @@ four-state:
 
 signoff-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
+
+# RESET PATHS
+# Paths from rst_n into the data and enable inputs of clk_ring registers that it does not
+# reset, on the final netlist as it stands. Only the first stages of the synchronizers that
+# take a signal cleared by rst_n may be reached. reset-paths-fault plants such a path in a
+# copy and must see the check fail on it.
+RESET_PATHS_NETLIST ?= $(RESULTS)/6_final.v
+RESET_PATHS_FIRST_STAGES := u_ring.u_ack_sync.first u_ring.dsp_live_stages[0] u_ring_regs.select_stages[0]
+RESET_PATHS = PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_paths.py $(foreach stage,$(RESET_PATHS_FIRST_STAGES),--allow '$(stage)')
+RESET_PATHS_FAULT := $(BUILD)/checks/reset_path_fault
+
+.PHONY: reset-paths reset-paths-fault
+
+reset-paths:
+	$(RESET_PATHS) $(RESET_PATHS_NETLIST)
+
+reset-paths-fault:
+	@mkdir -p $(BUILD)/checks
+	python3 tests/faults/reset_path.py $(RESET_PATHS_NETLIST) $(RESET_PATHS_FAULT).v
+	if $(RESET_PATHS) $(RESET_PATHS_FAULT).v > $(RESET_PATHS_FAULT).txt; then \
+	  echo "reset_paths.py passed the planted path"; exit 1; fi
+	grep '^PATH u_ring.read_data\[0\] ' $(RESET_PATHS_FAULT).txt
+	echo "reset_paths.py fails on the planted path, as it should"
 
 # PICTURES
 pictures: $(REPORTS)/placed.png

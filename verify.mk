@@ -51,11 +51,12 @@ test-units:
 	$(MAKE) -C tests/unit/gating all fault BUILD=$(abspath $(BUILD))/unit/gating
 	BUILD_DIR=$(abspath $(BUILD))/unit/est tests/unit/est/run.sh
 
-# Own checks, each also seen to fail on its fault patch. The scan check needs the final
-# netlist, so it brings the layout through routing.
+# Own checks, each also seen to fail on its fault. The scan and reset path checks need the
+# final netlist, so it brings the layout through routing.
 test-checks: $(RESULTS)/6_final.gds test-sram-gates
 	$(MAKE) -C tests/clock_switch check fault
 	$(MAKE) -C tests/xcheck check fault
+	$(MAKE) reset-paths reset-paths-fault
 	$(MAKE) -C tests/scan fault $(SCAN_INPUTS)
 
 # Gate area behind each SRAM input in the kit's netlist, against the run-time LEF's figure,

@@ -68,7 +68,9 @@ reason = "the ring reset is released through its two-stage reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the block reset is released through two-stage reset synchronizers in each domain; it clears the clock multiplexer enables directly, which stops clk_dsp while it is asserted"
+to = ["u_rst_dsp.stages", "u_rst_set.stages", "u_clkmux_func.leg*_enable", "u_clkmux_func.leg*_sample",
+      "u_clkmux_scan.leg*_enable", "u_clkmux_scan.leg*_sample"]
+reason = "rst_n reaches only the two-stage reset synchronizers of clk_dsp and clk_ring and the enables and select samples of both clock multiplexers, which it clears to stop clk_dsp while it is asserted. The ring node reads the synchronized reset through two more flip-flops, and the reset path check of the netlist (make reset-paths) covers every clk_ring register behind the synchronizers"
 
 # MACROS
 [[macro]]
@@ -376,6 +378,14 @@ command = "make route-check-built BUILD=$build"
 says = "FAIL constrained func_a: unconstrained endpoint kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
          "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+release = true
+
+[[fault]]
+name = "reset_path"
+build = "python3 tests/faults/reset_path.py $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v $build/reset_path_fault.v && mv $build/reset_path_fault.v $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"
+command = "make reset-paths BUILD=$build"
+says = "PATH u_ring.read_data[0]"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"]
 release = true
 
 # The currents are those of the ir check that make ir-currents runs ahead of the whole run.
