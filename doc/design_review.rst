@@ -207,7 +207,7 @@ after the release run.
    * - R36
      - A commit held behind a set was carried in the cycle after swap_busy fell, in which the updater also started on a finished kind, so the kind accumulated under the old delays was applied in one set with a new delay or MON_OFFSET, and the same set was applied twice.
      - serious
-     - The updater starts no measurement while a commit is held. The commit is carried first, and its set discards the kind at its boundary when it changes a delay or MON_OFFSET.
+     - The updater starts no measurement while a commit is held. The commit is carried first, and its set discards the kind at its boundary when it changes a delay or MON_OFFSET. Release 1.4 replaces this order by that of R44.
      - top-level bench run est_commit_order
    * - R37
      - With one plate held invalid, every kicker and combined-sum sample is invalid, but the estimator stored their values, and the null walked by NULL_STEP on samples that the kicker does not act on.
@@ -244,6 +244,36 @@ after the release run.
      - serious
      - The clock report reads a sign-off run's parasitics in make signoff and make release. The tree is not rebuilt in release 1.3, so the target stays open in signoff/pending.
      - make clocks with the release run's parasitics: FAIL on insertion in every mode (runs/release_1_3.rst)
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3, each on legal input, in one new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R44
+     - With a commit in every frame, each set ended with a commit held again, whose carry went ahead of the finished kind, so the updater never measured again (the update count advanced once or not at all in 28 frames).
+     - serious
+     - A held commit and a finished kind are served in the order in which they arose. A kind waiting at the commit write is measured first, and a kind that finishes while the commit is held waits for its set.
+     - top-level bench run est_commit_stream, inside est_control
+   * - R45
+     - The node decided to take an answer from dsp_rst_n and from a tag that dsp_rst_n cleared, and both fall at once when rst_n is asserted. At an edge that takes an answer, req, failed and the 32 bits of read_data could each see another view, and a frame could return status done with a word that mixes the register's value and zeros.
+     - serious
+     - The node takes dsp_rst_n through two flip-flops and decides from that view alone, clears the tag state synchronously from it, and reads CLOCK_SELECT through two flip-flops. A local write also fails when the view shows the reset before its status byte.
+     - scripts/reset_paths.py on the final netlist (make reset-paths, with its fault); node unit bench
+   * - R46
+     - In four-state simulation the node's request data word, loaded only by writes, stayed unknown until the first data path write, and every data path read before it failed.
+     - moderate
+     - A read loads the request's data word with zero.
+     - four-state check: data path reads after reset
 
 Not adopted
 -----------

@@ -157,7 +157,7 @@ A node takes in the whole frame before it sends it on. Cycles are numbered by th
 
 A frame must start at least 20 cycles after the previous one started. The 20 cycles count from the start of the last run that the node took in. A run that starts earlier is dropped and does not restart them, and a run shorter than nine bytes that the node took in ends them. A run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped as well. Dropped frames are not forwarded and are counted in RING_STATUS. A write in a run that is dropped for its length can still take effect. A run that starts before the third clk_ring rising edge after the release of rst_ring_n and lasts to it, such as the tail of a frame that the reset cut, is dropped and counted, and one that ends before it is not seen. The node accepts a frame whose byte 0 arrives at that edge or later.
 
-Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once, and a write to one takes effect at edge c + 11. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it then fails with status bit 1. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request at edge c + 5 and must have its acknowledge by cycle c + 13. A write raises its request at edge c + 9 and must have its acknowledge by cycle c + 17. That allows 320 ns, against a round trip of about 185 ns (245 ns during a clock switch). The request's words (write bit, address, data and tag) are loaded one cycle before the request rises and kept until the next request, through rst_ring_n. The data path keeps the answer's words (read data, unknown-address bit and tag) from its acknowledge until its next answer, and the node takes them only after it has seen the acknowledge. When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. A withdrawn request that the data path sampled before its clock stopped is still carried out with its own address, data and tag, and the host sees that on readback. The data path answers an access only while the request that it samples carries the same write bit, address, data and tag, so such a request is answered only for a later request that is the same access, with the same effect, and that request is otherwise taken next. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared by rst_n and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
+Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read or written at once, and a write to one takes effect at edge c + 11. CLOCK_SELECT is held in reset while rst_n is asserted, so a write to it fails with status bit 1 when rst_n is asserted before its status byte is sent. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request at edge c + 5 and must have its acknowledge by cycle c + 13. A write raises its request at edge c + 9 and must have its acknowledge by cycle c + 17. That allows 320 ns, against a round trip of about 185 ns (245 ns during a clock switch). The request's words (write bit, address, data and tag) are loaded one cycle before the request rises and kept until the next request, through rst_ring_n. The data path keeps the answer's words (read data, unknown-address bit and tag) from its acknowledge until its next answer, and the node takes them only after it has seen the acknowledge. When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. The node sees rst_n through two flip-flops after its own synchronizer, so it withdraws a request at the third clk_ring edge after rst_n is asserted, and an answer that it took before that edge is returned whole. RING_STATUS bit 0 and the readback of CLOCK_SELECT follow rst_n with the same delay. A withdrawn request that the data path sampled before its clock stopped is still carried out with its own address, data and tag, and the host sees that on readback. The data path answers an access only while the request that it samples carries the same write bit, address, data and tag, so such a request is answered only for a later request that is the same access, with the same effect, and that request is otherwise taken next. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared while the node sees rst_n asserted and kept through rst_ring_n. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
 
 Register map
 ------------
@@ -282,7 +282,7 @@ Every committed setting has a pending, a staged and an active copy. A ring write
 
 Requests that meet:
 
-- A commit while a set is being computed or waits for its boundary, or while the updater processes a measurement, is held and carried out once that set is active. The updater starts no measurement while a commit is held, so a finished kind waits for the commit's set and is then measured, or discarded as below. Further commits while one is held are merged with it. A held commit copies the values marked when it is carried out, writes made after it included. COMMIT bit 0 reads 1 from the commit write until its set is active, and a group of writes meant for the next commit is written once bit 0 reads 0.
+- A commit while a set is being computed or waits for its boundary, or while the updater processes a measurement, is held and carried out once that set is active. A held commit and a finished kind are served in the order in which they arose. A kind that was waiting at the commit write is measured first, and the commit is carried once the measurement's set is active. A kind that finishes while a commit is held waits for the commit's set and is then measured, or discarded as below. Further commits while one is held are merged with it. A held commit copies the values marked when it is carried out, writes made after it included. COMMIT bit 0 reads 1 from the commit write until its set is active, and a group of writes meant for the next commit is written once bit 0 reads 0.
 - A ring write to a pending value during a computation changes only the pending copy, and it waits for the next commit.
 - A measurement update changes the staged BAND_PHASE or NULL values that belong to its kind and then recomputes all taps. A commit that carries a marked BAND_PHASE or NULL overwrites the updater's value, since the commit comes later.
 - A read of TAP, BAND_PHASE or NULL in the cycle of a bank swap returns either the old or the new value, each word whole. Reading a whole set is not atomic across frames.

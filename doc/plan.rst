@@ -198,7 +198,7 @@ Crossings
      - reset release
      - two-stage reset synchronizer, bypassed when scan_mode is 1
 
-The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. The request and the acknowledge are reset, while the words are kept through a reset of the side that sends them, because the other side can still take them after that reset has cleared the request or the acknowledge. The ring node loads the request's words a clk_ring cycle before it raises the request. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n, raises no request and fails the access.
+The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. The request and the acknowledge are reset, while the words are kept through a reset of the side that sends them, because the other side can still take them after that reset has cleared the request or the acknowledge. The ring node loads the request's words a clk_ring cycle before it raises the request. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n and two more flip-flops, raises no request and fails the access. Every decision of the node at a clk_ring edge is taken from that view, because the synchronizer's output falls at once when rst_n is asserted.
 
 Scan
 ----
@@ -271,3 +271,11 @@ the order of a held commit and a finished kind, invalid kicker and sum samples i
 snapshots, the request words after a stop of clk_dsp, and the handshake words through a
 reset of the side that sends them. The ring timing of a data path access moves by one
 clk_ring cycle (Register ring in the interface document). Ports and outline are unchanged.
+
+Release 1.4 changes the RTL for three faults of release 1.3, each shown by a failing test or
+check: a commit in every frame kept the updater from measuring, the ring node took an answer
+on signals that rst_n changes at once, and data path reads were unknown in four-state
+simulation until the first data path write. A held commit and a finished kind are now
+served in the order in which they arose, the node sees the data path reset through two
+more flip-flops, and a read loads the request's data word with zero. Ports and outline are
+unchanged.
