@@ -14,7 +14,7 @@ for {set round 1} {$round <= $::env(CLOCK_ROUTED_ROUNDS)} {incr round} {
   # EXTRACTION
   set balance_dir [file join $::env(RESULTS_DIR) clock_balance_routed_$round]
   file mkdir $balance_dir
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)
   set ::env(BALANCE_SPEF) [file join $balance_dir routed.spef]
   write_spef $::env(BALANCE_SPEF)
   set ::env(BALANCE_DB) [file join $balance_dir routed.odb]

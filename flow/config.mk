@@ -128,9 +128,10 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # is half the specification's 0.6 ns of skew (flow/clock_eco.tcl), and nets that are still
 # over the transition limit are repaired (flow/slew_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_eco.tcl
-# Sign-off reads the clock nets, which have double spacing, up to a quarter slower than the
-# flow's extraction (0.542 against 0.440 ns on layout g5), so the slew repair takes every net
-# over 0.38 ns at ss: 0.38 ns a quarter slower is 0.475 ns, inside the SDC's 0.5 ns.
+# The routed balance and the slew repair extract with the kit's max rules, as sign-off does
+# at ss. The platform's rules read the clock nets up to a quarter faster (0.440 against
+# 0.542 ns on layout g5), and a tree balanced on them ended 0.1 ns later at sign-off.
+export ROUTED_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export SLEW_ECO_LIMIT = 0.38
 export CLOCK_ROUTED_WINDOW = 0.30
 export CLOCK_ROUTED_GUARD = 0.03

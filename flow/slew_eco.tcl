@@ -3,16 +3,14 @@
 # the case analysis on scan_mode holds still, such as the select of a reset multiplexer.
 # Sign-off times the transition of those nets too: on layout g3 a nand2_1 drove an inv_16
 # that the remapping had made (0.548 ns at ss), and on layout g4 an inv_1 drove the selects
-# of three reset multiplexers 130 um away (0.573 ns). The clock nets carry a rule of double
-# spacing, and sign-off's extraction reads them slower than the flow's by up to a quarter:
-# on layout g5 a branch inverter's net read 0.440 ns here and 0.542 ns at sign-off.
+# of three reset multiplexers 130 um away (0.573 ns).
 #
-# Here the routed layout is extracted, the case analysis on scan_mode is lifted, and the
-# driver of every net whose transition exceeds SLEW_ECO_LIMIT at ss is given the next
-# larger drive of its cell, in rounds. Drivers are only ever made larger, since a repair
+# Here the routed layout is extracted with the kit's max rules, as sign-off extracts ss,
+# the case analysis on scan_mode is lifted, and the driver of every net whose transition
+# exceeds SLEW_ECO_LIMIT at ss is given the next larger drive of its cell, in rounds. Drivers are only ever made larger, since a repair
 # that shrank a reset multiplexer to ease its select cost the reset 0.43 ns of recovery on
 # layout g5. The new masters are legalised and their nets routed again as an ECO.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)
 set slew_spef [file join $::env(RESULTS_DIR) slew_repair.spef]
 write_spef $slew_spef
 read_spef $slew_spef
