@@ -328,6 +328,19 @@ module node_tb;
     access(1'b1, A_CLOCK_SELECT, 32'h1, rdata, status);
     check(status == 8'h01 && clock_select, "local write after the data path reset");
 
+    // reset entering between a local write and its status byte
+    fork
+      access(1'b1, A_CLOCK_SELECT, 32'h1, rdata, status);
+      begin
+        @(posedge u_ring.local_slot);
+        @(posedge clk);
+        #3 dsp_rst_n = 1'b0;
+      end
+    join
+    check(status == 8'h03 && !clock_select, "local write fails when the data path reset comes before its status byte");
+    dsp_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
     // answered requests alternate their tag
     raised_tags.delete();
     ack_after = 3;
