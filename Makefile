@@ -237,13 +237,20 @@ ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_fina
 
 .PHONY: route-check views view-check signoff signoff-run power-func-b power-func-b-fault signoff-floorplan four-state release ir-currents current-check worst-paths
 
+# Slack is judged with sign-off's own extraction of each corner: the whole run's in make
+# signoff and make release, else that of a parasitics run of its own.
+ROUTE_PARASITICS = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT)/parasitics,$(BUILD)/signoff/route_parasitics/parasitics)
+
 route-check: $(RESULTS)/6_final.gds
 	rm -rf $(REPORTS)/route
 	mkdir -p $(REPORTS)/route
+	$(if $(SIGNOFF_OUT),,signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only parasitics \
+	  --out $(BUILD)/signoff/route_parasitics > $(REPORTS)/route/parasitics.txt 2>&1 || \
+	  { tail -5 $(REPORTS)/route/parasitics.txt; exit 1; })
 	$(ROUTE_CHECK_ENV) ROUTE_CHECK=layout \
 	$(OPENROAD_EXE) -exit -no_splash scripts/check_route.tcl > $(REPORTS)/route/layout.txt 2>&1 || true
 	for mode in $(MODES); do \
-	  $(ROUTE_CHECK_ENV) ROUTE_CHECK=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  $(ROUTE_CHECK_ENV) ROUTE_CHECK=$$mode MODE_SDC=constraints/$$mode.sdc ROUTE_SPEF_DIR=$(ROUTE_PARASITICS) \
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) scripts/check_route.tcl > $(REPORTS)/route/$$mode.txt 2>&1 || true; \
 	done
 	python3 scripts/check_route.py $(foreach part,layout $(MODES),--session $(REPORTS)/route/$(part).txt) \

@@ -9,6 +9,15 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
+# The timer also returns constrained paths, such as those that a max_delay from an
+# asynchronous reset bounds; only a path without a required time is unconstrained.
+proc unconstrained_path {endpoint} {
+  foreach path [find_timing_paths -to $endpoint -unconstrained] {
+    if {[get_property $path slack] eq "INF"} { return 1 }
+  }
+  return 0
+}
+
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set part $::env(ROUTE_CHECK)
@@ -126,7 +135,10 @@ if {$part eq "layout"} {
 } else {
 
   # LIBRARIES AND PARASITICS
-  # Setup binds at ss, hold is held at ss and ff.
+  # Setup binds at ss, hold is held at ss and ff. A sign-off parasitics run gives each
+  # corner its own extraction, which the slack is judged with: the flow's single extraction
+  # reads some paths slower (layout r30 missed setup in func_a by 0.072 ns with it and met
+  # it by 0.118 ns at sign-off).
   set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
   set sram_lib $::env(GESSO_BUILD)/runtime/sky130_sram_1kbyte_1rw1r_32x256_8.lib
   define_corners ss ff
@@ -134,7 +146,13 @@ if {$part eq "layout"} {
   read_liberty -corner ss $sram_lib
   read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
   read_liberty -corner ff $sram_lib
-  foreach corner {ss ff} { read_spef -corner $corner $::env(DESIGN_SPEF) }
+  if {[info exists ::env(ROUTE_SPEF_DIR)] && $::env(ROUTE_SPEF_DIR) ne ""} {
+    foreach {corner file} {ss ss_100C_1v60 ff ff_n40C_1v95} {
+      read_spef -corner $corner $::env(ROUTE_SPEF_DIR)/$file.spef
+    }
+  } else {
+    foreach corner {ss ff} { read_spef -corner $corner $::env(DESIGN_SPEF) }
+  }
 
   # CONSTRAINTS
   # The mode is read with the tree built, so that port budgets follow the clock arrivals.
@@ -175,7 +193,7 @@ if {$part eq "layout"} {
       if {$endpoint eq ""} {
         result FAIL constrained $mode "unconstrained endpoint $name, which the check cannot look up"
         incr open
-      } elseif {[llength [find_timing_paths -to $endpoint -unconstrained]]} {
+      } elseif {[unconstrained_path $endpoint]} {
         result FAIL constrained $mode "unconstrained endpoint $name"
         incr open
       } else {
