@@ -680,5 +680,27 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router)
      - not read
 
+   * - r30, release 1.4's RTL, routed balance and slew repair on the max rules (:doc:`rtl_repairs_1_4`)
+     - 2026-12-25
+     - e4bc44f (RTL f926e83)
+     - GDS; sign-off slack, electrical, power and the whole run (record) pass
+     - +0.118 / +2.60 / +2.69 (sign-off, ss)
+     - 0.000
+     - 0.059
+     - 2,000 after repair
+     - 0 (router)
+     - not read
+
+   * - r31 to r37, trials on release 1.4's RTL: a second column driver, synthesis at high effort, wire estimates on the max rules and three margins (:doc:`rtl_repairs_1_4`)
+     - 2026-12-25
+     - working tree of f926e83 with the change of each trial
+     - GDS; sign-off slack and electrical, power on r32, r34, r36 and r37
+     - -0.187 (r32, recovery) to +0.549 (r34) in func_a
+     - 0.000 except r32
+     - 0.047 to 0.074
+     - 761 to 1,619 after repair
+     - 0 (router)
+     - not read
+
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
