@@ -87,6 +87,12 @@ Runs
   (scripts/power_groups.py): clock network 36.75, registers 41.22 (77.97 together), logic
   42.39, SRAMs 94.12 mW.
 
+- r30-b, release 1.4: ``make power-func-b`` on build r30 (RTL f926e83, flow e4bc44f), after
+  its whole sign-off run. The check again fails period/clk_a alone, and the target ends with
+  ``REACH most register clock pins in func_b: clk_b (14228, 12.500 ns)`` and ``POWER FUNC_B
+  213.2 mW on the run test=workload +period_ns=12.5, corner tt_025C_1v80: PASS``. Its parts
+  were not split.
+
 Each figure comes from the check's total item; the parts come from ``scripts/power_groups.py``
 on each run's instance table.
 
