@@ -684,7 +684,7 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 2026-12-25
      - e4bc44f (RTL f926e83)
      - GDS; sign-off slack, electrical, power and the whole run (record) pass
-     - +0.118 / +2.60 / +2.69 (sign-off, ss)
+     - +0.118 / +2.45 / +2.66 (sign-off, ss)
      - 0.000
      - 0.059
      - 2,000 after repair
@@ -701,6 +701,17 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 761 to 1,619 after repair
      - 0 (router)
      - not read
+
+   * - release-1.4, make release from a clean checkout of a9bd427 (:doc:`release_1_4`)
+     - 2026-12-25
+     - a9bd427 (RTL f926e83)
+     - GDS, the same DEF and database as r30; SIGNOFF FAIL under the release bars: 30 checks pass, faults fails for want of disk space
+     - +0.118 / +2.45 / +2.66 (sign-off, ss)
+     - 0.000
+     - 0.059 (sign-off)
+     - 2,000 after repair
+     - 0 (router and KLayout deck)
+     - 1.2743e6 of cells (sign-off figure)
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
