@@ -19,6 +19,19 @@ r31 to r37 and older builds had filled to 4.7 GB free. Those builds were removed
 afterwards (89 GB free). Our own checks on the run passed except the clock report, which
 fails insertion as listed.
 
+After the builds were removed, the whole sign-off with the release bars ran again in the same
+clone on the same build (``make -k signoff-run`` and the own checks, from 00:36, 49 minutes).
+It again passed 30 checks, and the faults check now ran its planted faults: eight of eleven
+pass, the new reset path fault among them (``the command exited with 2 and printed 'PATH
+u_ring.read_data[0]'``), and the three faults of the route check end in error, ``the command
+fails without the fault``. The route check's runner (tests/route_check/run), which those
+faults call, still read the flow's single extraction, with which the clean copy of layout
+r30 misses func_a's setup by 0.072 ns (sign-off: +0.118 ns). Commit 11774d7 makes the runner
+read the build's sign-off parasitics, as make route-check does, and its clean and fault runs
+then pass on build r30; the three faults now also need the whole run's parasitics in their
+copy (signoff/gesso_tcc.toml). No release run has been made with these changes, so release
+1.4 still has no SIGNOFF PASS under the release bars.
+
 The record check compares against runs/signoff.csv as renewed from build r30 by the whole
 sign-off run with ``--record`` (commit 4e685e8). Commit a9bd427 differs from the flow and
 RTL of build r30 only in files that no layout stage reads: the route check's script and
@@ -100,6 +113,12 @@ From the whole run of the release clone::
     ERROR faults       0 of 11 items passed, 5 s
     SIGNOFF FAIL gesso_tcc (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
 
+From the second whole run in the same clone, the faults check::
+
+    pass reset_path the command exited with 2 and printed 'PATH u_ring.read_data[0]'
+    error route_layout the command fails without the fault: make[1]: *** [verify.mk:120: route-check-built] Error 1
+    SIGNOFF FAIL gesso_tcc (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
+
 From our own checks on it::
 
     CHECK func_a ss insertion 4.406 ns, at most 4.0: FAIL
@@ -117,8 +136,10 @@ What failed or was not run
 - func_b's power (213.2 mW, r30-b in runs/power_func_b.rst) is measured, not signed off: the
   power check still fails its period item for clk_a there (signoff/pending, 'tool:' row).
 - The rtl check rests some compare points on random runs (its note gives the count).
-- The faults check did not run its planted faults (disk full), so the whole sign-off under the
-  release bars has not passed, and the hand-off views of r30 were not written or checked.
+- The faults check did not run its planted faults in the release run (disk full), and in the
+  second run three of eleven ended in error for the route check runner's extraction, so the
+  whole sign-off under the release bars has not passed. The hand-off views of r30 were not
+  checked in either run.
 - No clean run of .ci/run was made on the release commit in this session. The test
   command's route check, which now runs sign-off's parasitics check first, passed on build
   r30.

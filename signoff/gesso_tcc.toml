@@ -358,7 +358,8 @@ build = "make route-fault-layout BUILD=$build"
 command = "make route-check-built BUILD=$build"
 says = "FAIL routing kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
 [[fault]]
@@ -367,7 +368,8 @@ build = "cat tests/faults/route_drc.rpt >> $build/orfs/reports/sky130hd/gesso_tc
 command = "make route-check-built BUILD=$build"
 says = "FAIL routing drc"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
 # The planted constraints source the clean ones, which are moved aside for them.
@@ -377,7 +379,8 @@ build = "mv constraints/func_a.sdc constraints/func_a_clean.sdc && sed 's#constr
 command = "make route-check-built BUILD=$build"
 says = "FAIL constrained func_a: unconstrained endpoint kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*"]
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
 [[fault]]
