@@ -8,7 +8,9 @@ EQUIV_WALL ?= 3600
 EQUIV_RTL ?= $(RTL)
 EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
-EQUIV_DB ?= $(RESULTS)/3_place.odb
+# The placed netlist: the ECO's target netlist with its scan chains, before the clock network
+# of the layout is copied into it (flow/eco_target.tcl).
+EQUIV_PLACED ?= $(RESULTS)/eco/scan.v
 EQUIV_ROUTED ?= $(RESULTS)/6_final.v
 EQUIV_STAMP ?= $(STAMPS)/synth
 EQUIV_CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -53,14 +55,12 @@ equiv-synth: $(EQUIV_NETLIST) $(SRAM_LIB)
 # PLACED NETLIST
 # The chains drive scan_out only in the layout, so the port goes from both sides, and scan
 # is held off. The stages of synthesis still guide the search.
-equiv-place: $(EQUIV_DB) $(SRAM_LIB)
+equiv-place: $(EQUIV_PLACED) $(SRAM_LIB)
 	rm -rf $(EQUIV_DIR)/place
 	mkdir -p $(EQUIV_DIR)/place/in
-	DESIGN_DB=$(EQUIV_DB) DESIGN_NETLIST=$(EQUIV_DIR)/place/$(DESIGN).v \
-	$(OPENROAD_EXE) -exit -no_splash tools/equivalence_netlist.tcl > $(EQUIV_DIR)/place/netlist.log 2>&1
 	$(call equiv_reference,$(EQUIV_DIR)/place,--remove-port $(SCAN_OUTPUT))
 	$(equiv_sources)
-	$(strip_scan_output) $(EQUIV_DIR)/place/$(DESIGN).v > $(EQUIV_DIR)/place/in/net.v
+	$(strip_scan_output) $(EQUIV_PLACED) > $(EQUIV_DIR)/place/in/net.v
 	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_DIR)/place/in/net.v
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/place/in/stages
 	$(call equiv_job,$(EQUIV_DIR)/place)
@@ -79,12 +79,10 @@ equiv-place: $(EQUIV_DB) $(SRAM_LIB)
 # 2,734 s). scan_out goes from both copies and scan is held off, as for the placed netlist.
 EQUIV_ROUTE_DIR := $(EQUIV_DIR)/route
 
-equiv-route: $(EQUIV_ROUTED) $(EQUIV_DB) $(SRAM_LIB)
+equiv-route: $(EQUIV_ROUTED) $(EQUIV_PLACED) $(SRAM_LIB)
 	rm -rf $(EQUIV_ROUTE_DIR)
 	mkdir -p $(EQUIV_ROUTE_DIR)/in
-	DESIGN_DB=$(EQUIV_DB) DESIGN_NETLIST=$(EQUIV_ROUTE_DIR)/place.v \
-	$(OPENROAD_EXE) -exit -no_splash tools/equivalence_netlist.tcl > $(EQUIV_ROUTE_DIR)/netlist.log 2>&1
-	$(strip_scan_output) $(EQUIV_ROUTE_DIR)/place.v > $(EQUIV_ROUTE_DIR)/in/place.v
+	$(strip_scan_output) $(EQUIV_PLACED) > $(EQUIV_ROUTE_DIR)/in/place.v
 	$(strip_scan_output) $(EQUIV_ROUTED) > $(EQUIV_ROUTE_DIR)/in/net.v
 	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_ROUTE_DIR)/in/place.v
 	! grep -q -w $(SCAN_OUTPUT) $(EQUIV_ROUTE_DIR)/in/net.v

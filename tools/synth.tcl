@@ -28,11 +28,16 @@ read_rtl -top gesso_tcc {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-# The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages $::env(SYNTH_STAGES)
+# The inner stages guide the equivalence check and leave the netlist as it is. With
+# SYNTH_LIKE, the operators are built as the run that wrote that choices file built them,
+# so that a small change of the RTL gives a netlist that an ECO can bring a layout to.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
+synthesize -stages $::env(SYNTH_STAGES) {*}$like
 
 # REPORTS
 report_results > $out/results.txt
+report_choices > $out/choices.txt
 report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -1,2 +1,0 @@
-read_db $::env(DESIGN_DB)
-write_verilog $::env(DESIGN_NETLIST)
