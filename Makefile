@@ -66,28 +66,61 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # SYNTHESIS
-$(STAMPS)/synth: $(SRAM_LEF) $(SRAM_LIB) FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEF) $(SRAM_LIB),$(SYNTH_COMMAND) $(THREADS))
+# Release 1.4 is the routed layout of release 1.3 brought to the RTL of the tree by an ECO
+# (doc/eco.rst). The stages from floorplan to detailed routing therefore run on release 1.3's
+# netlist: its RTL is taken from the repository's history at BASE_COMMIT and synthesized as
+# it was then (make needs a checkout with history, as test-units does). The RTL of the tree
+# is synthesized with the operators built as that run built them (its choices file), and
+# that netlist is the one that sign-off and the equivalence checks take as synthesized.
+BASE_COMMIT := d5cb3f0
+BASE_DIR := $(BUILD)/base
+BASE_SOURCES := $(BASE_DIR)/src
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+BASE_NETLIST := $(BASE_SYNTH_DIR)/$(DESIGN).v
+BASE_CHOICES := $(BASE_SYNTH_DIR)/choices.txt
+BASE_RTL = $(BASE_SOURCES)/rtl/gesso_pkg.sv $(filter-out %/gesso_pkg.sv,$(sort $(wildcard $(BASE_SOURCES)/rtl/*.sv)))
+LAYOUT_NETLIST := $(BASE_NETLIST)
+
+# $(call synthesize,FOLDER,SOURCES,CHOICES)
+synthesize = mkdir -p $(1) && \
+  SYNTH_OUT=$(1) SYNTH_STAGES=$(1)/stages SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(2)" SYNTH_LIKE=$(3) \
+  SYNTH_SDC=constraints/flow.sdc SYNTH_SLOW_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib SYNTH_SRAM_LIB=$(SRAM_LIB) \
+  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  SYNTH_SRAM_LEF=$(SRAM_LEF) \
+  $(SYNTH_COMMAND) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; tail -5 $(1)/synth.log
+
+$(STAMPS)/base-sources: FORCE
+	$(call stamp,/dev/null,$(BASE_COMMIT))
+
+$(BASE_SOURCES)/commit: $(STAMPS)/base-sources
+	rm -rf $(BASE_SOURCES)
+	mkdir -p $(BASE_SOURCES)
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(BASE_SOURCES)
+	echo $(BASE_COMMIT) > $@
+
+$(STAMPS)/base-synth: $(BASE_SOURCES)/commit $(SRAM_LEF) $(SRAM_LIB) FORCE
+	$(call stamp,$(BASE_RTL) $(SDC) tools/synth.tcl $(SRAM_LEF) $(SRAM_LIB),$(SYNTH_COMMAND) $(THREADS))
+
+$(BASE_NETLIST): $(STAMPS)/base-synth
+	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL),)
+
+$(STAMPS)/synth: $(BASE_NETLIST) $(SRAM_LEF) $(SRAM_LIB) FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEF) $(SRAM_LIB) $(BASE_CHOICES),$(SYNTH_COMMAND) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/flow.sdc \
-	SYNTH_SLOW_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib SYNTH_SRAM_LIB=$(SRAM_LIB) \
-	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	SYNTH_SRAM_LEF=$(SRAM_LEF) \
-	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@tail -5 $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL),$(BASE_CHOICES))
 
 synth: $(NETLIST)
 
 # FLOORPLAN
-# Includes scan replacement, macros, pins, taps and the power grid.
-$(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_HOOKS) $(SRAM_LEF) $(SRAM_LIB),$(OPENROAD_EXE))
+# Includes scan replacement, macros, pins, taps and the power grid. The layout netlist is
+# release 1.3's (SYNTHESIS above).
+$(STAMPS)/floorplan: $(LAYOUT_NETLIST) FORCE
+	$(call stamp,$(LAYOUT_NETLIST) $(SDC) $(FLOORPLAN_HOOKS) $(SRAM_LEF) $(SRAM_LIB),$(OPENROAD_EXE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
-	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
@@ -178,15 +211,50 @@ ROUTE_HOOKS := flow/config.mk flow/slices.tcl flow/legalize.tcl flow/route_prepa
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(STAMPS)/cts $(ROUTE_HOOKS),$(OPENROAD_EXE))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route
+# The flow's route stage ends with 5_3_fillcell.odb, the routed base layout.
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 	$(ORFS) do-route
+
+# ECO
+# The routed base layout is brought to the netlist of the tree (doc/eco.rst): the target
+# netlist takes the base layout's scan chains and clock network (flow/eco_clock.tcl,
+# flow/eco_target.tcl, flow/eco_chains.tsv), and the layout tool's ECO (tools/eco_layout.tcl)
+# changes, places, repairs and routes what differs. Its result is the route stage's database
+# 5_route.odb, which the final stage reads, and scan_chains.tsv records its chains.
+ECO_DIR := $(RESULTS)/eco
+ECO_HOOKS := flow/config.mk flow/eco_clock.tcl flow/eco_target.tcl flow/eco_chains.tsv flow/scan_swap.tcl \
+  tools/eco_layout.tcl flow/route_layers.tcl flow/legalize.tcl flow/slew_eco.tcl
+ECO_SETUP_MARGIN := 0.3
+ECO_ENV = ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef ECO_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  ECO_SRAM_LEF=$(SRAM_LEF) ECO_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" ECO_TOP=$(DESIGN)
+
+$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb $(NETLIST) FORCE
+	$(call stamp,$(STAMPS)/route $(NETLIST) $(ECO_HOOKS),$(OPENROAD_EXE) $(ECO_SETUP_MARGIN))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	BASE_DB=$(RESULTS)/5_3_fillcell.odb CLOCK_TRACE=$(ECO_DIR)/clock.tsv \
+	$(OPENROAD_EXE) -exit -no_splash flow/eco_clock.tcl > $(ECO_DIR)/clock.log 2>&1 || { tail -5 $(ECO_DIR)/clock.log; exit 1; }
+	$(ECO_ENV) ECO_NEW_NETLIST=$(NETLIST) ECO_BASE_CHAINS=$(RESULTS)/scan_chains_place.tsv \
+	ECO_CHAIN_CHANGES=flow/eco_chains.tsv ECO_CLOCK_TRACE=$(ECO_DIR)/clock.tsv \
+	ECO_TARGET_CHAINS=$(RESULTS)/scan_chains.tsv ECO_SCAN_NETLIST=$(ECO_DIR)/scan.v ECO_TARGET_NETLIST=$(ECO_DIR)/target.v \
+	$(OPENROAD_EXE) -exit -no_splash flow/eco_target.tcl > $(ECO_DIR)/target.log 2>&1 || { tail -5 $(ECO_DIR)/target.log; exit 1; }
+	grep -E '^(Scan|Clock network|New register)' $(ECO_DIR)/target.log
+	ECO_TARGET_NETLIST=$(abspath $(ECO_DIR))/target.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_layout.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
+	grep -E '^ECO|ECO-00|Slew repair on the routed layout:' $(ECO_DIR)/layout.log
+	grep -q '^DONE ECO' $(ECO_DIR)/layout.log
+
+$(ECO_DIR)/scan.v $(ECO_DIR)/target.v: $(RESULTS)/5_route.odb ;
 
 route: $(RESULTS)/5_route.odb
 
 # FINAL
 # Metal fill, the final reports, DEF and netlist, and the GDS merged with the SRAM layout.
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(STAMPS)/route flow/config.mk,$(OPENROAD_EXE))
+	$(call stamp,$(STAMPS)/eco flow/config.mk,$(OPENROAD_EXE))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish
@@ -230,7 +298,8 @@ clocks:
 # The final layout in one session, each mode in a session of its own, and the router's
 # count of violations. Each session ends with a line of its own, so one that stops early
 # fails in the verdict.
-ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/5_2_route.log
+# The router's log of the last detailed route, the ECO's.
+ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/5_4_eco.log
 ROUTE_DRC := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base/5_route_drc.rpt
 ROUTE_CHECK_ENV = DESIGN_DB=$(RESULTS)/6_final.odb DESIGN_SPEF=$(RESULTS)/6_final.spef \
   GESSO_BUILD=$(abspath $(BUILD)) PDK_ROOT=$(PDK_ROOT)
@@ -424,7 +493,7 @@ congestion-map: $(RESULTS)/5_route.odb
 	  --png $(REPORTS)/congestion.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/runtime
+	rm -rf $(BUILD)/synth $(BUILD)/base $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/runtime
 
 # TESTS
 include verify.mk

@@ -128,10 +128,12 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # is half the specification's 0.6 ns of skew (flow/clock_eco.tcl), and nets that are still
 # over the transition limit are repaired (flow/slew_eco.tcl).
 export POST_DETAIL_ROUTE_TCL = $(GESSO_ROOT)/flow/route_eco.tcl
-# The routed balance and the slew repair extract with the kit's max rules, as sign-off does
-# at ss. The platform's rules read the clock nets up to a quarter faster (0.440 against
-# 0.542 ns on layout g5), and a tree balanced on them ended 0.1 ns later at sign-off.
-export ROUTED_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The routed balance and the slew repair extract with the platform's rules, as in release
+# 1.3, whose routed layout is the base of the ECO. The kit's max rules, which sign-off uses
+# at ss, read the clock nets up to a quarter slower (0.440 against 0.542 ns on layout g5);
+# with them the balance of layout r30 came out 0.1 ns earlier at sign-off, for less setup
+# slack (trial exp29), and a whole layout of the tree's RTL may set them here again.
+export ROUTED_RCX_RULES = $(RCX_RULES)
 export SLEW_ECO_LIMIT = 0.38
 export CLOCK_ROUTED_WINDOW = 0.30
 export CLOCK_ROUTED_GUARD = 0.03

@@ -104,9 +104,10 @@ proc stitch {chain flops} {
 }
 
 # CHAIN RECORD
-# One line per flip-flop from scan_in to scan_out, read by the shift simulation. The hook
-# runs inside a procedure, so the channel is kept in the global namespace.
-set ::scan_record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+# One line per flip-flop from scan_in to scan_out. The ECO after routing reads it and writes
+# the layout's record, scan_chains.tsv, which the shift simulation reads. The hook runs
+# inside a procedure, so the channel is kept in the global namespace.
+set ::scan_record [open $::env(RESULTS_DIR)/scan_chains_place.tsv w]
 puts $::scan_record "chain\tposition\tflop"
 
 set bands 7

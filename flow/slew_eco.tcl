@@ -5,9 +5,10 @@
 # that the remapping had made (0.548 ns at ss), and on layout g4 an inv_1 drove the selects
 # of three reset multiplexers 130 um away (0.573 ns).
 #
-# Here the routed layout is extracted with the kit's max rules, as sign-off extracts ss,
+# Here the routed layout is extracted with the rules of ROUTED_RCX_RULES (flow/config.mk),
 # the case analysis on scan_mode is lifted, and the driver of every net whose transition
-# exceeds SLEW_ECO_LIMIT at ss is given the next larger drive of its cell, in rounds. Drivers are only ever made larger, since a repair
+# exceeds SLEW_ECO_LIMIT at ss is given the next larger drive of its cell, in rounds.
+# Drivers are only ever made larger, since a repair
 # that shrank a reset multiplexer to ease its select cost the reset 0.43 ns of recovery on
 # layout g5. The new masters are legalised and their nets routed again as an ECO.
 extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)

@@ -358,7 +358,7 @@ build = "make route-fault-layout BUILD=$build"
 command = "make route-check-built BUILD=$build"
 says = "FAIL routing kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_4_eco.log", "$build/runtime/*",
          "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
@@ -368,7 +368,7 @@ build = "cat tests/faults/route_drc.rpt >> $build/orfs/reports/sky130hd/gesso_tc
 command = "make route-check-built BUILD=$build"
 says = "FAIL routing drc"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_4_eco.log", "$build/runtime/*",
          "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
@@ -379,7 +379,7 @@ build = "mv constraints/func_a.sdc constraints/func_a_clean.sdc && sed 's#constr
 command = "make route-check-built BUILD=$build"
 says = "FAIL constrained func_a: unconstrained endpoint kick_valid"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.odb", "$build/orfs/results/sky130hd/gesso_tcc/base/6_final.spef",
-         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_2_route.log", "$build/runtime/*",
+         "$build/orfs/logs/sky130hd/gesso_tcc/base/5_4_eco.log", "$build/runtime/*",
          "$build/signoff/whole/parasitics/*.spef"]
 release = true
 
