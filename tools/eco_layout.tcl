@@ -1,24 +1,15 @@
-# ECO OF THE ROUTED LAYOUT
-# Run by make route through the flow's run target, so the flow's settings and scripts are
-# at hand. laypnr's update_layout brings the routed base layout to the target netlist of
-# flow/eco_target.tcl: cells and wires that still serve stay, new cells are placed, the
-# design is repaired where the edit cost setup slack (against ECO_SETUP_MARGIN), and the
-# changed nets are routed globally. Detailed routing, the flow's slew repair on the routed
-# layout (flow/slew_eco.tcl) and the filler cells follow, and the result is the route
-# stage's database.
-#
-# The clock nets and cells are kept from edits (dont_touch). While the netlist changes they
-# are freed, since a new register must join a clock net, and kept again at once, before
-# any placement or repair.
+# ECO of the routed base layout to the target netlist, in the flow's run target
 set flow_dir [file normalize [file join [file dirname [file normalize [info script]]] .. flow]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join $flow_dir route_layers.tcl]
-# The tie cells keep a free site on each side, as at every legalization of the flow.
 source [file join $flow_dir legalize.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Clock cells and nets are dont_touch, and update_netlist refuses to edit them (ECO-0017),
+# yet each new register must join a clock net. They are freed for the netlist change alone
+# and kept again before any placement or repair.
 set ::eco_kept_insts {}
 set ::eco_kept_nets {}
 rename update_netlist eco_update_netlist
@@ -34,6 +25,7 @@ proc update_netlist {args} {
   }
 }
 
+# Edit
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 update_layout -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin $::env(ECO_SETUP_MARGIN) \
@@ -48,6 +40,7 @@ dict for {name master} $before {
   if {![dict exists $after $name] && ![string match FILLER_* $name]} { puts "ECO cell out: $name $master" }
 }
 
+# Route and finish
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
