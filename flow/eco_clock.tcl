@@ -1,8 +1,4 @@
-# ECO: CLOCK NETWORK OF THE BASE LAYOUT
-# Writes every clock sink pin of the routed base layout with its net, each buffer and
-# inverter between a sink and the first other driver with its input and output nets, and
-# that driver (a port, a clock gate or its copy, a clock multiplexer). flow/eco_target.tcl
-# builds the same network into the new netlist, so that the ECO finds the tree unchanged.
+# Clock network of the routed base layout, read by flow/eco_target.tcl
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
 proc clean {name} { string map {\\ {}} $name }

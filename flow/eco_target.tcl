@@ -1,16 +1,6 @@
-# ECO: TARGET NETLIST
-# The netlist that the routed base layout is brought to: the new synthesized netlist with
-# what the layout added to the base netlist made again in it, so that the ECO changes only
-# what the RTL changed.
-# - Scan: every flip-flop is swapped for its scan twin (flow/scan_swap.tcl) and stitched in
-#   the base layout's chain order, with the renames and insertions of flow/eco_chains.tsv.
-#   Each chain starts at a buffer beside its scan_in pin, as in the base layout.
-# - Clock network: the base layout's gate copies, buffers and inverters (flow/eco_clock.tcl)
-#   are made under their own names, and each clock sink is put on its net there. A new
-#   flip-flop takes the clock net of the register ahead of it in its chain, which must have
-#   had the same clock in the new netlist.
-# The run fails on a register that no chain holds, a chain member or clock driver that the
-# new netlist lacks, and a new register whose neighbour runs on another clock.
+# The ECO must find in this netlist what the layout added to the base netlist, or it takes
+# those cells for changes: without the chains it rewired 7,286 register inputs, and without
+# the tree's gate copies it removed 1,527 cells.
 set flow_dir [file dirname [file normalize [info script]]]
 read_lef $::env(ECO_TECH_LEF)
 read_lef $::env(ECO_CELL_LEF)
@@ -22,7 +12,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 proc clean {name} { string map {\\ {}} $name }
 
-# Each flip-flop's clock net in the new netlist, before scan and before the copied network.
+# Clock nets before the copy
 set clock_before [dict create]
 foreach inst [$block getInsts] {
   set clk [$inst findITerm CLK]
@@ -31,7 +21,7 @@ foreach inst [$block getInsts] {
 
 source [file join $flow_dir scan_swap.tcl]
 
-# CHAIN ORDER
+# Chain order of the base
 set renames [dict create]
 set inserts [dict create]
 set f [open $::env(ECO_CHAIN_CHANGES)]
@@ -56,7 +46,7 @@ while {[gets $f line] >= 0} {
 }
 close $f
 
-# STITCH
+# Stitch
 set record [open $::env(ECO_TARGET_CHAINS) w]
 puts $record "chain\tposition\tflop"
 set stitched 0
@@ -100,11 +90,10 @@ foreach inst [$block getInsts] {
 }
 if {$loose} { error "$loose scan flip-flops are in no chain" }
 puts "Scan: $stitched flip-flops in [dict size $chains] chains"
-# The netlist with its chains, before the clock network of the layout: the equivalence
-# checks take it as the placed netlist.
+# The equivalence checks take this one as the placed netlist.
 write_verilog $::env(ECO_SCAN_NETLIST)
 
-# CLOCK NETWORK
+# Clock network of the base
 set rows {}
 set f [open $::env(ECO_CLOCK_TRACE)]
 while {[gets $f line] >= 0} { lappend rows [split $line \t] }
@@ -112,7 +101,7 @@ close $f
 set sink_masters [dict create]
 foreach row $rows { if {[lindex $row 0] eq "SINK"} { dict set sink_masters [lindex $row 1] [lindex $row 3] } }
 
-# Gate copies, on the enable of their gate. Their clock pins are sinks below.
+# Gate copies
 set copies 0
 foreach row $rows {
   lassign $row kind net how name pin
@@ -124,7 +113,7 @@ foreach row $rows {
   foreach p {GATE SCE} { [$copy findITerm $p] connect [[$gate findITerm $p] getNet] }
   incr copies
 }
-# Roots: ports, gate outputs and multiplexer outputs of the new netlist.
+# Roots
 set map [dict create]
 foreach row $rows {
   lassign $row kind net how name pin
@@ -141,7 +130,7 @@ foreach row $rows {
   }
   dict set map $net $target
 }
-# Buffers and inverters under the base layout's names.
+# Buffers and inverters
 set cells 0
 foreach row $rows {
   lassign $row kind name master input output
@@ -158,7 +147,7 @@ foreach row $rows {
   [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect [dict get $map $output]
   incr cells
 }
-# Sinks on their nets of the base layout.
+# Sinks
 set placed [dict create]
 set absent {}
 foreach row $rows {
@@ -174,7 +163,8 @@ foreach row $rows {
 foreach name $absent {
   if {![dict exists $renames $name]} { error "the new netlist lacks the clock sink $name of the base layout" }
 }
-# New flip-flops, in rounds, since the neighbour may be new too.
+# A new register takes the clock net of the register ahead of it in its chain, in rounds,
+# since that one may be new too.
 set fresh {}
 foreach inst [$block getInsts] {
   set name [clean [$inst getName]]
