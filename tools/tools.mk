@@ -8,3 +8,8 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 # SIMULATION AND EQUIVALENCE
 SIMULATOR = poppy
 EQUIVALENCE_CHECKER = eqcheck
+
+# ECO
+# The summary lines of the ECO's report (signals, registers, cells, places) that make route
+# prints.
+ECO_REPORT_LINES = ECO-00(20|22|23|33)
