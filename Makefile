@@ -244,7 +244,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	ECO_TARGET_NETLIST=$(abspath $(ECO_DIR))/target.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_layout.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
-	grep -E '^ECO|ECO-00|Slew repair on the routed layout:' $(ECO_DIR)/layout.log
+	grep -E '^ECO cell|$(ECO_REPORT_LINES)|Slew repair on the routed layout:' $(ECO_DIR)/layout.log
 	grep -q '^DONE ECO' $(ECO_DIR)/layout.log
 
 $(ECO_DIR)/scan.v $(ECO_DIR)/target.v: $(RESULTS)/5_route.odb ;
@@ -416,6 +416,7 @@ POWER_B_CHECK = python3 scripts/power_func_b.py --report $(POWER_B)/report.json 
   --run-cmd $(POWER_B)/activity/run.log.cmd
 
 power-func-b: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D power_mode=func_b \
 	  -D "power_run=test=workload +period_ns=12.5" --only power --out $(POWER_B) || true
 	for mode in func_a func_b; do \
