@@ -91,7 +91,18 @@ Runs
   its whole sign-off run. The check again fails period/clk_a alone, and the target ends with
   ``REACH most register clock pins in func_b: clk_b (14228, 12.500 ns)`` and ``POWER FUNC_B
   213.2 mW on the run test=workload +period_ns=12.5, corner tt_025C_1v80: PASS``. Its parts
-  were not split.
+  were not split. Layout r30 was not released.
+
+- r38-b, release 1.4: ``make power-func-b`` on build eco2 (commit 19726ce, layout r38, the
+  ECO of layout r28), whose final DEF and database equal those of the whole sign-off run's
+  build. The sign-off step ran and again failed period/clk_a alone; the target then stopped
+  at the reach step, which wrote into a reports folder that this build did not have yet (the
+  target now makes it). The reach step (scripts/clock_reach.tcl in func_a and func_b) and
+  scripts/power_func_b.py were run by hand with the target's arguments and gave ``REACH most
+  register clock pins in func_b: clk_b (14228, 12.500 ns)`` and ``POWER FUNC_B 214.5 mW on
+  the run test=workload +period_ns=12.5, corner tt_025C_1v80: PASS``. Its parts
+  (scripts/power_groups.py): clock network 36.75, registers 41.23 (77.98 together), logic
+  42.39, SRAMs 94.12 mW, within 0.01 mW of r28-b in every part.
 
 Each figure comes from the check's total item; the parts come from ``scripts/power_groups.py``
 on each run's instance table.
