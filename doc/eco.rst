@@ -53,6 +53,16 @@ The ECO's own report on layout r28 and the RTL of the tree (make route at this c
   nets, 84 nets changed; 172,466 cells keep their places and 126,671 of 126,754 nets their
   wires. The slew repair after routing enlarged one driver.
 
+What it costs
+-------------
+
+The new cells of the ring node lie beside the net from the scan clock multiplexer to the
+first root inverter, which runs on met3 through the node without the tree's spacing rule.
+Their wires add 0.8 fF to it, and every clk_dsp insertion grows by 4 ps. The six registers
+and their logic add 217 um2 of cells and 0.013 mW at the workload. Setup and hold slack stay
+within a picosecond of release 1.3's. runs/rtl_repairs_1_4.rst gives the figures and three
+trials that tried to steer the new wires away from the root net.
+
 Checks
 ------
 

@@ -4,9 +4,11 @@ RTL repairs of release 1.4
 Release 1.3 broke three rules on legal input: a commit in every frame kept the coefficient
 updater from measuring, the ring node took an answer on signals that rst_n changes at once,
 and data path reads were unknown in four-state simulation until the first data path write.
-The RTL was repaired (f926e83), each fault got a test or check of our own that fails on the
-release 1.3 RTL (f452074) and passes on the repaired one, and the block was laid out again
-(layout r30, after the trials below).
+The RTL was repaired (f926e83), and each fault got a test or check of our own that fails on
+the release 1.3 RTL (f452074) and passes on the repaired one. Eight new layouts of the
+repaired RTL (r30 to r37, below) each fell behind release 1.3 in some figure, so release
+1.4 is release 1.3's routed layout brought to the repaired RTL by an ECO (layout r38,
+doc/eco.rst).
 
 Causes and repairs
 ------------------
@@ -53,7 +55,8 @@ Tests, before and after
    * - reset path check (scripts/reset_paths.py) on the final netlist
      - FAIL on layout r28: 44 registers (u_ring.read_data, failed, unknown, req, waiting,
        out_data)
-     - PASS on layout r30: 205 clk_ring registers, 3 allowed first stages reached
+     - PASS on layout r38 (and on layout r30): 205 clk_ring registers, 3 allowed first
+       stages reached
    * - node unit bench: a request is withdrawn and the tag state cleared at the third
        clk_ring edge after the data path reset, and kept at the second
      - (the old bench expected the first edge)
@@ -69,6 +72,9 @@ check covers the registers behind the synchronizers.
 
 Layouts
 -------
+
+New layouts
+~~~~~~~~~~~
 
 The repaired RTL synthesizes to another netlist throughout (75,989 cells against 76,364,
 with units such as u_est 266 cells smaller), and the placement and the clock tree moved with
@@ -168,10 +174,78 @@ alone met release 1.3's insertion in every mode, but they add 3,500 slew buffers
 take the workload's power over the 277 mW target. The second column driver moved the
 insertion by less than the placements differ and raised the skew. High effort in synthesis
 left a reset tree of 28 buffers in a row to the east end, which missed recovery by 0.19 ns at
-sign-off while the flow's extraction gave it room. None of these changes was kept, and r30
-is the layout of record: it passes every sign-off check and the power targets, and it is
-worse than release 1.3 in setup and hold slack, clk_dsp insertion and global route overflow
-(README, Open).
+sign-off while the flow's extraction gave it room. None of these changes was kept. Layout
+r30 passed the whole sign-off (SIGNOFF PASS, 30 checks, the record run of commit 4e685e8),
+and a release run of commit a9bd427 rebuilt it byte for byte, but it is worse than release
+1.3 in setup and hold slack, clk_dsp insertion, global route overflow, IR drop and via4
+current, so it was not released.
+
+The ECO
+~~~~~~~
+
+Layout r38 keeps release 1.3's routed layout r28 and brings it to the repaired RTL by an
+ECO (doc/eco.rst). Synthesis builds the repaired RTL's operators as release 1.3's run built
+them, the target netlist takes r28's scan chains and clock network, and the ECO changes 10
+cells out and 30 in, 84 nets, and keeps 172,466 of 172,484 cells in place and 126,671 of
+126,754 nets with their wires. The routed balance and slew repair extract with the
+platform's rules again, as for r28. The whole sign-off of r38 passed (SIGNOFF PASS, 30
+checks, with ``--record``, which renewed runs/signoff.csv), and so did our own checks, but
+for the clock report's insertion limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r28 (release 1.3)
+     - r38 (release 1.4)
+   * - Setup at ss, func_a / func_b / shift (ns)
+     - +0.339313 / +2.5880 / +2.9811
+     - +0.339310 / +2.5897 / +2.9811
+   * - Hold at ff / at ss in func_a (ns)
+     - +0.096146 / +0.3698
+     - +0.096715 / +0.3694
+   * - clk_dsp insertion at ss, func_a / func_b / shift (ns)
+     - 4.322 / 4.284 / 4.053
+     - 4.326 / 4.288 / 4.058
+   * - clk_dsp skew at ss (ns)
+     - 0.530
+     - 0.530
+   * - Power at the workload, total / clock network / registers / logic (mW)
+     - 271.805 / 50.202 / 56.344 / 59.671
+     - 271.818 / 50.205 / 56.354 / 59.672
+   * - func_b power, measured (mW)
+     - 214.5
+     - 214.5
+   * - Cell area (mm2)
+     - 1.2865
+     - 1.2867
+   * - Global route overflow after repair (tracks)
+     - 558
+     - 558 (the base's route; the ECO routes only its own nets)
+   * - Detailed route violations
+     - 0
+     - 0
+
+Setup at ss in func_a is 3 fs lower and hold at ss 0.4 ps lower, while hold at ff gains
+0.6 ps. Power and area grow by the six new registers and their logic: 0.013 mW, and 217 um2
+of cells in against out, with one driver that the slew repair enlarged. The insertion grows
+by 4 ps in every mode, and every clk_dsp sink moves with it, because the net from the scan clock multiplexer to the first root inverter gained 0.8 fF (0.0622 to
+0.0630 pF at ss): that net runs on met3 through the ring node's cells, and the new registers
+of the node sit beside it, one of their nets three tracks from its met3 run. Three ECO trials
+tried to win the 4 ps back, each on a build of its own, the last two timed with the
+parasitics, slack and electrical checks of sign-off and our clock report:
+
+- taking the global routing capacity of met3 and met4 along the root net's wires: the ECO's
+  incremental global route did not take the cut into account, and the route came out as
+  before (not timed);
+- holding the nets of the new cells near the clock root to met1 and met2: the new net left
+  met3, but the cells' wires under the root run raised its ground capacitance, and the
+  insertion became 4.328 / 4.290 / 4.059 ns;
+- routing the multiplexer output nets again under the clock tree's spacing rule: the route
+  got shorter but wider, and the insertion became 4.331 / 4.293 / 4.062 ns.
+
+None was kept, and r38 is the layout of record. Its insertion misses the specification's
+4.0 ns as release 1.3's did (signoff/pending).
 
 What was not checked
 --------------------

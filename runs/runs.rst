@@ -702,6 +702,28 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router)
      - not read
 
+   * - r38, the ECO of r28 to release 1.4's RTL (:doc:`rtl_repairs_1_4`)
+     - 2026-12-26
+     - 7b66a6f (RTL f926e83, base d5cb3f0)
+     - GDS; whole sign-off with --record, SIGNOFF PASS (30 checks); own checks pass but for the insertion limit
+     - +0.339 / +2.59 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.097
+     - 558 after repair (the base's route)
+     - 0 (router and KLayout deck)
+     - 1.2867e6 of cells (sign-off figure)
+
+   * - r38 trials, three ECO variants to keep new wires off the clock root net (:doc:`rtl_repairs_1_4`)
+     - 2026-12-26
+     - working tree of 19726ce with the change of each trial
+     - GDS; sign-off parasitics, slack and electrical on two of them
+     - +0.339 (func_a, ss)
+     - 0.000
+     - 0.097
+     - 558 (the base's route)
+     - 0 (router)
+     - not read
+
    * - release-1.4, make release from a clean checkout of a9bd427 (:doc:`release_1_4`)
      - 2026-12-25
      - a9bd427 (RTL f926e83)
@@ -712,6 +734,17 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 2,000 after repair
      - 0 (router and KLayout deck)
      - 1.2743e6 of cells (sign-off figure)
+
+   * - release-1.4b, make release from a clean checkout of bb40560 (:doc:`release_1_4`)
+     - 2026-12-26
+     - bb40560 (RTL f926e83, base d5cb3f0)
+     - GDS, the same DEF and database as r38; SIGNOFF PASS under the release bars (31 checks); own checks pass but for the insertion limit; views checked
+     - +0.339 / +2.59 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.097 (sign-off)
+     - 558 after repair (the base's route)
+     - 0 (router and KLayout deck)
+     - 1.2867e6 of cells (sign-off figure)
 
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
