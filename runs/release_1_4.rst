@@ -139,4 +139,5 @@ What failed or was not run
 - func_b's power (214.5 mW, r38-b in runs/power_func_b.rst) is measured, not signed off: the
   power check still fails its period item for clk_a there (signoff/pending, 'tool:' row).
 - The rtl check rests 302 of 44,263 compare points on random runs, which found no difference.
-- The test command in CI (.ci/run) ran after this record was written; the README gives its result.
+- CI's test command (.ci/run) passed on commit 00b7dd6 in a fresh clone with an empty HOME, in
+  about 25 minutes, with the ECO flow in it (README, Running).
