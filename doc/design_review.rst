@@ -274,6 +274,21 @@ Release 1.4 mends three faults of release 1.3, each on legal input, in one new l
      - moderate
      - A read loads the request's data word with zero.
      - four-state check: data path reads after reset
+   * - R47
+     - A CLOCK_SELECT write whose frame met a 160 ns rst_n released two to three clk_ring cycles before edge c + 11 landed in CLOCK_SELECT, which the synchronizer had released, while the node's view of the reset still failed it: status 3 on the ring, yet clk_dsp moved to clk_b.
+     - serious
+     - A local write lands only while the node's view shows the data path out of reset, so a write that the view fails never lands.
+     - top-level bench run reset_min (CLOCK_SELECT write against an rst_n pulse at every 10 ns of the frame); ring unit bench
+   * - R48
+     - rst_ring_n clears the node's frame registers at once, and CLOCK_SELECT, reset by rst_n alone, took its enable, address decode and data bit through logic from them. A ring reset near edge c + 11 could write CLOCK_SELECT with a cleared bit, or turn a COMMIT write into a CLOCK_SELECT write, without any status.
+     - serious
+     - A CLOCK_SELECT write leaves the node as a set or a clear strobe of the node's reset, at most one high, and reaches CLOCK_SELECT through two flip-flops, at edge c + 14.
+     - scripts/reset_paths.py for rst_ring_n into clk_ring and clk_dsp (make reset-paths, with its fault)
+   * - R49
+     - The tag state, kept through rst_ring_n, took req and the synchronized acknowledge, which rst_ring_n cleared at once, so a ring reset at the edge of a request could leave its bits with different views.
+     - moderate
+     - The tag state reads req through two flip-flops without a reset, and the acknowledge's synchronizer has no reset.
+     - scripts/reset_paths.py for rst_ring_n (make reset-paths)
 
 Not adopted
 -----------

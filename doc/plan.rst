@@ -198,7 +198,9 @@ Crossings
      - reset release
      - two-stage reset synchronizer, bypassed when scan_mode is 1
 
-The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. The request and the acknowledge are reset, while the words are kept through a reset of the side that sends them, because the other side can still take them after that reset has cleared the request or the acknowledge. The ring node loads the request's words a clk_ring cycle before it raises the request. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n and two more flip-flops, raises no request and fails the access. Every decision of the node at a clk_ring edge is taken from that view, because the synchronizer's output falls at once when rst_n is asserted.
+The idle state of both handshakes is the reset state of both sides, so either side can be reset alone. The request and the acknowledge are reset, while the words are kept through a reset of the side that sends them, because the other side can still take them after that reset has cleared the request or the acknowledge. The ring node loads the request's words a clk_ring cycle before it raises the request. While the ring node is in reset its request is low, and the data path side drops its acknowledge. While the data path is in reset, the ring node sees it through its own synchronizer of rst_n and two more flip-flops, raises no request and fails the access. Every decision of the node at a clk_ring edge is taken from that view, because the synchronizer's output falls at once when rst_n is asserted, and a local write lands only while that view shows the data path out of reset.
+
+Both resets also meet inside clk_ring, because rst_ring_n clears the node's frame registers at once while CLOCK_SELECT and the tag state are kept through it. Nothing that rst_n keeps takes logic from the frame registers. A CLOCK_SELECT write leaves the node as one of two strobes of the node's reset (set and clear, at most one high), each of which passes two flip-flops of rst_n before it changes CLOCK_SELECT, so a write that rst_ring_n cuts lands whole or not at all. The tag state reads the request through two flip-flops without a reset and the acknowledge through a synchronizer without a reset. The request's words still load from the frame, a cycle before the request rises: a load that rst_ring_n cuts can take a mix of old and cleared bytes, but no request rises for it, because the reset clears waiting and req and the next frame loads the words again.
 
 Scan
 ----
@@ -236,7 +238,7 @@ The top level, rtl/gesso_tcc.sv, wires the units below. Handshakes within clk_ds
      - frame handling, ring status, the ring end of the crossing (req, req_write, req_addr, req_wdata, req_tag; ack, ack_rdata, ack_unknown, ack_tag) and the local register port (loc_we, loc_addr, loc_wdata; loc_rdata, loc_hit)
    * - ring_regs
      - u_ring_regs
-     - ID and CLOCK_SELECT on clk_ring, reset by rst_n
+     - ID and CLOCK_SELECT on clk_ring, reset by rst_n, with the write strobes that the node's reset clears
    * - dsp_settings
      - u_set
      - the data path end of the crossing, pending, staged and active settings, commit, frame counter, apply and abandon
@@ -279,3 +281,11 @@ simulation until the first data path write. A held commit and a finished kind ar
 served in the order in which they arose, the node sees the data path reset through two
 more flip-flops, and a read loads the request's data word with zero. Ports and outline are
 unchanged.
+
+Release 1.5 changes the RTL for two faults of release 1.4, each shown by a failing test or
+check: a CLOCK_SELECT write that rst_n's release met could be reported failed and still land,
+and rst_ring_n reached CLOCK_SELECT and the tag state through logic from the frame registers
+that it clears at once. A local write now lands only while the node sees the data path out
+of reset, a CLOCK_SELECT write takes effect at edge c + 14 through two strobes and two
+flip-flops, and the tag state reads the request and the acknowledge through synchronizers
+without a reset. Ports and outline are unchanged.

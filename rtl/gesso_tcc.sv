@@ -152,6 +152,7 @@ module gesso_tcc
   ring_regs u_ring_regs (
     .clk          (clk_ring),
     .rst_n        (rst_set_n),
+    .node_rst_n   (rst_node_n),
     .we           (loc_we),
     .addr         (loc_addr),
     .wdata        (loc_wdata),

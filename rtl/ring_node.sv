@@ -103,9 +103,11 @@ module ring_node
   logic unanswered;                  // a raised request has had no acknowledge yet
   logic unanswered_tag;
 
+  // The acknowledge's synchronizer has no reset, so the tag state below takes
+  // it without a path from rst_ring_n.
   sync_bit u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_sync)
   );
@@ -134,7 +136,17 @@ module ring_node
   // many requests later. New requests therefore take the tag opposite to the
   // first unanswered one until some acknowledge is seen again. The tag state is
   // cleared while the data path is seen in reset, not by rst_ring_n, so an
-  // answer owed from before a ring reset is refused as well.
+  // answer owed from before a ring reset is refused as well. rst_ring_n clears
+  // req at once, so the tag state reads it through two flip-flops without a
+  // reset, and a request that a ring reset cuts at an edge is seen whole or
+  // not at all. req_tag is one of the request's words (see below).
+  logic [1:0] req_stages;
+  logic req_seen;
+
+  always_ff @(posedge clk) req_stages <= {req_stages[0], req};
+
+  assign req_seen = req_stages[1];
+
   always_ff @(posedge clk) begin
     if (!dsp_live) begin
       req_tag <= 1'b0;
@@ -145,7 +157,7 @@ module ring_node
 
       if (ack_sync) begin
         unanswered <= 1'b0;
-      end else if (req && !unanswered) begin
+      end else if (req_seen && !unanswered) begin
         unanswered <= 1'b1;
         unanswered_tag <= req_tag;
       end
@@ -156,7 +168,10 @@ module ring_node
   // The data path samples these beside the request at every clk_dsp edge.
   // They are loaded a cycle before the request rises and kept until the next
   // request, so they have no reset: a ring reset must not change them while
-  // the data path can still take the request.
+  // the data path can still take the request. A load that rst_ring_n cuts can
+  // take a mix of old and cleared frame bytes, but no request rises for it:
+  // the reset clears waiting and req and holds them until the next frame,
+  // whose request loads the words again.
   always_ff @(posedge clk) begin
     if (access_start) req_write <= write_access;
     if (read_start) begin
@@ -178,7 +193,9 @@ module ring_node
   assign status_access = {frame[2], frame[3]} == A_RING_STATUS;
   assign status_word = {16'h0000, dropped, 7'h00, ~dsp_live};
 
-  assign loc_we = local_slot & write_access & ~status_access;
+  // A local write lands only while the node sees the data path out of reset,
+  // so that a write that the node reports failed for rst_n never lands.
+  assign loc_we = local_slot & write_access & ~status_access & dsp_live;
 
   logic local_written;               // a local register took this frame's write
   assign loc_addr = {frame[2], frame[3]};
