@@ -456,27 +456,44 @@ signoff-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def
 
 # RESET PATHS
-# Paths from rst_n into the data and enable inputs of clk_ring registers that it does not
-# reset, on the final netlist as it stands. Only the first stages of the synchronizers that
-# take a signal cleared by rst_n may be reached. reset-paths-fault plants such a path in a
-# copy and must see the check fail on it.
+# Paths from each reset into the data and enable inputs of registers that it does not reset,
+# on the final netlist as it stands: rst_n into clk_ring, and rst_ring_n into clk_ring and
+# clk_dsp (from the scan clock multiplexer's output). Only the first stages of synchronizers
+# may be reached, and from rst_ring_n the request's words, which load from the frame a cycle
+# before the request rises: a load that the ring reset cuts raises no request, since the reset
+# clears waiting and req at once and holds them until the next frame loads the words again.
+# reset-paths-fault plants a path from each reset into a copy and must see the check fail.
 RESET_PATHS_NETLIST ?= $(RESULTS)/6_final.v
 RESET_PATHS_FIRST_STAGES := u_ring.u_ack_sync.first u_ring.dsp_live_stages[0] u_ring_regs.select_stages[0]
-RESET_PATHS = PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_paths.py $(foreach stage,$(RESET_PATHS_FIRST_STAGES),--allow '$(stage)')
+RESET_PATHS_RING_FIRST_STAGES := u_ring.req_stages[0] u_ring_regs.set_stages[0] u_ring_regs.clear_stages[0]
+RESET_PATHS_RING_WORDS := u_ring.req_write u_ring.req_addr[*] u_ring.req_wdata[*] u_ring.req_tag
+RESET_PATHS_DSP_FIRST_STAGES := u_set.u_req_sync.first
+RESET_PATHS = PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_paths.py
+RESET_PATHS_BLOCK = $(RESET_PATHS) --reset rst_n --clock clk_ring $(foreach stage,$(RESET_PATHS_FIRST_STAGES),--allow '$(stage)')
+RESET_PATHS_RING = $(RESET_PATHS) --reset rst_ring_n --clock clk_ring \
+  $(foreach stage,$(RESET_PATHS_RING_FIRST_STAGES),--allow '$(stage)') $(foreach word,$(RESET_PATHS_RING_WORDS),--word '$(word)')
+RESET_PATHS_DSP = $(RESET_PATHS) --reset rst_ring_n --clock clk_dsp=u_clkmux_scan/u_join/X \
+  $(foreach stage,$(RESET_PATHS_DSP_FIRST_STAGES),--allow '$(stage)')
 RESET_PATHS_FAULT := $(BUILD)/checks/reset_path_fault
 
 .PHONY: reset-paths reset-paths-fault
 
 reset-paths:
-	$(RESET_PATHS) $(RESET_PATHS_NETLIST)
+	$(RESET_PATHS_BLOCK) $(RESET_PATHS_NETLIST)
+	$(RESET_PATHS_RING) $(RESET_PATHS_NETLIST)
+	$(RESET_PATHS_DSP) $(RESET_PATHS_NETLIST)
 
 reset-paths-fault:
 	@mkdir -p $(BUILD)/checks
 	python3 tests/faults/reset_path.py $(RESET_PATHS_NETLIST) $(RESET_PATHS_FAULT).v
-	if $(RESET_PATHS) $(RESET_PATHS_FAULT).v > $(RESET_PATHS_FAULT).txt; then \
-	  echo "reset_paths.py passed the planted path"; exit 1; fi
+	if $(RESET_PATHS_BLOCK) $(RESET_PATHS_FAULT).v > $(RESET_PATHS_FAULT).txt; then \
+	  echo "reset_paths.py passed the planted path from rst_n"; exit 1; fi
 	grep '^PATH u_ring.read_data\[0\] ' $(RESET_PATHS_FAULT).txt
-	echo "reset_paths.py fails on the planted path, as it should"
+	python3 tests/faults/reset_path.py --ring $(RESET_PATHS_NETLIST) $(RESET_PATHS_FAULT)_ring.v
+	if $(RESET_PATHS_RING) $(RESET_PATHS_FAULT)_ring.v > $(RESET_PATHS_FAULT)_ring.txt; then \
+	  echo "reset_paths.py passed the planted path from rst_ring_n"; exit 1; fi
+	grep '^PATH u_ring_regs.clock_select ' $(RESET_PATHS_FAULT)_ring.txt
+	echo "reset_paths.py fails on both planted paths, as it should"
 
 # PICTURES
 pictures: $(REPORTS)/placed.png

@@ -16,10 +16,11 @@ RULE = [
     "cell with such a net on an input, or the output of a register whose asynchronous clear or "
     "preset is such a net",
     "a {clock} register has its clock pin on a path of buffers, inverters and clock gates from "
-    "the {clock} port",
+    "{source}",
     "a {clock} register that {reset} does not clear or preset fails when a net that changes at "
     "once with {reset} reaches its data or enable input, unless it is an allowed first stage of "
-    "a synchronizer",
+    "a synchronizer or an allowed request word (loaded a cycle before its request rises, in a "
+    "cycle that {reset} does not cut)",
     "functional mode only: scan data and scan enable inputs and clock gate test enables ({scan}) "
     "are held by scan_en = 0 and are not followed",
 ]
@@ -516,8 +517,21 @@ class Design:
                             queue.append(next_net)
         return trail, cleared
 
-    def clocked_from(self, port):
-        start = self.net(port)
+    def clock_net(self, clock, path):
+        if "/" not in clock.replace(".", "/"):
+            if self.ports.get(clock) != "input":
+                raise InputError(f"{path}: no input port {clock}")
+            return clock
+        owner, _, pin = clock.replace(".", "/").rpartition("/")
+        for instance in self.instances:
+            if display(instance.name) == owner.replace("/", "."):
+                if pin not in instance.cell.outputs or not instance.pins.get(pin):
+                    raise InputError(f"{path}: {owner} has no output {pin}")
+                return instance.pins[pin][0]
+        raise InputError(f"{path}: no instance {owner}")
+
+    def clocked_from(self, start):
+        start = self.net(start)
         reached = {start}
         queue = deque([start])
         while queue:
@@ -539,26 +553,30 @@ class Design:
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Paths from the block reset into registers of the ring clock that it does not reset.")
+        description="Paths from a reset into registers of a clock that it does not reset.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append",
                         help=f"Liberty of the cells and macros (default: {CELL_LIBERTY} and {SRAM_LIBERTY})")
-    parser.add_argument("--reset", default="rst_n")
-    parser.add_argument("--clock", default="clk_ring")
+    parser.add_argument("--reset", default="rst_n", help="reset input port")
+    parser.add_argument("--clock", default="clk_ring",
+                        help="clock input port, or NAME=INSTANCE/PIN for a clock that a cell makes (a multiplexer's output)")
     parser.add_argument("--allow", action="append", default=[], metavar="REGISTER",
                         help="first stage of a synchronizer, once per name, where * matches any text and ? one character")
+    parser.add_argument("--word", action="append", default=[], metavar="REGISTER",
+                        help="request word that may load from the reset's registers, as --allow")
     arguments = parser.parse_args()
     liberty = arguments.liberty or [CELL_LIBERTY, SRAM_LIBERTY]
-    reset, clock = arguments.reset, arguments.clock
+    reset = arguments.reset
+    clock, _, clock_source = arguments.clock.partition("=")
 
     try:
         cells = read_cells(liberty)
         design = Design(Netlist(arguments.netlist), cells)
-        for port in (reset, clock):
-            if design.ports.get(port) != "input":
-                raise InputError(f"{arguments.netlist}: no input port {port}")
+        if design.ports.get(reset) != "input":
+            raise InputError(f"{arguments.netlist}: no input port {reset}")
+        clock_net = design.clock_net(clock_source or clock, arguments.netlist)
         trail, cleared = design.changing_with(reset)
-        clocked = design.clocked_from(clock)
+        clocked = design.clocked_from(clock_net)
     except InputError as error:
         print(f"FAIL reset paths: {error}")
         return 1
@@ -566,19 +584,22 @@ def main():
     scan_pins = sorted({pin for instance in design.instances for pin in instance.cell.scan
                         if pin in instance.pins})
     for line in RULE:
-        print("RULE " + line.format(reset=reset, clock=clock, scan=", ".join(scan_pins) or "none in this netlist"))
+        print("RULE " + line.format(reset=reset, clock=clock, source=clock_source or f"the {clock} port", scan=", ".join(scan_pins) or "none in this netlist"))
 
     # REGISTERS OF THE RING CLOCK
     patterns = [(text, pattern(text)) for text in arguments.allow]
+    word_patterns = [(text, pattern(text)) for text in arguments.word]
     matched = set()
     registers = [instance for instance in design.instances if instance.cell.register]
-    ring = [instance for instance in registers
+    clocked_registers = [instance for instance in registers
             if any(net in clocked for net in design.nets(instance, instance.cell.clocks))]
-    counts = {"cleared": 0, "allowed": 0, "unreached": 0}
+    counts = {"cleared": 0, "allowed": 0, "words": 0, "unreached": 0}
     findings = 0
-    for instance in sorted(ring, key=lambda instance: instance.name):
+    for instance in sorted(clocked_registers, key=lambda instance: instance.name):
         names = allowed_by(patterns, instance.name)
+        words = allowed_by(word_patterns, instance.name)
         matched.update(names)
+        matched.update(words)
         if instance in cleared:
             counts["cleared"] += 1
             continue
@@ -588,6 +609,8 @@ def main():
             counts["unreached"] += 1
         elif names:
             counts["allowed"] += 1
+        elif words:
+            counts["words"] += 1
         else:
             pin, net = entry
             source = trail[net][1]
@@ -595,14 +618,15 @@ def main():
             print(f"PATH {base(instance.name)} ({instance.cell.name}) {pin}: net {display(net)}, "
                   f"from {display(source)}")
 
-    unmatched = [text for text in arguments.allow if text not in matched]
+    unmatched = [text for text in arguments.allow + arguments.word if text not in matched]
     for text in unmatched:
-        print(f"UNMATCHED allowed first stage {text}: no {clock} register of that name")
+        print(f"UNMATCHED allowed register {text}: no {clock} register of that name")
 
-    summary = (f"{len(registers)} registers, {len(ring)} on {clock}: {counts['cleared']} cleared or preset "
-               f"by {reset}, {counts['allowed']} allowed first stages reached, {counts['unreached']} not reached")
+    summary = (f"{len(registers)} registers, {len(clocked_registers)} on {clock}: {counts['cleared']} cleared or preset "
+               f"by {reset}, {counts['allowed']} allowed first stages reached, {counts['words']} allowed "
+               f"request words reached, {counts['unreached']} not reached")
     print(f"REGISTERS {summary}")
-    if not ring:
+    if not clocked_registers:
         print(f"FAIL reset paths: no register is clocked from {clock}")
         return 1
     if findings or unmatched:

@@ -63,14 +63,14 @@ reason = "held by the data path from the acknowledge until its next answer, with
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_rst_node.stages"]
-reason = "the ring reset is released through its two-stage reset synchronizer"
+reason = "rst_ring_n reaches only the ring node's two-stage reset synchronizer, which clears the node at once and releases it after two clk_ring edges. Behind it the reset path check of the netlist (make reset-paths) follows rst_ring_n into every clk_ring and clk_dsp register that it does not reset: it reaches only the first stages of the request's synchronizers (u_set.u_req_sync in the data path and u_ring.req_stages for the tag state), the first stages of the two CLOCK_SELECT write strobes (u_ring_regs.set_stages and clear_stages), of which at most one is high, and the request's words, which load a cycle before the request rises, so a load that the ring reset cuts raises no request"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_dsp.stages", "u_rst_set.stages", "u_clkmux_func.leg*_enable", "u_clkmux_func.leg*_sample",
       "u_clkmux_scan.leg*_enable", "u_clkmux_scan.leg*_sample"]
-reason = "rst_n reaches only the two-stage reset synchronizers of clk_dsp and clk_ring and the enables and select samples of both clock multiplexers, which it clears to stop clk_dsp while it is asserted. The ring node reads the synchronized reset through two more flip-flops, and the reset path check of the netlist (make reset-paths) covers every clk_ring register behind the synchronizers"
+reason = "rst_n reaches only the two-stage reset synchronizers of clk_dsp and clk_ring and the enables and select samples of both clock multiplexers, which it clears to stop clk_dsp while it is asserted. The ring node reads the synchronized reset through two more flip-flops, and the reset path check of the netlist (make reset-paths) follows rst_n into every clk_ring register behind the synchronizers: it reaches only the first stages of the synchronizers of the acknowledge, of the node's view of the reset and of the CLOCK_SELECT readback"
 
 # MACROS
 [[macro]]
@@ -388,6 +388,14 @@ name = "reset_path"
 build = "python3 tests/faults/reset_path.py $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v $build/reset_path_fault.v && mv $build/reset_path_fault.v $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"
 command = "make reset-paths BUILD=$build"
 says = "PATH u_ring.read_data[0]"
+needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "reset_path_ring"
+build = "python3 tests/faults/reset_path.py --ring $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v $build/reset_path_fault.v && mv $build/reset_path_fault.v $build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"
+command = "make reset-paths BUILD=$build"
+says = "PATH u_ring_regs.clock_select"
 needs = ["$build/orfs/results/sky130hd/gesso_tcc/base/6_final.v"]
 release = true
 

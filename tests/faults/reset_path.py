@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-# deliberate test bug: u_ring.read_data[0] takes its data straight from the settings' reset
-# synchronizer, so rst_n reaches a clk_ring register that it does not reset
+# deliberate test bug: a register takes its data straight from a net that a reset changes at
+# once. By default u_ring.read_data[0] takes the settings' reset synchronizer output, so rst_n
+# reaches a clk_ring register that it does not reset; --ring has u_ring_regs.clock_select take
+# a frame bit of the ring node, so rst_ring_n reaches it, as in release 1.4.
+import argparse
 import re
 import sys
 from pathlib import Path
 
-REGISTER = "u_ring/read_data[0]"
-REGISTER_PIN = "D"
-SOURCE = "u_rst_set/u_bypass"
-SOURCE_PIN = "X"
+FAULTS = {
+    "block": ("u_ring/read_data[0]", "D", "u_rst_set/u_bypass", "X"),
+    "ring": ("u_ring_regs/clock_select", "D", "u_ring/frame[7][0]", "Q"),
+}
 
 
 def instance(text, name):
@@ -28,16 +31,20 @@ def pin(text, owner, name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: reset_path.py NETLIST FAULT_NETLIST")
-    text = Path(sys.argv[1]).read_text()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("fault_netlist")
+    parser.add_argument("--ring", action="store_true")
+    arguments = parser.parse_args()
+    register, register_pin, source_cell, source_pin = FAULTS["ring" if arguments.ring else "block"]
+    text = Path(arguments.netlist).read_text()
 
-    source = pin(text, SOURCE, SOURCE_PIN).group(1)
-    target = pin(text, REGISTER, REGISTER_PIN)
-    faulty = text[:target.start()] + f".{REGISTER_PIN}({source})" + text[target.end():]
+    source = pin(text, source_cell, source_pin).group(1)
+    target = pin(text, register, register_pin)
+    faulty = text[:target.start()] + f".{register_pin}({source})" + text[target.end():]
 
-    Path(sys.argv[2]).write_text(faulty)
-    print(f"reset_path: {REGISTER} {REGISTER_PIN} now on {source.strip()}, the output of {SOURCE}")
+    Path(arguments.fault_netlist).write_text(faulty)
+    print(f"reset_path: {register} {register_pin} now on {source.strip()}, the output of {source_cell}")
 
 
 if __name__ == "__main__":
