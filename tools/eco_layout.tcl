@@ -25,6 +25,44 @@ proc update_netlist {args} {
   }
 }
 
+# Keep-out
+# New cells stay clear of the wires of the nets named by their driver pins (the clock root),
+# so that neither they nor their short nets load those wires. The blockages hold only while
+# the ECO places the cells, and the cells that they cover are fixed meanwhile, or the
+# legalizer would move them out, the root's driver among them.
+set keepouts {}
+set held {}
+set keepout_margin [ord::microns_to_dbu $::env(ECO_KEEPOUT_MARGIN)]
+foreach driver $::env(ECO_KEEPOUT_PINS) {
+  set owner [$block findInst [file dirname $driver]]
+  if {$owner eq "NULL"} { error "ECO keep-out: no instance [file dirname $driver]" }
+  set net [[$owner findITerm [file tail $driver]] getNet]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} { continue }
+    lappend keepouts [odb::dbBlockage_create $block \
+      [expr {[$shape xMin] - $keepout_margin}] [expr {[$shape yMin] - $keepout_margin}] \
+      [expr {[$shape xMax] + $keepout_margin}] [expr {[$shape yMax] + $keepout_margin}]]
+  }
+  puts "ECO keep-out: [llength $keepouts] blockages along [$net getName], $::env(ECO_KEEPOUT_MARGIN) um around its wires"
+}
+foreach blockage $keepouts {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
+        [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} { continue }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+puts "ECO keep-out: [expr {[llength $held] / 2}] cells under the blockages held in place"
+
 # Edit
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -39,6 +77,9 @@ foreach inst [$block getInsts] {
 dict for {name master} $before {
   if {![dict exists $after $name] && ![string match FILLER_* $name]} { puts "ECO cell out: $name $master" }
 }
+foreach blockage $keepouts { odb::dbBlockage_destroy $blockage }
+foreach {inst status} $held { if {![catch {$inst getName}]} { $inst setPlacementStatus $status } }
+if {$::env(ECO_HOLD_PADS) ne ""} { source [file join $flow_dir eco_hold.tcl] }
 
 # Route and finish
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
