@@ -220,16 +220,26 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
 # netlist takes the base layout's scan chains and clock network (flow/eco_clock.tcl,
 # flow/eco_target.tcl, flow/eco_chains.tsv), and the layout tool's ECO (tools/eco_layout.tcl)
 # changes, places, repairs and routes what differs. Its result is the route stage's database
-# 5_route.odb, which the final stage reads, and scan_chains.tsv records its chains.
+# 5_route.odb, which the final stage reads, and scan_chains.tsv records its chains. The new
+# cells keep 8 um clear of the wires of the clk_dsp root net, which runs on met3 and met4
+# through the ring node from the scan clock multiplexer's a22o, a weak driver: 1 fF more on
+# that net lengthens every clk_dsp path by about 3 ps at ss.
 ECO_DIR := $(RESULTS)/eco
-ECO_HOOKS := flow/config.mk flow/eco_clock.tcl flow/eco_target.tcl flow/eco_chains.tsv flow/scan_swap.tcl \
-  tools/eco_layout.tcl flow/route_layers.tcl flow/legalize.tcl flow/slew_eco.tcl
+ECO_CHAINS ?= flow/eco_chains.tsv
+ECO_HOOKS := flow/config.mk flow/eco_clock.tcl flow/eco_target.tcl $(ECO_CHAINS) flow/scan_swap.tcl \
+  tools/eco_layout.tcl flow/route_layers.tcl flow/legalize.tcl flow/slew_eco.tcl flow/eco_hold.tcl
 ECO_SETUP_MARGIN := 0.3
+ECO_KEEPOUT_PINS := u_clkmux_scan/u_join/X
+ECO_KEEPOUT_MARGIN := 8
+# ring_in_valid's port buffer becomes a delay gate: the new clk_ring registers on the leaf of
+# u_ring.in_valid_q make its clock 4 ps later, which took that input's hold at ff below
+# release 1.3's figure.
+ECO_HOLD_PADS := input233217=sky130_fd_sc_hd__dlygate4sd1_1
 ECO_ENV = ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef ECO_CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   ECO_SRAM_LEF=$(SRAM_LEF) ECO_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" ECO_TOP=$(DESIGN)
 
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb $(NETLIST) FORCE
-	$(call stamp,$(STAMPS)/route $(NETLIST) $(ECO_HOOKS),$(OPENROAD_EXE) $(ECO_SETUP_MARGIN))
+	$(call stamp,$(STAMPS)/route $(NETLIST) $(ECO_HOOKS),$(OPENROAD_EXE) $(ECO_SETUP_MARGIN) $(ECO_KEEPOUT_PINS) $(ECO_KEEPOUT_MARGIN) $(ECO_HOLD_PADS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -rf $(ECO_DIR)
@@ -237,11 +247,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco
 	BASE_DB=$(RESULTS)/5_3_fillcell.odb CLOCK_TRACE=$(ECO_DIR)/clock.tsv \
 	$(OPENROAD_EXE) -exit -no_splash flow/eco_clock.tcl > $(ECO_DIR)/clock.log 2>&1 || { tail -5 $(ECO_DIR)/clock.log; exit 1; }
 	$(ECO_ENV) ECO_NEW_NETLIST=$(NETLIST) ECO_BASE_CHAINS=$(RESULTS)/scan_chains_place.tsv \
-	ECO_CHAIN_CHANGES=flow/eco_chains.tsv ECO_CLOCK_TRACE=$(ECO_DIR)/clock.tsv \
+	ECO_CHAIN_CHANGES=$(ECO_CHAINS) ECO_CLOCK_TRACE=$(ECO_DIR)/clock.tsv \
 	ECO_TARGET_CHAINS=$(RESULTS)/scan_chains.tsv ECO_SCAN_NETLIST=$(ECO_DIR)/scan.v ECO_TARGET_NETLIST=$(ECO_DIR)/target.v \
 	$(OPENROAD_EXE) -exit -no_splash flow/eco_target.tcl > $(ECO_DIR)/target.log 2>&1 || { tail -5 $(ECO_DIR)/target.log; exit 1; }
 	grep -E '^(Scan|Clock network|New register)' $(ECO_DIR)/target.log
 	ECO_TARGET_NETLIST=$(abspath $(ECO_DIR))/target.v ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_KEEPOUT_PINS="$(ECO_KEEPOUT_PINS)" ECO_KEEPOUT_MARGIN=$(ECO_KEEPOUT_MARGIN) ECO_HOLD_PADS="$(ECO_HOLD_PADS)" \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_layout.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
 	grep -E '^ECO cell|$(ECO_REPORT_LINES)|Slew repair on the routed layout:' $(ECO_DIR)/layout.log
