@@ -157,7 +157,7 @@ A node takes in the whole frame before it sends it on. Cycles are numbered by th
 
 A frame must start at least 20 cycles after the previous one started. The 20 cycles count from the start of the last run that the node took in. A run that starts earlier is dropped and does not restart them, and a run shorter than nine bytes that the node took in ends them. A run of valid bytes shorter or longer than nine, and a frame in progress when rst_ring_n is asserted, are dropped as well. Dropped frames are not forwarded and are counted in RING_STATUS. A write in a run that is dropped for its length can still take effect. A run that starts before the third clk_ring rising edge after the release of rst_ring_n and lasts to it, such as the tail of a frame that the reset cut, is dropped and counted, and one that ends before it is not seen. The node accepts a frame whose byte 0 arrives at that edge or later.
 
-Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read at once. A write of CLOCK_SELECT is decided at edge c + 11 and takes effect at edge c + 14, through two flip-flops, so that rst_ring_n, which clears the frame at once, lets it land whole or not at all and no other frame can write CLOCK_SELECT. CLOCK_SELECT is held in reset while rst_n is asserted. A write to it lands only if the node sees rst_n released at edge c + 11, and fails with status bit 1 if the node sees rst_n asserted at any edge up to the one that sends its status byte; a write that fails has not landed, or rst_n has cleared it again, so a CLOCK_SELECT that a write reported failed reads 0 after the reset. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request at edge c + 5 and must have its acknowledge by cycle c + 13. A write raises its request at edge c + 9 and must have its acknowledge by cycle c + 17. That allows 320 ns, against a round trip of about 185 ns (245 ns during a clock switch). The request's words (write bit, address, data and tag) are loaded one cycle before the request rises and kept until the next request, through rst_ring_n. The data path keeps the answer's words (read data, unknown-address bit and tag) from its acknowledge until its next answer, and the node takes them only after it has seen the acknowledge. When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. The node sees rst_n through two flip-flops after its own synchronizer, so it withdraws a request at the third clk_ring edge after rst_n is asserted, and an answer that it took before that edge is returned whole. RING_STATUS bit 0 and the readback of CLOCK_SELECT follow rst_n with the same delay. A withdrawn request that the data path sampled before its clock stopped is still carried out with its own address, data and tag, and the host sees that on readback. The data path answers an access only while the request that it samples carries the same write bit, address, data and tag, so such a request is answered only for a later request that is the same access, with the same effect, and that request is otherwise taken next. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared while the node sees rst_n asserted and kept through rst_ring_n; the node marks a request unanswered from its synchronized copy of the request, two flip-flops without a reset, so a request that rst_ring_n cuts is marked whole or not at all. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
+Registers in the clk_ring domain (addresses 0x0000 to 0x00FF) are read at once. A write of CLOCK_SELECT is decided at edge c + 11 and takes effect at edge c + 14, through two flip-flops, so that rst_ring_n, which clears the frame at once, lets it land whole or not at all and no other frame can write CLOCK_SELECT. CLOCK_SELECT is held in reset while rst_n is asserted. A write to it lands only if the node sees rst_n released at edge c + 11, and fails with status bit 1 if the node sees rst_n asserted at any edge from c + 11 to the one that sends its status byte (c + 18); a write that fails has not landed, or rst_n has cleared it again, so a CLOCK_SELECT that a write reported failed reads 0 after the reset. Registers in the data path (0x0100 and above) are reached by a four-phase request and acknowledge handshake into clk_dsp. A read raises its request at edge c + 5 and must have its acknowledge by cycle c + 13. A write raises its request at edge c + 9 and must have its acknowledge by cycle c + 17. That allows 320 ns, against a round trip of about 185 ns (245 ns during a clock switch). The request's words (write bit, address, data and tag) are loaded one cycle before the request rises and kept until the next request, through rst_ring_n. The data path keeps the answer's words (read data, unknown-address bit and tag) from its acknowledge until its next answer, and the node takes them only after it has seen the acknowledge. When the acknowledge is late, or the data path is in reset, the node withdraws the request and sets status bit 1. The node sees rst_n through two flip-flops after its own synchronizer, so it withdraws a request at the third clk_ring edge after rst_n is asserted, and an answer that it took before that edge is returned whole. RING_STATUS bit 0 and the readback of CLOCK_SELECT follow rst_n with the same delay. A withdrawn request that the data path sampled before its clock stopped is still carried out with its own address, data and tag, and the host sees that on readback. The data path answers an access only while the request that it samples carries the same write bit, address, data and tag, so such a request is answered only for a later request that is the same access, with the same effect, and that request is otherwise taken next. Every request carries a tag bit, which the data path returns with its acknowledge, and the node takes only an acknowledge with the tag of its current request. The tag alternates from one request to the next, except that after a request is left unanswered, each new request takes the opposite tag to it until the node sees an acknowledge again. The tag is cleared while the node sees rst_n asserted and kept through rst_ring_n; the node marks a request unanswered from its synchronized copy of the request, two flip-flops without a reset, so a request that rst_ring_n cuts is marked whole or not at all. A later request that still finds the old acknowledge high at its deadline fails with status bit 1 and changes nothing. A node does not raise a new request until the previous acknowledge has fallen, and that wait counts against the frame's time.
 
 Register map
 ------------

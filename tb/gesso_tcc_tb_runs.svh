@@ -638,6 +638,7 @@ task automatic run_reset_min();
     for (int write = 0; write < 2; write++)
       for (int edges = 0; edges < 19; edges++)
         reset_case(kinds[kind_index], write, edges);
+  select_reset_sweep();
 endtask
 
 // kind 0: rst_n alone, 1: rst_ring_n alone, 2: both
@@ -731,6 +732,166 @@ task automatic reset_case(int kind, bit write, int edges);
   // is waited out by the node; whether it counts as dropped is left open.
   if (kind != 0 && edges >= 4) expect_reg(A_RING_STATUS, 32'h0, {name, ": RING_STATUS"});
   if (kind != 1) expect_reg(A_CLOCK_SELECT, 32'h0, {name, ": CLOCK_SELECT"});
+endtask
+
+// CLOCK_SELECT WRITE UNDER A MINIMUM RST_N
+// Every kicker change is launched by a clk_dsp rising edge, so the source that
+// rises at the same instant is the one that clk_dsp runs on. With the settings
+// at their reset values only kick_valid moves, and one missing plate sample in
+// every four clk_b cycles keeps it moving on either clock.
+bit select_watch = 0;
+int select_pattern = 0;
+realtime kick_change_time [$];
+bit kick_change_b [$];
+int select_landed = 0;
+int select_cleared = 0;
+int select_failed = 0;
+
+always @(negedge clk_b) begin
+  if (select_watch) begin
+    plate_a_off[0] = select_pattern == 0;
+    select_pattern = (select_pattern + 1) % 4;
+  end
+end
+
+always @(kick_i or kick_q or kick_valid) begin
+  if (select_watch && rst_n === 1'b1 && !$isunknown({kick_i, kick_q, kick_valid})) begin
+    if ($realtime == u_switch.rise_a || $realtime == u_switch.rise_b) begin
+      kick_change_time.push_back($realtime);
+      kick_change_b.push_back($realtime == u_switch.rise_b);
+    end else begin
+      fail($sformatf("kicker changed at %0.3f ns, not on a rising edge of clk_a or clk_b", $realtime));
+    end
+  end
+end
+
+function automatic void count_changes(realtime from, realtime to, output int on_a, output int on_b);
+  on_a = 0;
+  on_b = 0;
+  foreach (kick_change_time[index]) begin
+    if (kick_change_time[index] >= from && kick_change_time[index] < to) begin
+      if (kick_change_b[index]) on_b++;
+      else on_a++;
+    end
+  end
+endfunction
+
+// Writes CLOCK_SELECT = 1 from clk_a, with rst_n asserted for 160 ns at the
+// given offset from edge c, which may lie before the frame. The node sees
+// rst_n asserted from the third clk_ring edge after the assertion to the
+// fourth after the release. The write lands at c + 14 if the node sees rst_n
+// released at c + 11, and fails if it sees rst_n at any edge from c + 11 to
+// c + 18, the edge that sends the status byte.
+task automatic select_reset_case(int offset_ns);
+  localparam int LEAD = 6;             // clk_ring edges from the start to edge c
+  ring_bytes_t answer;
+  bit received;
+  int start;
+  int lead_start;
+  realtime edge_c;
+  realtime asserted_at;
+  realtime switched;
+  realtime watched_from;
+  int asserted_edge;
+  int seen_from;
+  int seen_to;
+  bit failed;
+  bit kept;
+  logic [7:0] status;
+  logic [7:0] expected;
+  logic [31:0] data;
+  bit read_failed;
+  int on_a;
+  int on_b;
+  string name;
+
+  asserted_edge = int'($ceil((offset_ns + 0.001) / period_ring));
+  seen_from = asserted_edge + 2;
+  seen_to = int'($ceil((offset_ns + 0.001 + 160.0) / period_ring)) + 3;
+  failed = seen_from <= 18 && seen_to >= 11;
+  kept = seen_to < 11;
+  expected = failed ? ST_EXECUTED | ST_FAILED : ST_EXECUTED;
+  name = $sformatf("CLOCK_SELECT write with rst_n asserted %0d ns from edge c", offset_ns);
+
+  // the frame and the reset
+  u_ring.wait_spacing();
+  lead_start = u_ring.cycle;
+  edge_c = $realtime + LEAD * period_ring + period_ring / 2;
+  kick_change_time.delete();
+  kick_change_b.delete();
+  fork
+    begin
+      u_ring.wait_cycles(LEAD - 1);
+      u_ring.transact(8'h00, 8'h01, A_CLOCK_SELECT, 32'h1, 8'h00, answer, received, start);
+    end
+    begin
+      #(edge_c - $realtime + offset_ns + 0.001);   // off every clock edge
+      asserted_at = $realtime;
+      rst_n = 1'b0;
+      reset_fall = $realtime;
+      checking_reset_outputs = 1;
+      #160.0;
+      rst_n = 1'b1;
+      checking_reset_outputs = 0;
+    end
+  join
+  clear_shadow();
+  u_ring.wait_cycles(6);
+  if (start != lead_start + LEAD + 1) fail($sformatf("%s: byte 0 taken %0d edges late", name, start - lead_start - LEAD - 1));
+
+  // status byte, and the clock while the write was in flight
+  status = answer[64 +: 8];
+  if (received && status !== expected)
+    fail($sformatf("%s: status 0x%02h, expected 0x%02h", name, status, expected));
+  count_changes(0.0, $realtime, on_a, on_b);
+  if (failed && asserted_edge <= 14 && on_b > 0)
+    fail($sformatf("%s: clk_dsp ran on clk_b (%0d kicker changes) for a write that failed", name, on_b));
+  // The valid pattern moves kick_valid at least every five clk_b cycles, so
+  // 100 ns on clk_b between the switch and the reset must show a change.
+  switched = edge_c + 14 * period_ring + 2 * period_a + 2 * period_b;
+  if (!failed && !kept) begin
+    count_changes(switched, asserted_at, on_a, on_b);
+    if (on_a > 0 || (asserted_at - switched >= 100.0 && on_b == 0))
+      fail($sformatf("%s: clk_dsp ran %0d edges on clk_a and %0d on clk_b between the switch and the reset",
+                     name, on_a, on_b));
+  end
+
+  // effect after the reset
+  watched_from = $realtime;
+  read_register(A_CLOCK_SELECT, data, read_failed);
+  if (!read_failed && data !== {31'h0, kept})
+    fail($sformatf("%s: CLOCK_SELECT reads 0x%08h after the reset, expected %0d", name, data, kept));
+  count_changes(watched_from, $realtime, on_a, on_b);
+  if (kept ? (on_a > 0 || on_b == 0) : (on_b > 0 || on_a == 0))
+    fail($sformatf("%s: after the reset clk_dsp ran %0d edges on clk_a and %0d on clk_b, expected clk_%s only",
+                   name, on_a, on_b, kept ? "b" : "a"));
+  if (data[0]) select_landed++;
+  else if (status === ST_EXECUTED) select_cleared++;
+  else select_failed++;
+
+  if (data[0]) write_reg(A_CLOCK_SELECT, 32'h0);
+  u_ring.wait_cycles(2);
+endtask
+
+// The kicker carries only the valid pattern during the sweep, so the
+// scoreboard checks up to its start and takes up again from the release of
+// the block reset that ends it.
+task automatic select_reset_sweep();
+  int phase;
+  if (clock_select_value) switch_clock(1'b0, 8);
+  u_score.hold(u_score.cycle);
+  u_score.resume(NEVER);
+  select_watch = 1;
+  phase = 1 + $urandom_range(8);
+  for (int offset_ns = phase - 200; offset_ns <= phase + 760; offset_ns += 10) select_reset_case(offset_ns);
+  select_watch = 0;
+  plate_a_off[0] = 1'b0;
+  $display("reset_min: CLOCK_SELECT under rst_n from %0d ns, %0d landed, %0d done and cleared by rst_n, %0d failed",
+           phase - 200, select_landed, select_cleared, select_failed);
+  if (select_landed == 0 || select_cleared == 0 || select_failed == 0)
+    fail("the CLOCK_SELECT sweep did not reach every outcome");
+  block_reset_pulse(160.0);
+  wait_cycles(100);
 endtask
 
 // SCAN MODE WITH THE CHAINS IDLE

@@ -43,7 +43,7 @@ module node_tb;
   logic clock_select;
 
   ring_regs u_ring_regs (
-    .clk (clk), .rst_n (dsp_rst_n), .we (loc_we), .addr (loc_addr), .wdata (loc_wdata),
+    .clk (clk), .rst_n (dsp_rst_n), .node_rst_n (rst_n), .we (loc_we), .addr (loc_addr), .wdata (loc_wdata),
     .rdata (loc_rdata), .hit (loc_hit), .clock_select (clock_select)
   );
 

@@ -111,7 +111,7 @@ module ring_tb;
   );
 
   ring_regs u_ring_regs (
-    .clk (clk_ring), .rst_n (rst_set_n),
+    .clk (clk_ring), .rst_n (rst_set_n), .node_rst_n (rst_node_n),
     .we (loc_we), .addr (loc_addr), .wdata (loc_wdata),
     .rdata (loc_rdata), .hit (loc_hit), .clock_select (clock_select)
   );
@@ -710,6 +710,85 @@ module ring_tb;
     expect_read(A_CONTROL, 32'h0, DONE);
   endtask
 
+  // CLOCK_SELECT WRITE UNDER RST_N
+  bit dsp_on_b = 1'b0;                 // clk_dsp has risen on clk_b since this was cleared
+  int select_landed = 0;
+  int select_cleared = 0;
+  int select_failed = 0;
+
+  always @(posedge clk_dsp) if (u_clkmux_func.leg1_enable) dsp_on_b = 1'b1;
+
+  // First clk_ring edge at or after a time given in ns from edge c, counted from c.
+  function automatic int edge_after(input int ns);
+    return ns > 0 ? (ns + 39) / 40 : -(-ns / 40);
+  endfunction
+
+  // Writes CLOCK_SELECT = 1 with clk_a selected and asserts rst_n for 160 ns
+  // at the given offset from edge c, which may lie before the frame. The node
+  // sees rst_n asserted from the third clk_ring edge after the assertion to the
+  // fourth after the release. The write is decided at c + 11, lands at c + 14,
+  // and fails when the node sees rst_n at any edge from c + 11 to c + 18.
+  task automatic select_under_reset(input int offset_ns);
+    localparam int LEAD = 6;             // clk_ring edges from the start to edge c
+    logic [7:0] result[9];
+    bit forwarded;
+    bit on_b_at_reset;
+    int asserted_edge;
+    int seen_from;
+    int seen_to;
+    bit failed;
+    bit kept;
+    logic [31:0] rdata;
+    logic [7:0] status;
+    string run;
+
+    asserted_edge = edge_after(offset_ns);
+    seen_from = asserted_edge + 2;
+    seen_to = edge_after(offset_ns + 160) + 3;
+    failed = seen_from <= 18 && seen_to >= 11;
+    kept = seen_to < 11;
+    run = $sformatf("CLOCK_SELECT write with rst_n asserted %0d ns from edge c", offset_ns);
+
+    check(!clock_select && u_clkmux_func.leg0_enable && !u_clkmux_func.leg1_enable, {"clk_a selected before the ", run});
+    @(posedge clk_ring);
+    dsp_on_b = 1'b0;
+    fork
+      begin
+        repeat (LEAD - 1) @(posedge clk_ring);
+        frame(8'h00, 8'h01, A_CLOCK_SELECT, 32'h1, 8'h00, result, forwarded);
+      end
+      begin
+        repeat (40 * LEAD + offset_ns) #1;
+        #0.001;                          // off every clock edge
+        on_b_at_reset = u_clkmux_func.leg1_enable;
+        rst_n = 1'b0;
+        #160;
+        rst_n = 1'b1;
+      end
+    join
+    idle(6);
+
+    // status byte and clock while the write was in flight
+    check(forwarded, {"frame forwarded, ", run});
+    check(result[8] == (failed ? FAILED : DONE),
+          $sformatf("status %h, expected %h, %s", result[8], failed ? FAILED : DONE, run));
+    if (failed && asserted_edge <= 14) check(!dsp_on_b, {"clk_dsp never on clk_b, ", run});
+    if (!failed && !kept) check(on_b_at_reset, {"clk_dsp on clk_b when rst_n clears the write, ", run});
+
+    // effect after the reset
+    access(1'b0, A_CLOCK_SELECT, 32'h0, rdata, status);
+    check(status == DONE && rdata == {31'h0, kept},
+          $sformatf("CLOCK_SELECT reads %h status %h after the reset, expected %h, %s", rdata, status, kept, run));
+    check(u_clkmux_func.leg1_enable == kept && u_clkmux_func.leg0_enable == !kept,
+          $sformatf("clk_dsp on clk_%s after the reset, %s", kept ? "b" : "a", run));
+    if (rdata[0]) select_landed++;
+    else if (result[8] == DONE) select_cleared++;
+    else select_failed++;
+
+    if (clock_select) expect_write(A_CLOCK_SELECT, 32'h0, DONE);
+    idle(2);
+  endtask
+
   // WATCHDOG
   initial begin
     #20_000_000;
@@ -1143,6 +1222,12 @@ module ring_tb;
       end
     end
     $display("ring_tb block reset under a stale answer: %0d of 10 runs in the window", windows);
+
+    // CLOCK_SELECT write meeting a minimum rst_n, from 200 ns before edge c to past the status byte
+    for (int offset_ns = -193; offset_ns <= 767; offset_ns += 10) select_under_reset(offset_ns);
+    $display("ring_tb CLOCK_SELECT under rst_n: %0d landed, %0d done and cleared by rst_n, %0d failed",
+             select_landed, select_cleared, select_failed);
+    check(select_landed > 0 && select_cleared > 0 && select_failed > 0, "CLOCK_SELECT sweep reaches every outcome");
 
     $display("ring_tb longest round trip %0d clk_ring cycles on clk_a, %0d on clk_b", round_trip[0], round_trip[1]);
     check(round_trip[0] > 0 && round_trip[1] > 0, "accesses acknowledged in both clock settings");
