@@ -2,7 +2,7 @@ name,figure,value
 gesso_tcc,bench_latency_cycles,11
 gesso_tcc,bench_switch_count,20
 gesso_tcc,bench_switch_min_phase_ns,4.545
-gesso_tcc,bench_switch_resume_cycles,17
+gesso_tcc,bench_switch_resume_cycles,30
 gesso_tcc,bench_throughput_pct,100
 gesso_tcc,cell_area_um2,1.28674e+06
 gesso_tcc,core_area_um2,6.41529e+06
