@@ -1,12 +1,13 @@
-The ECO of release 1.4
+The ECO of release 1.5
 ======================
 
-Release 1.4 is the routed layout of release 1.3 (layout r28) brought to the RTL of release
-1.4 by an ECO, not a new layout. The RTL repairs of release 1.4 change a few registers and
-their logic in the ring node, the register ring and the settings (runs/rtl_repairs_1_4.rst);
-a whole new layout of that RTL placed and built the clock tree anew and came out behind
-release 1.3 in setup and hold slack, clk_dsp insertion and global route overflow, among
-others. The ECO keeps every cell and wire of release 1.3 that still serves.
+Release 1.5 is the routed layout of release 1.3 (layout r28) brought to the RTL of the tree
+by an ECO, not a new layout. The RTL repairs since release 1.3 change a few registers and
+their logic in the ring node, the register ring and the settings (runs/rtl_repairs_1_4.rst,
+runs/rtl_repairs_1_5.rst). New layouts of the repaired RTL placed and built the clock tree
+anew and came out behind release 1.3 in setup and hold slack, clk_dsp insertion and global
+route overflow, among others. The ECO keeps every cell and wire of release 1.3 that still
+serves.
 
 Steps
 -----
@@ -31,37 +32,50 @@ Steps
    register ahead of it in its chain, which must have the same clock in the new netlist.
    The script fails on a register that no chain holds, a chain member or clock driver that
    the new netlist lacks, and a new register whose neighbour runs on another clock.
-5. ECO (tools/eco_layout.tcl). The layout tool's ECO command brings the routed base layout
+5. Keep-out. The wires of the clk_dsp root net, from the scan clock multiplexer's a22o to
+   the first root inverter, get placement blockages 8 um wide on each side
+   (``ECO_KEEPOUT_PINS``, ``ECO_KEEPOUT_MARGIN``), and the cells under them are fixed, so
+   that new cells and their short nets stay off that net. The a22o is a weak driver for its
+   120 um of met3 and met4, and 1 fF more on it lengthens every clk_dsp path by about 3 ps
+   at ss. The blockages are removed once the new cells are placed.
+6. ECO (tools/eco_layout.tcl). The layout tool's ECO command brings the routed base layout
    to the target netlist: it pairs the design's signals with the target's by function,
    keeps the cells and wires that still serve, places the new cells beside their nets,
-   repairs where the edit cost setup slack, and routes the changed nets globally. Detailed
-   routing, the flow's slew repair on the routed layout and the filler cells follow. The
-   result is the route stage's database, and the final stage (fill, reports, GDS) runs as
-   for any layout.
+   repairs where the edit cost setup slack, and routes the changed nets globally.
+7. Hold pad (flow/eco_hold.tcl). The port buffer of ring_in_valid becomes a delay gate of
+   the same function (``ECO_HOLD_PADS``), in place, and its two nets are routed again. The
+   new clk_ring registers that the ECO hangs on the leaf of u_ring.in_valid_q make that
+   leaf later, which took the input's hold at ff below release 1.3's.
+8. Detailed routing, the flow's slew repair on the routed layout and the filler cells
+   follow. The result is the route stage's database, and the final stage (fill, reports,
+   GDS) runs as for any layout.
 
 The edit
 --------
 
-The ECO's own report on layout r28 and the RTL of the tree (make route at this commit):
+The ECO's own report on layout r28 and the RTL of the tree (make route at this commit,
+layout r50):
 
-- 75,369 inputs of registers, macros and output ports compared; 65 get another signal,
-  7,276 nets proved equal by its solver, none left undecided.
-- Registers: 6 new (u_set.kind_ahead, u_ring.dsp_live_stages[1:0], u_ring.local_written,
-  u_ring_regs.select_stages[1:0]), 3 of another kind (u_ring.req_tag, unanswered and
-  unanswered_tag, now without the data path reset), none removed.
-- Cells: 10 out and 30 in, of 172,484 (with filler cells); 41 pins of kept cells on other
-  nets, 84 nets changed; 172,466 cells keep their places and 126,671 of 126,754 nets their
-  wires. The slew repair after routing enlarged one driver.
+- 75,401 inputs of registers, macros and output ports compared; 99 get another signal,
+  7,280 nets proved equal by its solver, none left undecided.
+- Registers: 14 new (u_set.kind_ahead, u_ring.dsp_live_stages[1:0], u_ring.local_written,
+  u_ring.req_stages[1:0], u_ring_regs.select_stages[1:0], set_strobe, set_stages[1:0],
+  clear_strobe and clear_stages[1:0]), 5 of another kind (u_ring.req_tag, unanswered,
+  unanswered_tag and both stages of u_ring.u_ack_sync, now without a reset of their own),
+  none removed.
+- Cells: 16 out and 57 in, of 172,484 (with filler cells); 51 pins of kept cells on other
+  nets, 136 nets changed; 172,459 cells keep their places and 126,640 of 126,754 nets their
+  wires. The hold pad replaced one port buffer, and the slew repair after routing enlarged
+  one driver.
 
 What it costs
 -------------
 
-The new cells of the ring node lie beside the net from the scan clock multiplexer to the
-first root inverter, which runs on met3 through the node without the tree's spacing rule.
-Their wires add 0.8 fF to it, and every clk_dsp insertion grows by 4 ps. The six registers
-and their logic add 217 um2 of cells and 0.013 mW at the workload. Setup and hold slack stay
-within a picosecond of release 1.3's. runs/rtl_repairs_1_4.rst gives the figures and three
-trials that tried to steer the new wires away from the root net.
+The root net carries 62.19 fF at ss with sign-off's extraction, against 62.24 fF in release
+1.3, and the clock reaches the first root inverter 0.1 ps earlier. clk_dsp insertion at ss
+is 4.322 / 4.284 / 4.053 ns (func_a / func_b / shift) and skew 0.530 ns, as in release 1.3.
+runs/rtl_repairs_1_5.rst gives the layouts that led there, among them a move of the root
+inverter beside the multiplexer that lengthened the tree's trunk and was dropped.
 
 Checks
 ------
@@ -85,6 +99,9 @@ What it rests on
   change of the flow before routing changes the base too.
 - The chain positions of the new registers are given by hand in flow/eco_chains.tsv. A
   later RTL change that adds or renames registers needs lines there, or the target script
-  stops.
+  stops. The ECO command may hang a new register on another leaf of the same clock than the
+  one of its chain neighbour, since all leaves carry the same function.
+- The keep-out, the hold pad and the instance that it names hold for release 1.3's layout
+  only; another base layout needs them found again.
 - The ECO command repairs setup only where the edit cost slack in the flow's view, and
   repairs no hold; sign-off's slack check judges both.
