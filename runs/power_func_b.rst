@@ -104,6 +104,12 @@ Runs
   (scripts/power_groups.py): clock network 36.75, registers 41.23 (77.98 together), logic
   42.39, SRAMs 94.12 mW, within 0.01 mW of r28-b in every part.
 
+- r50-b, release 1.5: ``make power-func-b`` on build eco3 (commit 9075e33, layout r50, the
+  ECO of layout r28), whose final DEF and database equal those of release 1.5's release run.
+  The check again fails period/clk_a alone, and the target ends with ``REACH most register
+  clock pins in func_b: clk_b (14228, 12.500 ns)`` and ``POWER FUNC_B 214.5 mW on the run
+  test=workload +period_ns=12.5, corner tt_025C_1v80: PASS``. Its parts were not split.
+
 Each figure comes from the check's total item; the parts come from ``scripts/power_groups.py``
 on each run's instance table.
 

@@ -746,5 +746,38 @@ their delay, are tabulated from a sign-off run's timing reports by
      - 0 (router and KLayout deck)
      - 1.2867e6 of cells (sign-off figure)
 
+   * - r39 to r49, ECO trials of r28 to release 1.5's RTL: keep-out around the clock root net, chain positions of the new registers, a move of the root inverter (:doc:`rtl_repairs_1_5`)
+     - 2026-12-26
+     - working tree of 82e6f13 to 6e21b31 with the change of each trial
+     - GDS; sign-off parasitics, slack and electrical and our clock report on all but r40 and r45
+     - +0.339 / +2.55 to +2.60 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.093 to 0.098
+     - 558 (the base's route)
+     - 0 (router)
+     - not read
+
+   * - r50, the ECO of r28 to release 1.5's RTL (:doc:`rtl_repairs_1_5`)
+     - 2026-12-26
+     - 6e21b31 (RTL d12b6f0, base d5cb3f0)
+     - GDS; sign-off parasitics, slack and electrical, our clock report, equivalence and reset path checks on build eco3; the whole sign-off is the release run below
+     - +0.339 / +2.59 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.098
+     - 558 after repair (the base's route)
+     - 0 (router and KLayout deck)
+     - 1.2870e6 of cells (sign-off figure)
+
+   * - release-1.5, make release from a clean checkout of 9075e33 (:doc:`release_1_5`)
+     - 2026-12-26
+     - 9075e33 (RTL d12b6f0, base d5cb3f0)
+     - GDS, the same DEF and database as r50; SIGNOFF PASS under the release bars (31 checks, twelve faults caught, record 20 of 20); own checks pass but for the insertion limit; views checked
+     - +0.339 / +2.59 / +2.98 (sign-off, ss)
+     - 0.000
+     - 0.098 (sign-off)
+     - 558 after repair (the base's route)
+     - 0 (router and KLayout deck)
+     - 1.2870e6 of cells (sign-off figure)
+
 The scan shift simulation of the last layout's final netlist, through all eight chains, is
 recorded in :doc:`scan_shift`.
