@@ -151,8 +151,12 @@ What failed or was not run
   in release 1.3, so ``make release`` ends with the clock report's failure.
 - Setup at ss is 3 fs under release 1.3's +0.339313 ns (equal to the stated +0.339), on a
   u_fir_d3 path that the ECO did not touch, as in release 1.4.
-- runs/signoff.csv holds layout r38's figures but for the bench's; the record check held them
-  within 2% of r50's, and no whole run with ``--record`` was made on r50.
+- At the release run, runs/signoff.csv held layout r38's figures but for the bench's, and the
+  record check held them within 2% of r50's. After it, the size, placement, parasitics,
+  routing, power, slack and exceptions checks ran alone with ``--record`` on the release
+  clone's build (all passed) and renewed twelve more figures from r50; timed_endpoints and
+  the three figures of checks not rerun stay r38's. No whole run with ``--record`` was made
+  on r50.
 - func_b's power (214.5 mW, r50-b in runs/power_func_b.rst) is measured, not signed off: the
   power check still fails its period item for clk_a there (signoff/pending, 'tool:' row).
 - The rtl check rests 311 of 44,287 compare points on random runs, which found no difference.

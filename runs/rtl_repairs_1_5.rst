@@ -198,9 +198,12 @@ build folder (final DEF sha256 d1790df830ca81b2..., database 532095f086eae84b...
 the bench check alone ran with ``--record`` on build eco3 (layout r50) and renewed the five
 bench figures of runs/signoff.csv: the switch run's resume count is now 30 cycles, against 17,
 because it counts from the write's last byte at the node and the write takes effect three
-clk_ring cycles later; it stays within the 64 cycles of the target. The other figures of that
-file are still those of layout r38's record run, which the record check holds within 2% of
-layout r50's. A whole run with ``--record`` on build eco3 was started and stopped during its
+clk_ring cycles later; it stays within the 64 cycles of the target. The release run's record check
+held the other figures, still layout r38's, within 2% of layout r50's; after it the size,
+placement, parasitics, routing, power, slack and exceptions checks ran alone with
+``--record`` on the release build and renewed twelve of them from r50 (cell area
+1.28704e6 um2, hold +0.098312 ns, power 271.828 mW, synthesized cells 75,913, wire length
+7.17152e6 um among them). A whole run with ``--record`` on build eco3 was started and stopped during its
 coverage step, to leave the machine to the release run; it gave no result.
 
 func_b's power on layout r50 is 214.5 mW, as on r38 and r28 (runs/power_func_b.rst, r50-b).
