@@ -155,7 +155,7 @@ What failed or was not run
   record check held them within 2% of r50's. After it, the size, placement, parasitics,
   routing, power, slack and exceptions checks ran alone with ``--record`` on the release
   clone's build (all passed) and renewed twelve more figures from r50; timed_endpoints (128,169)
-  stays r38's, 128,220 in r50. No whole run with ``--record`` was made
+  stays r38's, against 1.2822e5 in r50. No whole run with ``--record`` was made
   on r50.
 - func_b's power (214.5 mW, r50-b in runs/power_func_b.rst) is measured, not signed off: the
   power check still fails its period item for clk_a there (signoff/pending, 'tool:' row).
